@@ -135,7 +135,10 @@ Top-level ports
      - 17, 17
      - scan chains; chains 0 to 15 on ``clk``, chain 16 on ``pclk``
 
-The L2 partner and the depth-test unit are reset by the same ``rst_n`` as the core.
+The L2 partner and the depth-test unit are reset by the same ``rst_n`` as the core. Hold
+``rst_n`` low for at least 8 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with the
+clocks running. The reset values in the register table are those seen once the reset has ended;
+``STATUS`` then shows every slice idle.
 
 Quad requests
 -------------
@@ -194,7 +197,7 @@ nothing.
 
 Read hits answer in at most 13 cycles, counted from the edge that accepts the request beat to
 the edge that accepts the response with ``dt_rsp_ready`` held at 1. The planned latency is 11
-cycles for the upper two rows of slices and less for the lower ones. Hits sustain one request
+cycles for the top row of slices and less for the lower ones. Hits sustain one request
 beat per cycle, also when every beat goes to one slice.
 
 Tiles, footprint and slices
@@ -333,7 +336,7 @@ reset, ends with ``apb_pslverr`` and has no effect; a read then returns 0.
    * - 0x108
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x000000FF
      - [7:0] slice idle, one bit a slice; [8] ``ERR_SURFACE``, set when a quad names a
        disabled surface, cleared by writing 1
    * - 0x10C
@@ -372,7 +375,7 @@ Resets
      - when each port accepts again
    * - ``rst_n`` alone
      - Discards the cache, dirty lines included, and every transfer in flight. Every descriptor
-       returns to 0 and disabled, ``CTRL.ENABLE`` to 0, ``FLUSH`` and ``STATUS`` to 0. Reads
+       returns to 0 and disabled, ``CTRL.ENABLE``, ``FLUSH`` and ``STATUS.ERR_SURFACE`` to 0. Reads
        outstanding at L2 are dropped with the L2, which the same reset clears. The APB slave
        keeps running, and its accesses to registers end with ``apb_pslverr`` while the core is
        in reset.
@@ -450,7 +453,8 @@ Slice partition ports
    * - ``wake``
      - in
      - 1
-     - a request for this slice reaches ``req_valid`` one cycle later; opens the root gate
+     - 1 in every cycle in which ``req_valid`` is 1, and possibly earlier; opens the root clock
+       gate for the edge that takes the request
    * - ``req_valid``
      - in
      - 1

@@ -1,0 +1,162 @@
+Wold-DTC design review
+======================
+
+The plan was reviewed once before any design work, against the specification, by reviewers who
+had no part in it. They worked concrete cases through it by reading and arithmetic: area and pin
+counts against the floorplan, timing budgets across the boundaries and corners, the clock and
+power plans, and the design's own hazards. They reported only faults that they could show with a
+failing case. The plan was fixed for each finding, and no target was eased. Later work that
+changes the architecture gets the same review.
+
+Findings
+--------
+
+A finding is closed when the test or run in its row passes. Testbench runs are named by their
+``+test`` argument, and layout runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 25 28 10
+
+   * - #
+     - failing case
+     - severity
+     - fix taken into the plan
+     - covered by
+     - status
+   * - 1
+     - Between draws every slice is idle and its root gate closed. A flush request is then never
+       sampled, the walk never starts and dirty lines never reach L2.
+     - high
+     - ``flush_req`` is a level held until ``flush_done``, and it opens the root gate.
+     - ``flush``: dirty lines in every slice, 1,200 idle cycles, then a flush that the L2 model
+       checks line by line
+     - open
+   * - 2
+     - The request bus carried neither the format nor the worked-out tile fields. A surface
+       re-described with another format hits lines of the old one, and the slice has to redo
+       the footprint ahead of its one-cycle tag path.
+     - high
+     - The address generator sends op, surface, samples, rate, format, tag, set, row, lane, lane
+       write enables and the return tag with the data, about 580 bits.
+     - ``format``, and placed timing of the tag stage in ``runs/dtc_slice_place``
+     - open
+   * - 3
+     - With set = tile mod 12 and slice = ``tile[2:0]`` at ``LINES`` = 48, slice k reaches only
+       sets k, k + 4 and k + 8, 12 of its 48 lines. At 64, runs of 16 adjacent tiles fall into
+       one blocking slice.
+     - medium
+     - slice = ``tile[2:0]``, set = ``(tile >> 3) mod (LINES / 4)``, and the tag keeps
+       ``tile >> 3`` whole.
+     - mapping check of the reference model's self-test at every legal ``LINES``, which rejects
+       the old rule (``tests/cases/set_from_low_tile_bits.py``), and ``lines``
+     - model check passes, ``lines`` open
+   * - 4
+     - The output register holds beat A while ``dt_rsp_ready`` is 0, and beat B arrives. A gate
+       opened by the incoming valid overwrites A, and one opened by the register's own valid
+       never loads an empty register.
+     - high
+     - Every gate below a root is enabled by its register's load condition (valid and room).
+     - ``stalls``: random readies on ``dt_rsp`` and L2, held low for long stretches, every
+       response checked against the model
+     - open
+   * - 5
+     - The platform's SRAM model ORs a write into the old word and reads X while disabled, so an
+       overwrite reads back wrong.
+     - low
+     - The project writes its own simulation model of ``fakeram_256x128``.
+     - ``misses`` (overwrites of the same samples with new values) on RTL, and on both netlists
+       in sign-off's netlist simulation
+     - open
+   * - 6
+     - With the 4:1 return selection in the south band, the spine carried about 4,700 wires
+       between rows 1 and 2 against about 2,900 usable tracks in 60 um.
+     - high
+     - One trunk each way that takes in or hands out each row's traffic as it passes, about
+       1,700 wires at every height, and a spine about 80 um wide.
+     - global route of the top with no overflow and its congestion map,
+       ``runs/dtc_global_route``
+     - open
+   * - 7
+     - Two facing SRAMs put 534 wires through one shared 12 um channel, more than its usable M3
+       and M5 tracks, before the hold buffers that these pins need.
+     - high
+     - Each SRAM has its pins toward the spine and a 12 um channel of its own
+       (4 x 28.72 = 114.9 um).
+     - global route of the slice with no overflow at the channel mouths and its congestion map,
+       ``runs/dtc_slice_global_route``
+     - open
+   * - 8
+     - At about 2 W/mm2, bumps at a 50 um pitch with one source point each predicted about 3.4%
+       drop in the top against its share of 2.0%. The SRAM rows reach about 3 W/mm2.
+     - medium
+     - The drop is split 0.5% to the slice and 2.5% to the top, and each bump is a 16 um pad of
+       source points on the M9 straps.
+     - drop analysis at the floorplan of both levels, ``runs/dtc_slice_floorplan`` and
+       ``runs/dtc_floorplan``, then sign-off's drop check at each level
+     - open
+   * - 9
+     - Two-entry buffers at two spine stages for each of four rows made 8,640 return flops, and
+       the top came to about 29,000 cells against 18,000. The slice's input queue and tag-stage
+       register were undercounted.
+     - medium
+     - The return trunk has one buffer at each merge. The units were recounted to about 22,000
+       cells at the top, and the first synthesis settles the planned sizes.
+     - cell count of each unit at the first synthesis, ``runs/dtc_slice_synth`` and
+       ``runs/dtc_synth``
+     - open
+   * - 10
+     - With a toggle handshake, an APB reset after a finished descriptor write clears the
+       request toggle and the data register. The core sees the toggles differ and writes
+       descriptor 0 with base 0. A core reset alone does the mirror case.
+     - high
+     - The descriptors exist once, in the core domain, behind a four-phase handshake that acts
+       on the rising edge of the synchronized request, with a data register that has no reset.
+       An access takes effect once or not at all.
+     - ``apb_reset`` and ``core_reset``, each reset asserted alone at several points of a
+       descriptor write
+     - open
+   * - 11
+     - With a register at every L2 pin, ``l2_wr_ready`` reaches the sender a cycle late, so a
+       beat is sent twice, or lost when ready falls.
+     - high
+     - Every output channel with a ready input is driven from a two-entry buffer. The ready pin
+       reaches only its pointer and count flops, and the outputs come through one 2:1 mux with a
+       registered select.
+     - ``stalls``, whose L2 model checks exactly 8 beats and one ``last`` a burst under random
+       ready, and at least 130 ps of setup slack on the L2 port paths in ``runs/dtc_route``
+     - open
+   * - 12
+     - An APB reset cleared the APB side's copy of a descriptor while the core kept base B. A
+       core reset then sent the cleared copy again, and surface 2 filled from and evicted to
+       line 0 without any APB write.
+     - high
+     - A single copy in the core domain. An APB reset touches only the APB slave and its side
+       of the handshake, and a core reset disables every descriptor until software writes it
+       again.
+     - ``apb_reset`` (traffic goes on with the same descriptors, read back over APB) and
+       ``core_reset`` (no request is taken until the descriptors are written again), each
+       with an access in the first cycle after the reset ends
+     - open
+   * - 13
+     - The credit loop is 7 cycles against 8 queue entries. The two spare stages on the request
+       path make it 9 cycles, and one slice runs at 0.89 beats a cycle.
+     - medium
+     - The input queue holds at least the credit loop plus one entry and grows by one for each
+       added stage.
+     - ``workload``, whose ``hit_beats_per_cycle`` on a hit stream to one slice must be 1.0
+     - open
+
+The mapping check was run as ``python3 model/dtc_model.py --self-test``. It reports every set
+of every slice reached at each ``LINES`` from 40 to 64, and with the old rule
+(``--mapping tests/cases/set_from_low_tile_bits.py``) it fails at 40, 48, 56 and 64.
+
+Checked and found to hold
+-------------------------
+
+* The ``wake`` path from the row register to the slice's root gate, with about 430 ps of room
+  against about 250 ps needed.
+* The L2 outputs at a 55% budget with the pins in the east third of the north edge.
+* The hit latency of 11 cycles against the limit of 13.
+* The slice area at 53% utilization.
+* The pin counts on the slice's spine edge and on the top's south edge.
