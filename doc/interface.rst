@@ -271,8 +271,16 @@ region's L2 line address is::
 A line also records the format of its surface, its sample count and its rate. A request whose
 surface and tile match a valid line hits when format, samples and rate match too. When one of
 them differs it is a format miss: that line is the victim, it is written back if dirty, and the
-region is filled again at the request's format, samples and rate. A request that matches no line
-takes the least recently used way of its set (tree pseudo-LRU). Write misses allocate.
+region is filled again at the request's format, samples and rate. Write misses allocate.
+
+The victim of a miss is the way that holds the region at another format, samples or rate; failing
+that, the lowest-numbered invalid way of the set; failing that, the way that the set's pseudo-LRU
+tree names. The tree has three bits a set, all 0 after a core reset. Bit 0 names the half (0: ways
+0 and 1, 1: ways 2 and 3), bit 1 the way within ways 0 and 1 (0: way 0) and bit 2 the way within
+ways 2 and 3 (0: way 2). Every beat that hits way ``w``, the replay of a missed beat included,
+points the tree away from ``w``: bit 0 becomes the inverse of ``w``'s high bit, and the bit of
+``w``'s half becomes the inverse of ``w``'s low bit. A flush invalidates every line and leaves the
+trees as they are. The order of misses is therefore visible on ``l2_rreq`` and ``l2_wr``.
 
 L2 port
 -------
