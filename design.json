@@ -7,6 +7,9 @@
     "rtl/dtc_sram.sv",
     "rtl/dtc_skid.sv",
     "rtl/dtc_obuf.sv",
+    "rtl/dtc_merge.sv",
+    "rtl/dtc_pair_merge.sv",
+    "rtl/dtc_line_addr.sv",
     "rtl/dtc_dt_port.sv",
     "rtl/dtc_addr_gen.sv",
     "rtl/dtc_dist.sv",
@@ -27,24 +30,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "dtc_tb",
-    "files": ["tb/dtc_tb.sv"],
+    "files": [
+      "tb/dtc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dtc_model.py",
-  "macros": ["fakeram_256x128", "dtc_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "dtc_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dtc.mk", "sdc": ["constraints/dtc.sdc"]},
-  "goal": {"figure": "bench_hit_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dtc.mk",
+    "sdc": [
+      "constraints/dtc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,211 @@
+// Quad address generator
+module dtc_addr_gen
+  import dtc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [63:0]         in_header,
+  input  logic [511:0]        in_data,
+  input  logic                in_last,
+  input  logic [1:0]          surface_format [SURFACES],
+  input  logic [SURFACES-1:0] surface_enable,
+  input  logic [SLICES-1:0]   req_credit,
+  output logic                out_valid,
+  output logic [2:0]          out_slice,
+  output req_fields_t         out_fields,
+  output logic [511:0]        out_data,
+  output logic                error_surface,
+  output logic                empty
+);
+
+  localparam int CREDITS = 8;
+
+  logic [11:0]          x;
+  logic [11:0]          y;
+  logic [2:0]           surface;
+  logic [1:0]           samples;
+  logic [1:0]           rate;
+  logic                 op;
+  logic [31:0]          coverage;
+  logic                 beat;
+  logic [10:0]          tile_x;
+  logic [11:0]          tile_y;
+  logic [TILE_BITS-1:0] tile;
+  logic [TAG_BITS-1:0]  tag;
+  logic [SET_BITS-1:0]  set;
+  logic [2:0]           slice;
+  logic [1:0]           quad_width_log;
+  logic [1:0]           quad_height_log;
+  logic                 block_width_log;
+  logic                 block_height_log;
+  logic [3:0]           quad_x;
+  logic [3:0]           quad_y;
+  logic [3:0]           block_row;
+  logic [3:0]           block_column;
+  logic [3:0]           block;
+  logic [3:0]           quad;
+  logic [3:0]           cache_group;
+  logic [3:0]           group_count_mask;
+  logic [3:0]           group_write;
+  logic [3:0]           lane_write;
+  logic [15:0]          beat_coverage;
+  req_fields_t          fields;
+  logic                 issue;
+  logic [3:0]           credit_count [SLICES];
+  logic [SLICES-1:0]    credit_return;
+  logic [SLICES-1:0]    credit_available;
+  logic                 load_clk;
+
+  // Unpack the header
+  assign x = in_header[HDR_X +: 12];
+  assign y = in_header[HDR_Y +: 12];
+  assign surface = in_header[HDR_SURFACE +: 3];
+  assign samples = in_header[HDR_SAMPLES +: 2];
+  assign rate = in_header[HDR_RATE +: 2];
+  assign op = in_header[HDR_OP];
+  assign coverage = in_header[HDR_COVERAGE +: 32];
+
+  // Mark the second beat of an 8x quad, which holds values 16 to 31
+  assign beat = (samples == SAMPLES_8X) & in_last;
+
+  // Size the tile in quads, as powers of two
+  always_comb begin
+    case (samples)
+      SAMPLES_1X: begin
+        quad_width_log = 2'd2;
+        quad_height_log = 2'd2;
+      end
+      SAMPLES_2X: begin
+        quad_width_log = 2'd2;
+        quad_height_log = 2'd1;
+      end
+      SAMPLES_4X: begin
+        quad_width_log = 2'd1;
+        quad_height_log = 2'd1;
+      end
+      default: begin
+        quad_width_log = 2'd1;
+        quad_height_log = 2'd0;
+      end
+    endcase
+  end
+
+  // Form the tile address and pick the slice
+  assign tile_x = 11'(x >> quad_width_log);
+  assign tile_y = y >> quad_height_log;
+  assign tile = {tile_y, tile_x};
+  assign tag = tile[TILE_BITS-1:3];
+  assign slice = tile[2:0];
+
+  if (SETS == (1 << SET_BITS)) begin : g_set_bits
+    assign set = tag[SET_BITS-1:0];
+  end else begin : g_set_modulo
+    assign set = SET_BITS'(tag % TAG_BITS'(SETS));
+  end
+
+  // Number the quad within the tile, by blocks of one coarse quad
+  assign quad_x = {2'b00, x[1:0] & ~(2'b11 << quad_width_log)};
+  assign quad_y = {2'b00, y[1:0] & ~(2'b11 << quad_height_log)};
+  assign block_width_log = (rate == RATE_2X1) | (rate == RATE_2X2);
+  assign block_height_log = ((rate == RATE_1X2) | (rate == RATE_2X2)) & (quad_height_log != 2'd0);
+  assign block_row = quad_y >> block_height_log;
+  assign block_column = quad_x >> block_width_log;
+  assign block = (block_row << (quad_width_log - {1'b0, block_width_log})) + block_column;
+  assign quad = (block << ({1'b0, block_width_log} + {1'b0, block_height_log}))
+              | ((quad_y & {3'b000, block_height_log}) << block_width_log)
+              | (quad_x & {3'b000, block_width_log});
+
+  // Place the beat's first lane group in the line as {row, lane}
+  always_comb begin
+    case (samples)
+      SAMPLES_1X: cache_group = quad;
+      SAMPLES_2X: cache_group = {quad[2:0], 1'b0};
+      SAMPLES_4X: cache_group = {quad[1:0], 2'b00};
+      default: cache_group = {quad[0], beat, 2'b00};
+    endcase
+  end
+
+  // Enable the lanes that the write covers
+  always_comb begin
+    case (samples)
+      SAMPLES_1X: group_count_mask = 4'b0001;
+      SAMPLES_2X: group_count_mask = 4'b0011;
+      default: group_count_mask = 4'b1111;
+    endcase
+  end
+
+  assign beat_coverage = beat ? coverage[31:16] : coverage[15:0];
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    assign group_write[group] = (op == OP_WRITE) & group_count_mask[group] & (|beat_coverage[4*group +: 4]);
+  end
+
+  assign lane_write = group_write << cache_group[1:0];
+
+  // Assemble the request fields
+  assign fields.op = op;
+  assign fields.surface = surface;
+  assign fields.samples = samples;
+  assign fields.rate = rate;
+  assign fields.format = surface_format[surface];
+  assign fields.tag = tag;
+  assign fields.set = set;
+  assign fields.row = cache_group[3:2];
+  assign fields.lane = cache_group[1:0];
+  assign fields.lane_we = lane_write;
+  assign fields.rtag = {in_last, surface, y, x};
+
+  // Count credits, one counter a slice
+  for (genvar index = 0; index < SLICES; index++) begin : g_credit
+    assign credit_available[index] = credit_count[index] != 4'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_count[index] <= 4'(CREDITS);
+      end else begin
+        credit_count[index] <= credit_count[index] - 4'(issue && slice == 3'(index)) + 4'(credit_return[index]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+    end else begin
+      credit_return <= req_credit;
+    end
+  end
+
+  assign in_ready = credit_available[slice];
+  assign issue = in_valid & credit_available[slice];
+
+  // Load the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      error_surface <= 1'b0;
+    end else begin
+      out_valid <= issue;
+      error_surface <= issue & ~surface_enable[surface];
+    end
+  end
+
+  dtc_icg u_icg (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    out_slice <= slice;
+    out_fields <= fields;
+    out_data <= in_data;
+  end
+
+  assign empty = ~out_valid;
+
+endmodule

@@ -1,0 +1,396 @@
+// L2 port
+module dtc_l2_port
+  import dtc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [31:0]             surface_base [SURFACES],
+  input  logic [11:0]             surface_pitch [SURFACES],
+  // Fill requests from the slices
+  input  logic [SLICES-1:0]       rreq_valid,
+  output logic [SLICES-1:0]       rreq_ready,
+  input  logic [L2_TILE_BITS-1:0] rreq_tile [SLICES],
+  // Fill beats to the slices
+  output logic [SLICES-1:0]       rdata_valid,
+  output logic [255:0]            upper_rdata,
+  output logic                    upper_rdata_last,
+  output logic [255:0]            lower_rdata,
+  output logic                    lower_rdata_last,
+  // Evictions from the slices
+  input  logic [SLICES-1:0]       wr_valid,
+  output logic [SLICES-1:0]       wr_ready,
+  input  logic [L2_TILE_BITS-1:0] wr_tile [SLICES],
+  input  logic [255:0]            wr_data [SLICES],
+  input  logic [SLICES-1:0]       wr_last,
+  output logic [SLICES-1:0]       wr_done,
+  // L2 pins
+  output logic                    l2_rreq_valid,
+  input  logic                    l2_rreq_ready,
+  output logic [31:0]             l2_rreq_addr,
+  output logic [2:0]              l2_rreq_id,
+  input  logic                    l2_rdata_valid,
+  output logic                    l2_rdata_ready,
+  input  logic [255:0]            l2_rdata_data,
+  input  logic [2:0]              l2_rdata_id,
+  input  logic                    l2_rdata_last,
+  output logic                    l2_wr_valid,
+  input  logic                    l2_wr_ready,
+  output logic [31:0]             l2_wr_addr,
+  output logic [255:0]            l2_wr_data,
+  output logic                    l2_wr_last
+);
+
+  localparam int BEAT_BITS = 3 + L2_TILE_BITS + 1 + 256;
+  localparam int LAST_BIT = 256;
+  localparam int PIN_BITS = 3 + 32 + 1 + 256;
+  localparam logic OWNER_READ = 1'b0;
+  localparam logic OWNER_WRITE = 1'b1;
+
+  typedef enum logic [1:0] {
+    READ_IDLE,
+    READ_GRANT,
+    READ_START,
+    READ_ADDRESS
+  } read_state_t;
+
+  typedef enum logic [1:0] {
+    WRITE_IDLE,
+    WRITE_ADDRESS,
+    WRITE_OPEN
+  } write_state_t;
+
+  logic                            rdata_ready;
+  logic                            rdata_accept;
+  logic         [SLICES-1:0]       upper_valid;
+  logic         [3:0]              lower_valid;
+  logic                            upper_clk;
+  logic                            lower_clk;
+  logic                            address_start;
+  logic                            address_owner;
+  logic         [2:0]              address_surface;
+  logic         [TAG_BITS-1:0]     address_tag;
+  logic         [2:0]              address_slice;
+  logic                            address_done;
+  logic                            address_done_owner;
+  logic         [31:0]             address;
+  logic                            read_wants;
+  logic                            write_wants;
+  read_state_t                     read_state;
+  logic         [SLICES-1:0]       rreq_grant;
+  logic         [2:0]              rreq_pointer;
+  logic         [2:0]              rreq_pick;
+  logic                            rreq_found;
+  logic         [L2_TILE_BITS-1:0] rreq_granted_tile;
+  logic         [2:0]              rreq_granted_slice;
+  logic         [L2_TILE_BITS-1:0] request_tile;
+  logic         [2:0]              request_slice;
+  logic                            rreq_push;
+  logic                            rreq_room;
+  logic         [BEAT_BITS-1:0]    wr_beat [SLICES];
+  logic         [BEAT_BITS-1:0]    lower_source [4];
+  logic                            lower_trunk_valid;
+  logic                            lower_trunk_valid_next;
+  logic         [BEAT_BITS-1:0]    lower_trunk_data;
+  logic         [BEAT_BITS-1:0]    upper_source [5];
+  logic         [4:0]              upper_valid_in;
+  logic         [4:0]              upper_predict;
+  logic         [4:0]              upper_ready;
+  logic                            head_valid;
+  logic                            head_valid_next_unused;
+  logic                            head_ready;
+  logic         [BEAT_BITS-1:0]    head;
+  write_state_t                    write_state;
+  logic         [31:0]             burst_address;
+  logic                            burst_address_clk;
+  logic                            burst_address_load;
+  logic                            wr_room;
+  logic                            head_take;
+  logic                            pin_take;
+  logic         [2:0]              pin_slice;
+  logic         [SLICES-1:0]       done_upper;
+  logic         [3:0]              done_lower;
+
+  // Take fill beats from the pins
+  assign rdata_accept = l2_rdata_valid & rdata_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdata_ready <= 1'b0;
+      upper_valid <= '0;
+      lower_valid <= '0;
+    end else begin
+      rdata_ready <= 1'b1;
+      upper_valid <= rdata_accept ? (8'd1 << l2_rdata_id) : 8'd0;
+      lower_valid <= upper_valid[3:0];
+    end
+  end
+
+  // Route the beat down the spine; the slices always take it
+  dtc_icg u_upper_icg (
+    .clk         (clk),
+    .enable      (rdata_accept),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    upper_rdata <= l2_rdata_data;
+    upper_rdata_last <= l2_rdata_last;
+  end
+
+  dtc_icg u_lower_icg (
+    .clk         (clk),
+    .enable      (|upper_valid[3:0]),
+    .test_enable (scan_en),
+    .gated_clk   (lower_clk)
+  );
+
+  always_ff @(posedge lower_clk) begin
+    lower_rdata <= upper_rdata;
+    lower_rdata_last <= upper_rdata_last;
+  end
+
+  assign l2_rdata_ready = rdata_ready;
+  assign rdata_valid = {upper_valid[7:4], lower_valid};
+
+  // Pick a fill request round-robin
+  always_comb begin
+    rreq_found = 1'b0;
+    rreq_pick = rreq_pointer;
+    for (int step = 0; step < SLICES; step++) begin
+      logic [2:0] slice;
+      slice = rreq_pointer + 3'(step);
+      if (!rreq_found && rreq_valid[slice]) begin
+        rreq_found = 1'b1;
+        rreq_pick = slice;
+      end
+    end
+  end
+
+  always_comb begin
+    rreq_granted_tile = '0;
+    rreq_granted_slice = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (rreq_grant[slice]) begin
+        rreq_granted_tile = rreq_granted_tile | rreq_tile[slice];
+        rreq_granted_slice = 3'(slice);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_state <= READ_IDLE;
+      rreq_grant <= '0;
+      rreq_pointer <= '0;
+    end else begin
+      rreq_grant <= '0;
+      case (read_state)
+        READ_IDLE: begin
+          if (rreq_found) begin
+            rreq_grant <= 8'd1 << rreq_pick;
+            rreq_pointer <= rreq_pick + 3'd1;
+            read_state <= READ_GRANT;
+          end
+        end
+        READ_GRANT: begin
+          read_state <= READ_START;
+        end
+        READ_START: begin
+          if (read_wants) begin
+            read_state <= READ_ADDRESS;
+          end
+        end
+        default: begin
+          if (rreq_push) begin
+            read_state <= READ_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Capture the granted request; the slice holds it until the grant
+  always_ff @(posedge clk) begin
+    if (read_state == READ_GRANT) begin
+      request_tile <= rreq_granted_tile;
+      request_slice <= rreq_granted_slice;
+    end
+  end
+
+  assign rreq_ready = rreq_grant;
+
+  // Start only with room in the output buffer, which nothing else fills
+  assign read_wants = (read_state == READ_START) & rreq_room;
+  assign rreq_push = address_done & (address_done_owner == OWNER_READ);
+
+  dtc_obuf #(
+    .WIDTH (35)
+  ) u_rreq_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (rreq_push),
+    .in_ready  (rreq_room),
+    .in_data   ({request_slice, address}),
+    .out_valid (l2_rreq_valid),
+    .out_ready (l2_rreq_ready),
+    .out_data  ({l2_rreq_id, l2_rreq_addr})
+  );
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_wr_beat
+    assign wr_beat[slice] = {3'(slice), wr_tile[slice], wr_last[slice], wr_data[slice]};
+  end
+
+  // Merge rows 0 and 1 beside row 1, burst by burst
+  for (genvar slice = 0; slice < 4; slice++) begin : g_lower_source
+    assign lower_source[slice] = wr_beat[slice];
+  end
+
+  dtc_merge #(
+    .WIDTH    (BEAT_BITS),
+    .SOURCES  (4),
+    .SLOTS    (4),
+    .SCHEDULE (16'h3210),
+    .LOCK     (1'b1),
+    .LAST_BIT (LAST_BIT)
+  ) u_lower_trunk (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .source_valid   (wr_valid[3:0]),
+    .source_predict (wr_valid[3:0]),
+    .source_data    (lower_source),
+    .source_ready   (wr_ready[3:0]),
+    .out_valid      (lower_trunk_valid),
+    .out_valid_next (lower_trunk_valid_next),
+    .out_ready      (upper_ready[0]),
+    .out_data       (lower_trunk_data)
+  );
+
+  // Merge rows 2 and 3; the trunk carries four slices and gets four turns
+  assign upper_source[0] = lower_trunk_data;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_upper_source
+    assign upper_source[slice+1] = wr_beat[slice+4];
+  end
+  assign upper_valid_in = {wr_valid[7:4], lower_trunk_valid};
+  assign upper_predict = {wr_valid[7:4], lower_trunk_valid_next};
+
+  dtc_merge #(
+    .WIDTH    (BEAT_BITS),
+    .SOURCES  (5),
+    .SLOTS    (8),
+    .SCHEDULE (32'h4030_2010),
+    .LOCK     (1'b1),
+    .LAST_BIT (LAST_BIT)
+  ) u_upper_trunk (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .source_valid   (upper_valid_in),
+    .source_predict (upper_predict),
+    .source_data    (upper_source),
+    .source_ready   (upper_ready),
+    .out_valid      (head_valid),
+    .out_valid_next (head_valid_next_unused),
+    .out_ready      (head_ready),
+    .out_data       (head)
+  );
+
+  assign wr_ready[7:4] = upper_ready[4:1];
+
+  // Work out each burst's address from its first beat
+  assign write_wants = (write_state == WRITE_IDLE) & head_valid & ~read_wants;
+  assign burst_address_load = address_done & (address_done_owner == OWNER_WRITE);
+  assign head_ready = (write_state == WRITE_OPEN) & wr_room;
+  assign head_take = head_valid & head_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_state <= WRITE_IDLE;
+    end else begin
+      case (write_state)
+        WRITE_IDLE: begin
+          if (write_wants) begin
+            write_state <= WRITE_ADDRESS;
+          end
+        end
+        WRITE_ADDRESS: begin
+          if (burst_address_load) begin
+            write_state <= WRITE_OPEN;
+          end
+        end
+        default: begin
+          if (head_take && head[LAST_BIT]) begin
+            write_state <= WRITE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  dtc_icg u_burst_address_icg (
+    .clk         (clk),
+    .enable      (burst_address_load),
+    .test_enable (scan_en),
+    .gated_clk   (burst_address_clk)
+  );
+
+  always_ff @(posedge burst_address_clk) begin
+    burst_address <= address;
+  end
+
+  dtc_obuf #(
+    .WIDTH (PIN_BITS)
+  ) u_wr_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (head_valid & (write_state == WRITE_OPEN)),
+    .in_ready  (wr_room),
+    .in_data   ({head[BEAT_BITS-1 -: 3], burst_address, head[LAST_BIT:0]}),
+    .out_valid (l2_wr_valid),
+    .out_ready (l2_wr_ready),
+    .out_data  ({pin_slice, l2_wr_addr, l2_wr_last, l2_wr_data})
+  );
+
+  // Tell a slice when the last beat of its burst has left at the pins
+  assign pin_take = l2_wr_valid & l2_wr_ready & l2_wr_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_upper <= '0;
+      done_lower <= '0;
+    end else begin
+      done_upper <= pin_take ? (8'd1 << pin_slice) : 8'd0;
+      done_lower <= done_upper[3:0];
+    end
+  end
+
+  assign wr_done = {done_upper[7:4], done_lower};
+
+  // Share the address unit; fills go first
+  assign address_start = read_wants | write_wants;
+  assign address_owner = read_wants ? OWNER_READ : OWNER_WRITE;
+  assign address_surface = read_wants ? request_tile[L2_TILE_BITS-1 -: 3] : head[BEAT_BITS-4 -: 3];
+  assign address_tag = read_wants ? request_tile[TAG_BITS-1:0] : head[LAST_BIT+1 +: TAG_BITS];
+  assign address_slice = read_wants ? request_slice : head[BEAT_BITS-1 -: 3];
+
+  dtc_line_addr u_line_addr (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (address_start),
+    .start_owner   (address_owner),
+    .surface       (address_surface),
+    .tag           (address_tag),
+    .slice         (address_slice),
+    .surface_base  (surface_base),
+    .surface_pitch (surface_pitch),
+    .done          (address_done),
+    .done_owner    (address_done_owner),
+    .address       (address)
+  );
+
+endmodule

@@ -1,0 +1,105 @@
+// Merge of two slices into a two-entry buffer
+module dtc_pair_merge #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [1:0]       source_valid,
+  input  logic [WIDTH-1:0] source_data [2],
+  output logic [1:0]       source_ready,
+  output logic             out_valid,
+  output logic             out_valid_next,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic [1:0]       grant;
+  logic [1:0]       grant_next;
+  logic [1:0]       take;
+  logic             pop;
+  logic             has_entry;
+  logic             room;
+  logic [1:0]       count;
+  logic [1:0]       count_next;
+  logic             prefer_second;
+  logic             choose_second;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic             second_slot;
+  logic             write_pointer_next;
+  logic             read_pointer_next;
+  logic [1:0]       slot_load;
+  logic [1:0]       slot_take_first;
+  logic [1:0]       slot_clk;
+
+  assign take = grant & source_valid;
+  assign pop = has_entry & out_ready;
+
+  // Count entries after this edge
+  assign count = {~room, has_entry & room};
+  assign count_next = count + {1'b0, take[0]} + {1'b0, take[1]} - {1'b0, pop};
+
+  // Grant both while the buffer will be empty, else one in turn
+  assign choose_second = (source_valid == 2'b10) | ((source_valid != 2'b01) & prefer_second);
+
+  always_comb begin
+    case (count_next)
+      2'd0: grant_next = 2'b11;
+      2'd1: grant_next = choose_second ? 2'b10 : 2'b01;
+      default: grant_next = 2'b00;
+    endcase
+  end
+
+  // Place the beats; with both granted the second source takes the slot after the first
+  assign second_slot = write_pointer ^ grant[0];
+  assign write_pointer_next = take[1] ? ~second_slot : (write_pointer ^ take[0]);
+
+  // A lone second beat after a double grant lands one slot past the empty buffer's read pointer, so the read pointer jumps to it
+  assign read_pointer_next = pop ? ~read_pointer : ((grant[0] & take[1] & ~take[0]) ? second_slot : read_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= 2'b00;
+      prefer_second <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      has_entry <= 1'b0;
+      room <= 1'b1;
+    end else begin
+      grant <= grant_next;
+      if (count_next == 2'd1) begin
+        prefer_second <= ~choose_second;
+      end
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      has_entry <= count_next != 2'd0;
+      room <= count_next != 2'd2;
+    end
+  end
+
+  // Load the slots
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [WIDTH-1:0] data;
+
+    assign slot_take_first[slot] = grant[0] & (write_pointer == 1'(slot));
+    assign slot_load[slot] = (take[0] & (write_pointer == 1'(slot))) | (take[1] & (second_slot == 1'(slot)));
+
+    dtc_icg u_icg (
+      .clk         (clk),
+      .enable      (slot_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      data <= slot_take_first[slot] ? source_data[0] : source_data[1];
+    end
+  end
+
+  assign source_ready = grant;
+  assign out_valid = has_entry;
+  assign out_valid_next = count_next != 2'd0;
+  assign out_data = read_pointer ? g_slot[1].data : g_slot[0].data;
+
+endmodule

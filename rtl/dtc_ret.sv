@@ -1,0 +1,124 @@
+// Return trunk and read response port
+module dtc_ret
+  import dtc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic [SLICES-1:0]    rsp_valid,
+  input  logic [511:0]         rsp_data [SLICES],
+  input  logic [RTAG_BITS-1:0] rsp_tag [SLICES],
+  output logic [SLICES-1:0]    rsp_ready,
+  output logic                 dt_rsp_valid,
+  input  logic                 dt_rsp_ready,
+  output logic [511:0]         dt_rsp_data,
+  output logic [RTAG_BITS-1:0] dt_rsp_tag
+);
+
+  localparam int WIDTH = RTAG_BITS + 512;
+
+  logic [WIDTH-1:0] beat [SLICES];
+
+  logic [WIDTH-1:0] north_source [2];
+  logic             north_valid;
+  logic             north_valid_next;
+  logic [WIDTH-1:0] north_data;
+  logic             north_ready;
+
+  logic [WIDTH-1:0] middle_source [3];
+  logic [2:0]       middle_predict;
+  logic [2:0]       middle_ready;
+  logic             middle_valid;
+  logic             middle_valid_next;
+  logic [WIDTH-1:0] middle_data;
+
+  logic [WIDTH-1:0] south_source [5];
+  logic [4:0]       south_predict;
+  logic [4:0]       south_valid;
+  logic [4:0]       south_ready;
+  logic [WIDTH-1:0] south_data;
+  logic             south_valid_next_unused;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_beat
+    assign beat[slice] = {rsp_tag[slice], rsp_data[slice]};
+  end
+
+  // Merge row 3 into the trunk
+  assign north_source[0] = beat[6];
+  assign north_source[1] = beat[7];
+
+  dtc_pair_merge #(
+    .WIDTH (WIDTH)
+  ) u_north (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .source_valid   (rsp_valid[7:6]),
+    .source_data    (north_source),
+    .source_ready   (rsp_ready[7:6]),
+    .out_valid      (north_valid),
+    .out_valid_next (north_valid_next),
+    .out_ready      (north_ready),
+    .out_data       (north_data)
+  );
+
+  // Merge row 2 at the middle; the trunk carries two slices and gets two turns
+  assign middle_source[0] = north_data;
+  assign middle_source[1] = beat[4];
+  assign middle_source[2] = beat[5];
+  assign middle_predict = {rsp_valid[5:4], north_valid_next};
+
+  dtc_merge #(
+    .WIDTH    (WIDTH),
+    .SOURCES  (3),
+    .SLOTS    (4),
+    .SCHEDULE (16'h2010)
+  ) u_middle (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .source_valid   ({rsp_valid[5:4], north_valid}),
+    .source_predict (middle_predict),
+    .source_data    (middle_source),
+    .source_ready   (middle_ready),
+    .out_valid      (middle_valid),
+    .out_valid_next (middle_valid_next),
+    .out_ready      (south_ready[0]),
+    .out_data       (middle_data)
+  );
+
+  assign north_ready = middle_ready[0];
+  assign rsp_ready[5:4] = middle_ready[2:1];
+
+  // Merge rows 1 and 0 in the output buffer; the trunk carries four slices and gets four turns
+  assign south_source[0] = middle_data;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_south
+    assign south_source[slice+1] = beat[slice];
+  end
+  assign south_valid = {rsp_valid[3:0], middle_valid};
+  assign south_predict = {rsp_valid[3:0], middle_valid_next};
+
+  dtc_merge #(
+    .WIDTH    (WIDTH),
+    .SOURCES  (5),
+    .SLOTS    (8),
+    .SCHEDULE (32'h4030_2010)
+  ) u_south (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .source_valid   (south_valid),
+    .source_predict (south_predict),
+    .source_data    (south_source),
+    .source_ready   (south_ready),
+    .out_valid      (dt_rsp_valid),
+    .out_valid_next (south_valid_next_unused),
+    .out_ready      (dt_rsp_ready),
+    .out_data       (south_data)
+  );
+
+  assign rsp_ready[3:0] = south_ready[4:1];
+  assign dt_rsp_tag = south_data[WIDTH-1:512];
+  assign dt_rsp_data = south_data[511:0];
+
+endmodule

@@ -1,0 +1,82 @@
+// Two-entry skid buffer
+module dtc_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_enable_next,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic             empty
+);
+
+  logic             main_valid;
+  logic             skid_valid;
+  logic             ready;
+  logic [WIDTH-1:0] main_data;
+  logic [WIDTH-1:0] skid_data;
+  logic             accept;
+  logic             main_free;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_valid_next;
+  logic             skid_valid_next;
+  logic             main_clk;
+  logic             skid_clk;
+
+  // Take and give beats
+  assign accept = in_valid & ready;
+  assign main_free = ~main_valid | out_ready;
+  assign main_load = main_free & (skid_valid | accept);
+  assign skid_load = ~main_free & accept;
+
+  // Track occupancy
+  assign main_valid_next = main_free ? (skid_valid | accept) : 1'b1;
+  assign skid_valid_next = ~main_free & (skid_valid | accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      main_valid <= main_valid_next;
+      skid_valid <= skid_valid_next;
+      ready <= ~skid_valid_next & in_enable_next;
+    end
+  end
+
+  // Load the data registers
+  dtc_icg u_main_icg (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  dtc_icg u_skid_icg (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
+
+  assign in_ready = ready;
+  assign out_valid = main_valid;
+  assign out_data = main_data;
+  assign empty = ~main_valid & ~skid_valid;
+
+endmodule
