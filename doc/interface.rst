@@ -196,8 +196,10 @@ request's data would be. Bits beyond the quad's values are 0. A write is posted 
 nothing.
 
 Read hits answer in at most 13 cycles, counted from the edge that accepts the request beat to
-the edge that accepts the response with ``dt_rsp_ready`` held at 1. The planned latency is 11
-cycles for the top row of slices and less for the lower ones. Hits sustain one request
+the edge that accepts the response with ``dt_rsp_ready`` held at 1. This is the latency of a hit
+that meets no other response on its way back. It is 11 cycles for the top row of slices and less
+for the lower ones, so in a sustained stream that mixes rows a response of a lower row can meet
+one of an upper row at a return merge, and one of them then waits there. Hits sustain one request
 beat per cycle, also when every beat goes to one slice.
 
 Tiles, footprint and slices
