@@ -542,4 +542,7 @@ clock skew and insertion delay  balanced        clock tree report of both levels
 Protocol models
 ---------------
 
-.. include:: protocol_models.rst
+The fill and eviction order on the L2 port and the slice's miss and replay were model-checked in
+Murphi before the RTL of the miss path was written. *Wold-DTC protocol models* gives the two
+models, their sizes, what they leave out, what they found and the decisions that the RTL
+follows; each of its counterexamples is a testbench case.
