@@ -157,14 +157,21 @@ The cell counts are estimates until the first synthesis of each level.
      - region hazard queue of four in-flight evictions
      - 500
    * - ``dtc_slice_out``
-     - two-entry response queue
-     - 1,200
+     - three-entry response queue (see below)
+     - 1,800
    * - ``dtc_slice_clock``
      - root clock gate and its enable
      - under 50
    * - total
      -
      - about 27,200
+
+The response queue has three entries, not the two of the first plan. A read that is issued in
+one cycle is pushed two edges later, and a pop that is seen through a register frees its entry
+a cycle after that, so each entry serves one read in three cycles. With two entries the tag
+stage had to look at ``rsp_ready`` in the same cycle, and that path missed the period by 129 ps
+at the first placement. With three, ``rsp_ready`` reaches only the queue's pointer and count
+flops, and ``rsp_valid`` comes straight from a register.
 
 .. list-table:: Top units
    :header-rows: 1

@@ -162,26 +162,32 @@ module dtc_tag
   assign fill_line.rate = head_rate;
   assign fill_line.tag = head_tag;
 
-  for (genvar s = 0; s < SETS; s++) begin : g_set
-    for (genvar w = 0; w < 4; w++) begin : g_line
-      logic  line_load;
-      logic  line_clk;
-      line_t line_held;
+  // Gate the lines of a way together. Only a fill loads them, one line at a time, and a gate per
+  // line would give the simulator a clock per line.
+  for (genvar w = 0; w < 4; w++) begin : g_way_lines
+    logic  way_load;
+    logic  way_clk;
+    line_t way_lines [SETS];
 
-      assign line_load = fill_write & (head_set == SET_BITS'(s)) & (line_way == 2'(w));
+    assign way_load = fill_write & (line_way == 2'(w));
 
-      dtc_icg u_gate (
-        .clk         (clk),
-        .enable      (line_load),
-        .test_enable (scan_en),
-        .gated_clk   (line_clk)
-      );
+    dtc_icg u_gate (
+      .clk         (clk),
+      .enable      (way_load),
+      .test_enable (scan_en),
+      .gated_clk   (way_clk)
+    );
 
-      always_ff @(posedge line_clk) begin
-        line_held <= fill_line;
+    always_ff @(posedge way_clk) begin
+      for (int s = 0; s < SETS; s++) begin
+        if (head_set == SET_BITS'(s)) begin
+          way_lines[s] <= fill_line;
+        end
       end
+    end
 
-      assign lines[s][w] = line_held;
+    for (genvar s = 0; s < SETS; s++) begin : g_line
+      assign lines[s][w] = way_lines[s];
     end
   end
 
