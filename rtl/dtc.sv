@@ -179,6 +179,7 @@ module dtc
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .rsp_valid    (slice_rsp_valid),
+    .slice_idle   (slice_idle),
     .rsp_data     (slice_rsp_data),
     .rsp_tag      (slice_rsp_tag),
     .rsp_ready    (slice_rsp_ready),

@@ -94,7 +94,7 @@ module dtc_l2_port
   logic         [BEAT_BITS-1:0]    lower_trunk_data;
   logic         [BEAT_BITS-1:0]    upper_source [5];
   logic         [4:0]              upper_valid_in;
-  logic         [4:0]              upper_predict;
+  logic         [4:0]              upper_hint;
   logic         [4:0]              upper_ready;
   logic                            head_valid;
   logic                            head_valid_next_unused;
@@ -260,7 +260,7 @@ module dtc_l2_port
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   (wr_valid[3:0]),
-    .source_predict (wr_valid[3:0]),
+    .source_hint    (wr_valid[3:0]),
     .source_data    (lower_source),
     .source_ready   (wr_ready[3:0]),
     .out_valid      (lower_trunk_valid),
@@ -275,13 +275,14 @@ module dtc_l2_port
     assign upper_source[slice+1] = wr_beat[slice+4];
   end
   assign upper_valid_in = {wr_valid[7:4], lower_trunk_valid};
-  assign upper_predict = {wr_valid[7:4], lower_trunk_valid_next};
+  assign upper_hint = {wr_valid[7:4], lower_trunk_valid_next};
 
   dtc_merge #(
     .WIDTH    (BEAT_BITS),
     .SOURCES  (5),
     .SLOTS    (8),
     .SCHEDULE (32'h4030_2010),
+    .EXACT    (5'b00001),
     .LOCK     (1'b1),
     .LAST_BIT (LAST_BIT)
   ) u_upper_trunk (
@@ -289,7 +290,7 @@ module dtc_l2_port
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   (upper_valid_in),
-    .source_predict (upper_predict),
+    .source_hint    (upper_hint),
     .source_data    (upper_source),
     .source_ready   (upper_ready),
     .out_valid      (head_valid),

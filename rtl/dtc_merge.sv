@@ -4,6 +4,7 @@ module dtc_merge #(
   parameter int              SOURCES = 2,
   parameter int              SLOTS = 2,
   parameter logic [4*SLOTS-1:0] SCHEDULE = 8'h10,
+  parameter logic [SOURCES-1:0] EXACT = '0,
   parameter bit              LOCK = 1'b0,
   parameter int              LAST_BIT = 0
 ) (
@@ -11,7 +12,7 @@ module dtc_merge #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [SOURCES-1:0] source_valid,
-  input  logic [SOURCES-1:0] source_predict,
+  input  logic [SOURCES-1:0] source_hint,
   input  logic [WIDTH-1:0] source_data [SOURCES],
   output logic [SOURCES-1:0] source_ready,
   output logic             out_valid,
@@ -24,6 +25,8 @@ module dtc_merge #(
   localparam int SOURCE_BITS = (SOURCES > 1) ? $clog2(SOURCES) : 1;
 
   logic [SOURCES-1:0]     grant;
+  logic [SOURCES-1:0]     certain;
+  logic [SOURCES-1:0]     demand;
   logic [SOURCES-1:0]     grant_next;
   logic [SLOT_BITS-1:0]   pointer;
   logic [SLOT_BITS-1:0]   pick;
@@ -60,7 +63,14 @@ module dtc_merge #(
   assign has_entry_next = take | (has_entry & ~(pop & room));
   assign room_next = pop | (room & ~(take & has_entry));
 
-  // Pick the next slot of the schedule whose source will have a beat
+  // Aim the grant at a beat that is sure to be there
+  // A beat not taken at this edge is still there in the next cycle, and a trunk buffer's hint is
+  // its exact next valid. Only when no beat is sure does the grant go to a source whose hint says
+  // that it may produce one, so that a beat reaching an idle merge moves at once.
+  assign certain = (source_valid & ~grant) | (source_hint & EXACT);
+  assign demand = (|certain) ? certain : source_hint;
+
+  // Pick the next slot of the schedule whose source is in demand
   always_comb begin
     found = 1'b0;
     pick = pointer;
@@ -71,7 +81,7 @@ module dtc_merge #(
       slot = pointer + SLOT_BITS'(step);
       slot_source = SCHEDULE[4*slot +: 4];
       for (int source = 0; source < SOURCES; source++) begin
-        if (!found && slot_source == 4'(source) && source_predict[source]) begin
+        if (!found && slot_source == 4'(source) && demand[source]) begin
           found = 1'b1;
           pick = slot;
           pick_source = SOURCE_BITS'(source);

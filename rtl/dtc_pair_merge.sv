@@ -6,6 +6,7 @@ module dtc_pair_merge #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [1:0]       source_valid,
+  input  logic [1:0]       source_hint,
   input  logic [WIDTH-1:0] source_data [2],
   output logic [1:0]       source_ready,
   output logic             out_valid,
@@ -24,6 +25,8 @@ module dtc_pair_merge #(
   logic [1:0]       count_next;
   logic             prefer_second;
   logic             choose_second;
+  logic [1:0]       certain;
+  logic [1:0]       demand;
   logic             write_pointer;
   logic             read_pointer;
   logic             second_slot;
@@ -41,7 +44,11 @@ module dtc_pair_merge #(
   assign count_next = count + {1'b0, take[0]} + {1'b0, take[1]} - {1'b0, pop};
 
   // Grant both while the buffer will be empty, else one in turn
-  assign choose_second = (source_valid == 2'b10) | ((source_valid != 2'b01) & prefer_second);
+  // A single grant goes to a beat that was not taken at this edge, and failing that to a source
+  // that may produce one.
+  assign certain = source_valid & ~grant;
+  assign demand = (|certain) ? certain : source_hint;
+  assign choose_second = (demand == 2'b10) | ((demand != 2'b01) & prefer_second);
 
   always_comb begin
     case (count_next)

@@ -6,6 +6,7 @@ module dtc_ret
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic [SLICES-1:0]    rsp_valid,
+  input  logic [SLICES-1:0]    slice_idle,
   input  logic [511:0]         rsp_data [SLICES],
   input  logic [RTAG_BITS-1:0] rsp_tag [SLICES],
   output logic [SLICES-1:0]    rsp_ready,
@@ -26,14 +27,14 @@ module dtc_ret
   logic             north_ready;
 
   logic [WIDTH-1:0] middle_source [3];
-  logic [2:0]       middle_predict;
+  logic [2:0]       middle_hint;
   logic [2:0]       middle_ready;
   logic             middle_valid;
   logic             middle_valid_next;
   logic [WIDTH-1:0] middle_data;
 
   logic [WIDTH-1:0] south_source [5];
-  logic [4:0]       south_predict;
+  logic [4:0]       south_hint;
   logic [4:0]       south_valid;
   logic [4:0]       south_ready;
   logic [WIDTH-1:0] south_data;
@@ -54,6 +55,7 @@ module dtc_ret
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   (rsp_valid[7:6]),
+    .source_hint    (~slice_idle[7:6]),
     .source_data    (north_source),
     .source_ready   (rsp_ready[7:6]),
     .out_valid      (north_valid),
@@ -66,19 +68,20 @@ module dtc_ret
   assign middle_source[0] = north_data;
   assign middle_source[1] = beat[4];
   assign middle_source[2] = beat[5];
-  assign middle_predict = {rsp_valid[5:4], north_valid_next};
+  assign middle_hint = {~slice_idle[5:4], north_valid_next};
 
   dtc_merge #(
     .WIDTH    (WIDTH),
     .SOURCES  (3),
     .SLOTS    (4),
-    .SCHEDULE (16'h2010)
+    .SCHEDULE (16'h2010),
+    .EXACT    (3'b001)
   ) u_middle (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   ({rsp_valid[5:4], north_valid}),
-    .source_predict (middle_predict),
+    .source_hint    (middle_hint),
     .source_data    (middle_source),
     .source_ready   (middle_ready),
     .out_valid      (middle_valid),
@@ -96,19 +99,20 @@ module dtc_ret
     assign south_source[slice+1] = beat[slice];
   end
   assign south_valid = {rsp_valid[3:0], middle_valid};
-  assign south_predict = {rsp_valid[3:0], middle_valid_next};
+  assign south_hint = {~slice_idle[3:0], middle_valid_next};
 
   dtc_merge #(
     .WIDTH    (WIDTH),
     .SOURCES  (5),
     .SLOTS    (8),
-    .SCHEDULE (32'h4030_2010)
+    .SCHEDULE (32'h4030_2010),
+    .EXACT    (5'b00001)
   ) u_south (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   (south_valid),
-    .source_predict (south_predict),
+    .source_hint    (south_hint),
     .source_data    (south_source),
     .source_ready   (south_ready),
     .out_valid      (dt_rsp_valid),
