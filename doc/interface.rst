@@ -522,7 +522,8 @@ Slice partition ports
    * - ``idle``
      - out
      - 1
-     - nothing queued, in flight, in the miss engine or in the hazard queue
+     - nothing queued, in flight, in the miss engine or in the hazard queue; 0 from the cycle
+       after a request is taken at the latest, so the top aims its response grant by it
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 16, 16
