@@ -73,7 +73,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/dtc.mk",
+    "config": "flow/dtc.cfg",
     "sdc": [
       "constraints/dtc.sdc"
     ]

@@ -1,0 +1,16 @@
+# dtc_slice, layout flow (ps, fF)
+
+# Read the functional constraints
+source constraints/dtc_slice.sdc
+
+# Free the scan enable
+# Layout times scan_en as a plain input, so that the scan paths from QN to
+# SI get hold repair at the functional clock; sign-off holds it per mode.
+unset_case_analysis [get_ports scan_en]
+
+# Time the scan enable at the shift clock
+# scan_en only changes in shift, whose clock is 10 ns, so its tree gets 11
+# core periods for setup and keeps the hold check of the same edge. The
+# shift constraints time these paths at 10 ns for sign-off.
+set_multicycle_path -setup 11 -from [get_ports scan_en]
+set_multicycle_path -hold 10 -from [get_ports scan_en]

@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Floorplan check against a bad input."""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def run_check(case):
+    command = [sys.executable, os.path.join(ROOT, "flow", "check_floorplan.py"), "--level", "dtc_slice",
+               "--def", os.path.join(CASES, case + ".def"),
+               "--chains", os.path.join(CASES, case + "_chains.txt"), "--project", ROOT]
+    return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+
+
+def test_bad_floorplan_fails():
+    result = run_check("slice_bad_floorplan")
+    failed = {line[6:28].strip() for line in result.stdout.splitlines() if line.startswith("FAIL")}
+    expected = {"macro orientation", "pin side", "scan chain count"}
+    assert result.returncode == 1, "the check passed a bad floorplan"
+    assert failed == expected, "failed items %s, expected %s" % (sorted(failed), sorted(expected))
+
+
+def main():
+    tests = [test_bad_floorplan_fails]
+    passed = failed = 0
+    for test in tests:
+        try:
+            test()
+            print("PASS  %s" % test.__name__)
+            passed += 1
+        except AssertionError as error:
+            print("FAIL  %s: %s" % (test.__name__, error))
+            failed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
