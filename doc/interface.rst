@@ -523,7 +523,8 @@ Slice partition ports
      - out
      - 1
      - nothing queued, in flight, in the miss engine or in the hazard queue; 0 from the cycle
-       after a request is taken at the latest, so the top aims its response grant by it
+       after a request is taken at the latest, and at least two cycles before the first
+       ``rsp_valid`` that the request causes; the top aims its response grants by it
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 16, 16

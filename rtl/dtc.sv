@@ -55,6 +55,8 @@ module dtc
   logic [63:0]             port_header;
   logic [511:0]            port_data;
   logic                    port_last;
+  logic [2:0]              port_slice;
+  logic [9:0]              port_shape;
   logic                    port_empty;
   logic                    issue_valid;
   logic [2:0]              issue_slice;
@@ -132,6 +134,8 @@ module dtc
     .out_header    (port_header),
     .out_data      (port_data),
     .out_last      (port_last),
+    .out_slice     (port_slice),
+    .out_shape     (port_shape),
     .empty         (port_empty)
   );
 
@@ -144,6 +148,8 @@ module dtc
     .in_header      (port_header),
     .in_data        (port_data),
     .in_last        (port_last),
+    .in_slice       (port_slice),
+    .in_shape       (port_shape),
     .surface_format (surface_format),
     .surface_enable (surface_enable),
     .req_credit     (slice_req_credit),

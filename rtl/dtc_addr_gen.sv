@@ -10,6 +10,8 @@ module dtc_addr_gen
   input  logic [63:0]         in_header,
   input  logic [511:0]        in_data,
   input  logic                in_last,
+  input  logic [2:0]          in_slice,
+  input  logic [9:0]          in_shape,
   input  logic [1:0]          surface_format [SURFACES],
   input  logic [SURFACES-1:0] surface_enable,
   input  logic [SLICES-1:0]   req_credit,
@@ -30,10 +32,17 @@ module dtc_addr_gen
   logic [1:0]           rate;
   logic                 op;
   logic [31:0]          coverage;
+  logic                 shape_last;
+  logic                 shape_op;
+  logic [1:0]           shape_rate;
+  logic [1:0]           shape_samples;
+  logic [1:0]           shape_y;
+  logic [1:0]           shape_x;
+  logic [1:0]           tile_width_log;
+  logic [1:0]           tile_height_log;
   logic                 beat;
-  logic [10:0]          tile_x;
+  logic [7:0]           tile_column;
   logic [11:0]          tile_y;
-  logic [TILE_BITS-1:0] tile;
   logic [TAG_BITS-1:0]  tag;
   logic [SET_BITS-1:0]  set;
   logic [2:0]           slice;
@@ -68,12 +77,15 @@ module dtc_addr_gen
   assign op = in_header[HDR_OP];
   assign coverage = in_header[HDR_COVERAGE +: 32];
 
+  // Unpack the copy of the fields that place the quad
+  assign {shape_last, shape_op, shape_rate, shape_samples, shape_y, shape_x} = in_shape;
+
   // Mark the second beat of an 8x quad, which holds values 16 to 31
-  assign beat = (samples == SAMPLES_8X) & in_last;
+  assign beat = (shape_samples == SAMPLES_8X) & shape_last;
 
   // Size the tile in quads, as powers of two
   always_comb begin
-    case (samples)
+    case (shape_samples)
       SAMPLES_1X: begin
         quad_width_log = 2'd2;
         quad_height_log = 2'd2;
@@ -93,12 +105,32 @@ module dtc_addr_gen
     endcase
   end
 
-  // Form the tile address and pick the slice
-  assign tile_x = 11'(x >> quad_width_log);
-  assign tile_y = y >> quad_height_log;
-  assign tile = {tile_y, tile_x};
-  assign tag = tile[TILE_BITS-1:3];
-  assign slice = tile[2:0];
+  always_comb begin
+    case (samples)
+      SAMPLES_1X: begin
+        tile_width_log = 2'd2;
+        tile_height_log = 2'd2;
+      end
+      SAMPLES_2X: begin
+        tile_width_log = 2'd2;
+        tile_height_log = 2'd1;
+      end
+      SAMPLES_4X: begin
+        tile_width_log = 2'd1;
+        tile_height_log = 2'd1;
+      end
+      default: begin
+        tile_width_log = 2'd1;
+        tile_height_log = 2'd0;
+      end
+    endcase
+  end
+
+  // Form the tag from the tile address {y, x}; the port has picked the slice from x[4:1]
+  assign tile_column = 8'(x >> (3'd3 + {1'b0, tile_width_log}));
+  assign tile_y = y >> tile_height_log;
+  assign tag = {tile_y, tile_column};
+  assign slice = in_slice;
 
   if (SETS == (1 << SET_BITS)) begin : g_set_bits
     assign set = tag[SET_BITS-1:0];
@@ -107,10 +139,10 @@ module dtc_addr_gen
   end
 
   // Number the quad within the tile, by blocks of one coarse quad
-  assign quad_x = {2'b00, x[1:0] & ~(2'b11 << quad_width_log)};
-  assign quad_y = {2'b00, y[1:0] & ~(2'b11 << quad_height_log)};
-  assign block_width_log = (rate == RATE_2X1) | (rate == RATE_2X2);
-  assign block_height_log = ((rate == RATE_1X2) | (rate == RATE_2X2)) & (quad_height_log != 2'd0);
+  assign quad_x = {2'b00, shape_x & ~(2'b11 << quad_width_log)};
+  assign quad_y = {2'b00, shape_y & ~(2'b11 << quad_height_log)};
+  assign block_width_log = (shape_rate == RATE_2X1) | (shape_rate == RATE_2X2);
+  assign block_height_log = ((shape_rate == RATE_1X2) | (shape_rate == RATE_2X2)) & (quad_height_log != 2'd0);
   assign block_row = quad_y >> block_height_log;
   assign block_column = quad_x >> block_width_log;
   assign block = (block_row << (quad_width_log - {1'b0, block_width_log})) + block_column;
@@ -120,7 +152,7 @@ module dtc_addr_gen
 
   // Place the beat's first lane group in the line as {row, lane}
   always_comb begin
-    case (samples)
+    case (shape_samples)
       SAMPLES_1X: cache_group = quad;
       SAMPLES_2X: cache_group = {quad[2:0], 1'b0};
       SAMPLES_4X: cache_group = {quad[1:0], 2'b00};
@@ -130,7 +162,7 @@ module dtc_addr_gen
 
   // Enable the lanes that the write covers
   always_comb begin
-    case (samples)
+    case (shape_samples)
       SAMPLES_1X: group_count_mask = 4'b0001;
       SAMPLES_2X: group_count_mask = 4'b0011;
       default: group_count_mask = 4'b1111;
@@ -140,7 +172,7 @@ module dtc_addr_gen
   assign beat_coverage = beat ? coverage[31:16] : coverage[15:0];
 
   for (genvar group = 0; group < 4; group++) begin : g_group
-    assign group_write[group] = (op == OP_WRITE) & group_count_mask[group] & (|beat_coverage[4*group +: 4]);
+    assign group_write[group] = (shape_op == OP_WRITE) & group_count_mask[group] & (|beat_coverage[4*group +: 4]);
   end
 
   assign lane_write = group_write << cache_group[1:0];

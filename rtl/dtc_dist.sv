@@ -25,6 +25,8 @@ module dtc_dist
   logic        trunk_load;
   logic        trunk_clk;
   logic [1:0]  row_valid [4];
+  logic [1:0]  row_wake [4];
+  logic        pending;
   logic [1:0]  row_valid_next [4];
   logic [3:0]  row_load;
   logic [3:0]  row_clk;
@@ -67,9 +69,11 @@ module dtc_dist
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         row_valid[row] <= '0;
+        row_wake[row] <= '0;
         row_flush_req[row] <= 1'b0;
       end else begin
         row_valid[row] <= row_valid_next[row];
+        row_wake[row] <= row_valid_next[row];
         row_flush_req[row] <= flush_req;
       end
     end
@@ -105,12 +109,24 @@ module dtc_dist
     assign row_data[row] = data;
 
     assign req_valid[2*row +: 2] = row_valid[row];
+
+    // Open the slice's root gate for the edge that takes its request
+    // wake has its own flops beside the row, so that the gate's pin and req_valid each drive
+    // one load.
+    assign wake[2*row +: 2] = row_wake[row];
   end
 
-  // Open the slice's root gate for the edge that takes its request
-  assign wake = req_valid;
+  // Track requests on their way to the rows
+  // The flag is set for every request that the trunk or a row register will hold after this
+  // edge, so that the row registers stay beside their rows and carry no load to the south band.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= in_valid | (|trunk_valid);
+    end
+  end
 
-  assign empty = (trunk_valid == '0) & (row_valid[0] == '0) & (row_valid[1] == '0)
-               & (row_valid[2] == '0) & (row_valid[3] == '0);
+  assign empty = ~pending;
 
 endmodule

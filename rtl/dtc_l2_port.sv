@@ -68,9 +68,6 @@ module dtc_l2_port
   logic                            lower_clk;
   logic                            address_start;
   logic                            address_owner;
-  logic         [2:0]              address_surface;
-  logic         [TAG_BITS-1:0]     address_tag;
-  logic         [2:0]              address_slice;
   logic                            address_done;
   logic                            address_done_owner;
   logic         [31:0]             address;
@@ -90,7 +87,9 @@ module dtc_l2_port
   logic         [BEAT_BITS-1:0]    wr_beat [SLICES];
   logic         [BEAT_BITS-1:0]    lower_source [4];
   logic                            lower_trunk_valid;
-  logic                            lower_trunk_valid_next;
+  logic                            lower_trunk_full;
+  logic                            lower_trunk_expect;
+  logic                            lower_trunk_valid_next_unused;
   logic         [BEAT_BITS-1:0]    lower_trunk_data;
   logic         [BEAT_BITS-1:0]    upper_source [5];
   logic         [4:0]              upper_valid_in;
@@ -98,6 +97,7 @@ module dtc_l2_port
   logic         [4:0]              upper_ready;
   logic                            head_valid;
   logic                            head_valid_next_unused;
+  logic                            head_full_unused;
   logic                            head_ready;
   logic         [BEAT_BITS-1:0]    head;
   write_state_t                    write_state;
@@ -226,7 +226,8 @@ module dtc_l2_port
   assign rreq_push = address_done & (address_done_owner == OWNER_READ);
 
   dtc_obuf #(
-    .WIDTH (35)
+    .WIDTH (35),
+    .LOADS (16)
   ) u_rreq_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -244,6 +245,7 @@ module dtc_l2_port
   end
 
   // Merge rows 0 and 1 beside row 1, burst by burst
+  // The slices give no hint, so a slice's first beat is picked once it has waited a cycle.
   for (genvar slice = 0; slice < 4; slice++) begin : g_lower_source
     assign lower_source[slice] = wr_beat[slice];
   end
@@ -260,11 +262,14 @@ module dtc_l2_port
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   (wr_valid[3:0]),
-    .source_hint    (wr_valid[3:0]),
+    .source_hint    (4'b0000),
+    .source_full    (4'b0000),
+    .source_valid_next (4'b0000),
     .source_data    (lower_source),
     .source_ready   (wr_ready[3:0]),
     .out_valid      (lower_trunk_valid),
-    .out_valid_next (lower_trunk_valid_next),
+    .out_valid_next (lower_trunk_valid_next_unused),
+    .out_full       (lower_trunk_full),
     .out_ready      (upper_ready[0]),
     .out_data       (lower_trunk_data)
   );
@@ -275,14 +280,16 @@ module dtc_l2_port
     assign upper_source[slice+1] = wr_beat[slice+4];
   end
   assign upper_valid_in = {wr_valid[7:4], lower_trunk_valid};
-  assign upper_hint = {wr_valid[7:4], lower_trunk_valid_next};
+  // The lower trunk may take a beat whenever it has granted one
+  assign lower_trunk_expect = |wr_ready[3:0];
+  assign upper_hint = {4'b0000, lower_trunk_expect};
 
   dtc_merge #(
     .WIDTH    (BEAT_BITS),
     .SOURCES  (5),
     .SLOTS    (8),
     .SCHEDULE (32'h4030_2010),
-    .EXACT    (5'b00001),
+    .TRUNK    (5'b00001),
     .LOCK     (1'b1),
     .LAST_BIT (LAST_BIT)
   ) u_upper_trunk (
@@ -291,10 +298,13 @@ module dtc_l2_port
     .scan_en        (scan_en),
     .source_valid   (upper_valid_in),
     .source_hint    (upper_hint),
+    .source_full    ({4'b0000, lower_trunk_full}),
+    .source_valid_next (5'b00000),
     .source_data    (upper_source),
     .source_ready   (upper_ready),
     .out_valid      (head_valid),
     .out_valid_next (head_valid_next_unused),
+    .out_full       (head_full_unused),
     .out_ready      (head_ready),
     .out_data       (head)
   );
@@ -343,7 +353,8 @@ module dtc_l2_port
   end
 
   dtc_obuf #(
-    .WIDTH (PIN_BITS)
+    .WIDTH (PIN_BITS),
+    .LOADS (16)
   ) u_wr_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -374,9 +385,6 @@ module dtc_l2_port
   // Share the address unit; fills go first
   assign address_start = read_wants | write_wants;
   assign address_owner = read_wants ? OWNER_READ : OWNER_WRITE;
-  assign address_surface = read_wants ? request_tile[L2_TILE_BITS-1 -: 3] : head[BEAT_BITS-4 -: 3];
-  assign address_tag = read_wants ? request_tile[TAG_BITS-1:0] : head[LAST_BIT+1 +: TAG_BITS];
-  assign address_slice = read_wants ? request_slice : head[BEAT_BITS-1 -: 3];
 
   dtc_line_addr u_line_addr (
     .clk           (clk),
@@ -384,9 +392,12 @@ module dtc_l2_port
     .scan_en       (scan_en),
     .start         (address_start),
     .start_owner   (address_owner),
-    .surface       (address_surface),
-    .tag           (address_tag),
-    .slice         (address_slice),
+    .read_surface  (request_tile[L2_TILE_BITS-1 -: 3]),
+    .read_tag      (request_tile[TAG_BITS-1:0]),
+    .read_slice    (request_slice),
+    .write_surface (head[BEAT_BITS-4 -: 3]),
+    .write_tag     (head[LAST_BIT+1 +: TAG_BITS]),
+    .write_slice   (head[BEAT_BITS-1 -: 3]),
     .surface_base  (surface_base),
     .surface_pitch (surface_pitch),
     .done          (address_done),

@@ -7,9 +7,12 @@ module dtc_line_addr
   input  logic                scan_en,
   input  logic                start,
   input  logic                start_owner,
-  input  logic [2:0]          surface,
-  input  logic [TAG_BITS-1:0] tag,
-  input  logic [2:0]          slice,
+  input  logic [2:0]          read_surface,
+  input  logic [TAG_BITS-1:0] read_tag,
+  input  logic [2:0]          read_slice,
+  input  logic [2:0]          write_surface,
+  input  logic [TAG_BITS-1:0] write_tag,
+  input  logic [2:0]          write_slice,
   input  logic [31:0]         surface_base [SURFACES],
   input  logic [11:0]         surface_pitch [SURFACES],
   output logic                done,
@@ -17,38 +20,60 @@ module dtc_line_addr
   output logic [31:0]         address
 );
 
-  logic        select_valid;
-  logic        product_valid;
-  logic [1:0]  owner;
-  logic [31:0] select_base;
-  logic [11:0] select_pitch;
-  logic [11:0] select_y;
-  logic [10:0] select_x;
-  logic [31:0] product_base;
-  logic [23:0] product;
-  logic [10:0] product_x;
-  logic        select_clk;
-  logic        product_clk;
-  logic        address_clk;
+  localparam logic OWNER_READ = 1'b0;
+  localparam int   PARTS = 4;
+  localparam int   PART_BITS = 12 / PARTS;
+
+  logic                     select_valid;
+  logic                     partial_valid;
+  logic                     product_valid;
+  logic [2:0]               owner;
+  logic [31:0]              read_base;
+  logic [11:0]              read_pitch;
+  logic [31:0]              write_base;
+  logic [11:0]              write_pitch;
+  logic [31:0]              select_base;
+  logic [11:0]              select_pitch;
+  logic [11:0]              select_y;
+  logic [10:0]              select_x;
+  logic [31:0]              partial_base;
+  logic [10:0]              partial_x;
+  logic [12+PART_BITS-1:0]  partial [PARTS];
+  logic [23:0]              product_sum;
+  logic [23:0]              product;
+  logic [31:0]              offset;
+  logic                     select_clk;
+  logic                     partial_clk;
+  logic                     product_clk;
+  logic                     address_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
       done <= 1'b0;
     end else begin
       select_valid <= start;
-      product_valid <= select_valid;
+      partial_valid <= select_valid;
+      product_valid <= partial_valid;
       done <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    owner <= {owner[0], start_owner};
-    done_owner <= owner[1];
+    owner <= {owner[1:0], start_owner};
+    done_owner <= owner[2];
   end
 
   // Select the descriptor and split the tile {tag, slice}
+  // Both candidates look up their descriptor at once, so that the owner, which comes late from
+  // the two state machines, drives only the last mux.
+  assign read_base = surface_base[read_surface];
+  assign read_pitch = surface_pitch[read_surface];
+  assign write_base = surface_base[write_surface];
+  assign write_pitch = surface_pitch[write_surface];
+
   dtc_icg u_select_icg (
     .clk         (clk),
     .enable      (start),
@@ -57,27 +82,56 @@ module dtc_line_addr
   );
 
   always_ff @(posedge select_clk) begin
-    select_base <= surface_base[surface];
-    select_pitch <= surface_pitch[surface];
-    select_y <= tag[TAG_BITS-1 -: 12];
-    select_x <= {tag[7:0], slice};
+    if (start_owner == OWNER_READ) begin
+      select_base <= read_base;
+      select_pitch <= read_pitch;
+      select_y <= read_tag[TAG_BITS-1 -: 12];
+      select_x <= {read_tag[7:0], read_slice};
+    end else begin
+      select_base <= write_base;
+      select_pitch <= write_pitch;
+      select_y <= write_tag[TAG_BITS-1 -: 12];
+      select_x <= {write_tag[7:0], write_slice};
+    end
   end
 
-  // Multiply the tile row by the pitch
-  dtc_icg u_product_icg (
+  // Multiply the tile row by each three bits of the pitch
+  dtc_icg u_partial_icg (
     .clk         (clk),
     .enable      (select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      partial[part] <= select_y * select_pitch[part*PART_BITS +: PART_BITS];
+    end
+    partial_base <= select_base;
+    partial_x <= select_x;
+  end
+
+  // Sum the partial products, and the base and the column
+  always_comb begin
+    product_sum = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      product_sum = product_sum + (24'(partial[part]) << (part * PART_BITS));
+    end
+  end
+
+  dtc_icg u_product_icg (
+    .clk         (clk),
+    .enable      (partial_valid),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product <= select_y * select_pitch;
-    product_base <= select_base;
-    product_x <= select_x;
+    product <= product_sum;
+    offset <= partial_base + 32'(partial_x);
   end
 
-  // Add the base and the column
+  // Add the row offset
   dtc_icg u_address_icg (
     .clk         (clk),
     .enable      (product_valid),
@@ -86,7 +140,7 @@ module dtc_line_addr
   );
 
   always_ff @(posedge address_clk) begin
-    address <= product_base + 32'(product) + 32'(product_x);
+    address <= offset + 32'(product);
   end
 
 endmodule

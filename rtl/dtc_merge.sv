@@ -1,32 +1,49 @@
 // Weighted round-robin merge into a two-entry buffer
 module dtc_merge #(
-  parameter int              WIDTH = 8,
-  parameter int              SOURCES = 2,
-  parameter int              SLOTS = 2,
+  parameter int                 WIDTH = 8,
+  parameter int                 SOURCES = 2,
+  parameter int                 SLOTS = 2,
   parameter logic [4*SLOTS-1:0] SCHEDULE = 8'h10,
-  parameter logic [SOURCES-1:0] EXACT = '0,
-  parameter bit              LOCK = 1'b0,
-  parameter int              LAST_BIT = 0
+  parameter logic [SOURCES-1:0] TRUNK = '0,
+  parameter bit                 TRUNK_LATE = 1'b0,
+  parameter bit                 LOCK = 1'b0,
+  parameter int                 LAST_BIT = 0,
+  parameter int                 LOADS = 32
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [SOURCES-1:0] source_valid,
   input  logic [SOURCES-1:0] source_hint,
-  input  logic [WIDTH-1:0] source_data [SOURCES],
+  input  logic [SOURCES-1:0] source_full,
+  input  logic [SOURCES-1:0] source_valid_next,
+  input  logic [WIDTH-1:0]   source_data [SOURCES],
   output logic [SOURCES-1:0] source_ready,
-  output logic             out_valid,
-  output logic             out_valid_next,
-  input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic               out_valid,
+  output logic               out_valid_next,
+  output logic               out_full,
+  input  logic               out_ready,
+  output logic [WIDTH-1:0]   out_data
 );
 
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int SOURCE_BITS = (SOURCES > 1) ? $clog2(SOURCES) : 1;
+  localparam int COPIES = (WIDTH + LOADS - 1) / LOADS;
 
   logic [SOURCES-1:0]     grant;
+  logic [SOURCES-1:0]     select [COPIES];
+  logic [SOURCES-1:0]     waiting;
   logic [SOURCES-1:0]     certain;
   logic [SOURCES-1:0]     demand;
+  logic [SOURCES-1:0]     trunk_demand;
+  logic                   trunk_sure;
+  logic                   trunk_found;
+  logic [SLOT_BITS-1:0]   trunk_pick;
+  logic [SOURCE_BITS-1:0] trunk_pick_source;
+  logic                   spare_found;
+  logic [SLOT_BITS-1:0]   spare_pick;
+  logic [SOURCE_BITS-1:0] spare_pick_source;
+  logic [SOURCES-1:0]     select_next;
   logic [SOURCES-1:0]     grant_next;
   logic [SLOT_BITS-1:0]   pointer;
   logic [SLOT_BITS-1:0]   pick;
@@ -42,16 +59,23 @@ module dtc_merge #(
   logic                   room_next;
   logic                   write_pointer;
   logic                   read_pointer;
+  logic                   read_pointer_next;
+  logic [COPIES-1:0]      read_select;
   logic [WIDTH-1:0]       in_data;
   logic [1:0]             slot_load;
   logic [1:0]             slot_clk;
 
-  // Select the granted source by its registered grant
-  always_comb begin
-    in_data = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      if (grant[source]) begin
-        in_data = in_data | source_data[source];
+  // Select the granted source, a register copy for each group of bits
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_select
+    localparam int LOW = copy * LOADS;
+    localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+
+    always_comb begin
+      in_data[LOW +: BITS] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        if (select[copy][source]) begin
+          in_data[LOW +: BITS] = in_data[LOW +: BITS] | source_data[source][LOW +: BITS];
+        end
       end
     end
   end
@@ -64,31 +88,49 @@ module dtc_merge #(
   assign room_next = pop | (room & ~(take & has_entry));
 
   // Aim the grant at a beat that is sure to be there
-  // A beat not taken at this edge is still there in the next cycle, and a trunk buffer's hint is
-  // its exact next valid. Only when no beat is sure does the grant go to a source whose hint says
-  // that it may produce one, so that a beat reaching an idle merge moves at once.
-  assign certain = (source_valid & ~grant) | (source_hint & EXACT);
+  // A slice's valid enters the pick only through the waiting register, so that no slice pin
+  // reaches the round-robin pointer in the cycle that it crosses the spine. Only when no beat is
+  // sure does the grant go to a source whose hint says that it may produce one.
+  // A trunk buffer's beat is sure when the buffer is full, or keeps an entry that is not popped
+  // now, both from registers of the stage below. With TRUNK_LATE the buffer's own next valid says
+  // it instead; that comes late, so the pick is made both ways and it only chooses between them.
+  assign certain = (waiting & ~grant & ~TRUNK)
+                 | (((source_valid & ~grant) | source_full) & TRUNK & {SOURCES{~TRUNK_LATE}});
+  assign trunk_demand = certain | TRUNK;
   assign demand = (|certain) ? certain : source_hint;
 
   // Pick the next slot of the schedule whose source is in demand
   always_comb begin
-    found = 1'b0;
-    pick = pointer;
-    pick_source = '0;
+    spare_found = 1'b0;
+    spare_pick = pointer;
+    spare_pick_source = '0;
+    trunk_found = 1'b0;
+    trunk_pick = pointer;
+    trunk_pick_source = '0;
     for (int step = 0; step < SLOTS; step++) begin
       logic [SLOT_BITS-1:0] slot;
       logic [3:0]           slot_source;
       slot = pointer + SLOT_BITS'(step);
       slot_source = SCHEDULE[4*slot +: 4];
       for (int source = 0; source < SOURCES; source++) begin
-        if (!found && slot_source == 4'(source) && demand[source]) begin
-          found = 1'b1;
-          pick = slot;
-          pick_source = SOURCE_BITS'(source);
+        if (!spare_found && slot_source == 4'(source) && demand[source]) begin
+          spare_found = 1'b1;
+          spare_pick = slot;
+          spare_pick_source = SOURCE_BITS'(source);
+        end
+        if (!trunk_found && slot_source == 4'(source) && trunk_demand[source]) begin
+          trunk_found = 1'b1;
+          trunk_pick = slot;
+          trunk_pick_source = SOURCE_BITS'(source);
         end
       end
     end
   end
+
+  assign trunk_sure = |(source_valid_next & TRUNK);
+  assign found = trunk_sure ? trunk_found : spare_found;
+  assign pick = trunk_sure ? trunk_pick : spare_pick;
+  assign pick_source = trunk_sure ? trunk_pick_source : spare_pick_source;
 
   // Hold a burst's source until its last beat
   if (LOCK) begin : g_lock
@@ -122,16 +164,19 @@ module dtc_merge #(
     assign lock_source_next = '0;
   end
 
-  // Grant for the next cycle
+  // Grant for the next cycle; the data selects follow the pick whether or not there is room
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
       if (locked_next) begin
-        grant_next[source] = room_next & (lock_source_next == SOURCE_BITS'(source));
+        select_next[source] = lock_source_next == SOURCE_BITS'(source);
       end else begin
-        grant_next[source] = room_next & found & (pick_source == SOURCE_BITS'(source));
+        select_next[source] = found & (pick_source == SOURCE_BITS'(source));
       end
     end
   end
+
+  assign grant_next = room_next ? select_next : '0;
+  assign read_pointer_next = read_pointer ^ pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,6 +184,7 @@ module dtc_merge #(
       pointer <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      read_select <= '0;
       has_entry <= 1'b0;
       room <= 1'b1;
     end else begin
@@ -147,9 +193,35 @@ module dtc_merge #(
         pointer <= pick + SLOT_BITS'(1);
       end
       write_pointer <= write_pointer ^ take;
-      read_pointer <= read_pointer ^ pop;
+      read_pointer <= read_pointer_next;
+      read_select <= {COPIES{read_pointer_next}};
       has_entry <= has_entry_next;
       room <= room_next;
+    end
+  end
+
+  // Note each slice beat that was not taken
+  for (genvar source = 0; source < SOURCES; source++) begin : g_waiting
+    if (TRUNK[source]) begin : g_trunk
+      assign waiting[source] = 1'b0;
+    end else begin : g_slice
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          waiting[source] <= 1'b0;
+        end else begin
+          waiting[source] <= source_valid[source] & ~grant[source];
+        end
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_select_register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select[copy] <= '0;
+      end else begin
+        select[copy] <= select_next;
+      end
     end
   end
 
@@ -171,9 +243,17 @@ module dtc_merge #(
     end
   end
 
+  // Drive the output through a 2:1 mux, one select copy for each group of bits
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_out
+    localparam int LOW = copy * LOADS;
+    localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+
+    assign out_data[LOW +: BITS] = read_select[copy] ? g_slot[1].data[LOW +: BITS] : g_slot[0].data[LOW +: BITS];
+  end
+
   assign source_ready = grant;
   assign out_valid = has_entry;
   assign out_valid_next = has_entry_next;
-  assign out_data = read_pointer ? g_slot[1].data : g_slot[0].data;
+  assign out_full = ~room;
 
 endmodule

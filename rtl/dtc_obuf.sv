@@ -1,6 +1,7 @@
 // Two-entry output buffer
 module dtc_obuf #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int LOADS = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,6 +14,8 @@ module dtc_obuf #(
   output logic [WIDTH-1:0] out_data
 );
 
+  localparam int COPIES = (WIDTH + LOADS - 1) / LOADS;
+
   logic             write_pointer;
   logic             read_pointer;
   logic             has_entry;
@@ -21,21 +24,26 @@ module dtc_obuf #(
   logic             pop;
   logic [1:0]       slot_load;
   logic [1:0]       slot_clk;
+  logic [COPIES-1:0] read_select;
 
   // Take and give beats
   assign push = in_valid & room;
   assign pop = has_entry & out_ready;
 
   // Update pointers and count
+  // out_ready reaches only these flops. The read pointer has a copy for each group of output
+  // bits, so that no copy drives more than LOADS mux selects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      read_select <= '0;
       has_entry <= 1'b0;
       room <= 1'b1;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
+      read_select <= {COPIES{read_pointer ^ pop}};
       has_entry <= push | (has_entry & ~(pop & room));
       room <= pop | (room & ~(push & has_entry));
     end
@@ -59,8 +67,15 @@ module dtc_obuf #(
     end
   end
 
+  // Drive the pins through a 2:1 mux
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_out
+    localparam int LOW = copy * LOADS;
+    localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+
+    assign out_data[LOW +: BITS] = read_select[copy] ? g_slot[1].data[LOW +: BITS] : g_slot[0].data[LOW +: BITS];
+  end
+
   assign in_ready = room;
   assign out_valid = has_entry;
-  assign out_data = read_pointer ? g_slot[1].data : g_slot[0].data;
 
 endmodule

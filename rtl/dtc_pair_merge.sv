@@ -1,6 +1,7 @@
 // Merge of two slices into a two-entry buffer
 module dtc_pair_merge #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int LOADS = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,6 +15,8 @@ module dtc_pair_merge #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
+
+  localparam int COPIES = (WIDTH + LOADS - 1) / LOADS;
 
   logic [1:0]       grant;
   logic [1:0]       grant_next;
@@ -33,8 +36,9 @@ module dtc_pair_merge #(
   logic             write_pointer_next;
   logic             read_pointer_next;
   logic [1:0]       slot_load;
-  logic [1:0]       slot_take_first;
   logic [1:0]       slot_clk;
+  logic [COPIES-1:0] first_select [2];
+  logic [COPIES-1:0] read_select;
 
   assign take = grant & source_valid;
   assign pop = has_entry & out_ready;
@@ -73,6 +77,9 @@ module dtc_pair_merge #(
       read_pointer <= 1'b0;
       has_entry <= 1'b0;
       room <= 1'b1;
+      first_select[0] <= '0;
+      first_select[1] <= '0;
+      read_select <= '0;
     end else begin
       grant <= grant_next;
       if (count_next == 2'd1) begin
@@ -82,15 +89,25 @@ module dtc_pair_merge #(
       read_pointer <= read_pointer_next;
       has_entry <= count_next != 2'd0;
       room <= count_next != 2'd2;
+      first_select[0] <= {COPIES{grant_next[0] & ~write_pointer_next}};
+      first_select[1] <= {COPIES{grant_next[0] & write_pointer_next}};
+      read_select <= {COPIES{read_pointer_next}};
     end
   end
 
-  // Load the slots
+  // Load the slots; each group of bits has its own copy of the registered selects
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic [WIDTH-1:0] data;
+    logic [WIDTH-1:0] data_next;
 
-    assign slot_take_first[slot] = grant[0] & (write_pointer == 1'(slot));
     assign slot_load[slot] = (take[0] & (write_pointer == 1'(slot))) | (take[1] & (second_slot == 1'(slot)));
+
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+      localparam int LOW = copy * LOADS;
+      localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+
+      assign data_next[LOW +: BITS] = first_select[slot][copy] ? source_data[0][LOW +: BITS] : source_data[1][LOW +: BITS];
+    end
 
     dtc_icg u_icg (
       .clk         (clk),
@@ -100,13 +117,20 @@ module dtc_pair_merge #(
     );
 
     always_ff @(posedge slot_clk[slot]) begin
-      data <= slot_take_first[slot] ? source_data[0] : source_data[1];
+      data <= data_next;
     end
+  end
+
+  // Drive the output through a 2:1 mux, one select copy for each group of bits
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_out
+    localparam int LOW = copy * LOADS;
+    localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+
+    assign out_data[LOW +: BITS] = read_select[copy] ? g_slot[1].data[LOW +: BITS] : g_slot[0].data[LOW +: BITS];
   end
 
   assign source_ready = grant;
   assign out_valid = has_entry;
   assign out_valid_next = count_next != 2'd0;
-  assign out_data = read_pointer ? g_slot[1].data : g_slot[0].data;
 
 endmodule

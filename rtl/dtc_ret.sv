@@ -20,6 +20,8 @@ module dtc_ret
 
   logic [WIDTH-1:0] beat [SLICES];
 
+  logic [SLICES-1:0] busy;
+
   logic [WIDTH-1:0] north_source [2];
   logic             north_valid;
   logic             north_valid_next;
@@ -31,6 +33,7 @@ module dtc_ret
   logic [2:0]       middle_ready;
   logic             middle_valid;
   logic             middle_valid_next;
+  logic             middle_full_unused;
   logic [WIDTH-1:0] middle_data;
 
   logic [WIDTH-1:0] south_source [5];
@@ -39,9 +42,19 @@ module dtc_ret
   logic [4:0]       south_ready;
   logic [WIDTH-1:0] south_data;
   logic             south_valid_next_unused;
+  logic             south_full_unused;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_beat
     assign beat[slice] = {rsp_tag[slice], rsp_data[slice]};
+  end
+
+  // Register the slices' idle outputs, which aim the grants
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= ~slice_idle;
+    end
   end
 
   // Merge row 3 into the trunk
@@ -55,7 +68,7 @@ module dtc_ret
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   (rsp_valid[7:6]),
-    .source_hint    (~slice_idle[7:6]),
+    .source_hint    (busy[7:6]),
     .source_data    (north_source),
     .source_ready   (rsp_ready[7:6]),
     .out_valid      (north_valid),
@@ -68,24 +81,28 @@ module dtc_ret
   assign middle_source[0] = north_data;
   assign middle_source[1] = beat[4];
   assign middle_source[2] = beat[5];
-  assign middle_hint = {~slice_idle[5:4], north_valid_next};
+  assign middle_hint = {busy[5:4], 1'b0};
 
   dtc_merge #(
     .WIDTH    (WIDTH),
     .SOURCES  (3),
     .SLOTS    (4),
     .SCHEDULE (16'h2010),
-    .EXACT    (3'b001)
+    .TRUNK      (3'b001),
+    .TRUNK_LATE (1'b1)
   ) u_middle (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   ({rsp_valid[5:4], north_valid}),
     .source_hint    (middle_hint),
+    .source_full    (3'b000),
+    .source_valid_next ({2'b00, north_valid_next}),
     .source_data    (middle_source),
     .source_ready   (middle_ready),
     .out_valid      (middle_valid),
     .out_valid_next (middle_valid_next),
+    .out_full       (middle_full_unused),
     .out_ready      (south_ready[0]),
     .out_data       (middle_data)
   );
@@ -99,24 +116,28 @@ module dtc_ret
     assign south_source[slice+1] = beat[slice];
   end
   assign south_valid = {rsp_valid[3:0], middle_valid};
-  assign south_hint = {~slice_idle[3:0], middle_valid_next};
+  assign south_hint = {busy[3:0], 1'b0};
 
   dtc_merge #(
     .WIDTH    (WIDTH),
     .SOURCES  (5),
     .SLOTS    (8),
     .SCHEDULE (32'h4030_2010),
-    .EXACT    (5'b00001)
+    .TRUNK      (5'b00001),
+    .TRUNK_LATE (1'b1)
   ) u_south (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   (south_valid),
     .source_hint    (south_hint),
+    .source_full    (5'b00000),
+    .source_valid_next ({4'b0000, middle_valid_next}),
     .source_data    (south_source),
     .source_ready   (south_ready),
     .out_valid      (dt_rsp_valid),
     .out_valid_next (south_valid_next_unused),
+    .out_full       (south_full_unused),
     .out_ready      (dt_rsp_ready),
     .out_data       (south_data)
   );

@@ -1,6 +1,7 @@
 // Two-entry skid buffer
 module dtc_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int LOADS = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,6 +16,8 @@ module dtc_skid #(
   output logic             empty
 );
 
+  localparam int COPIES = (WIDTH + LOADS - 1) / LOADS;
+
   logic             main_valid;
   logic             skid_valid;
   logic             ready;
@@ -28,6 +31,7 @@ module dtc_skid #(
   logic             skid_valid_next;
   logic             main_clk;
   logic             skid_clk;
+  logic [COPIES-1:0] skid_select;
 
   // Take and give beats
   assign accept = in_valid & ready;
@@ -43,10 +47,12 @@ module dtc_skid #(
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= '0;
       ready <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
+      skid_select <= {COPIES{skid_valid_next}};
       ready <= ~skid_valid_next & in_enable_next;
     end
   end
@@ -66,8 +72,14 @@ module dtc_skid #(
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
+  // Refill the main register, one copy of the skid's valid for each group of bits
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_main
+    localparam int LOW = copy * LOADS;
+    localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+
+    always_ff @(posedge main_clk) begin
+      main_data[LOW +: BITS] <= skid_select[copy] ? skid_data[LOW +: BITS] : in_data[LOW +: BITS];
+    end
   end
 
   always_ff @(posedge skid_clk) begin
