@@ -50,8 +50,21 @@
     "inc": [],
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=idle",
+      "+test=misses",
+      "+test=lines",
+      "+test=stalls",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=format",
+      "+test=registers",
+      "+test=protocol",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "model/dtc_model.py",

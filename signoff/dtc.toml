@@ -35,3 +35,9 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch"
+
+# Power from the steady window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
