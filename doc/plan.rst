@@ -214,6 +214,22 @@ and 27,200 for a slice, against 25,000. The repeaters on the spine's trunks are 
 not in these counts. Where the first synthesis stays off these figures, the planned sizes below
 are corrected from its counts.
 
+Size at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the slice, unit by unit at every value of ``LINES`` that was tried, is
+recorded in *Runs*, under the LINES trial. Only the tag array grows with ``LINES``, by about 290
+cells for each 4 lines. Counted with every cell, as the sign-off counts logic cells, 40 lines
+come nearest 25,000 (28,214 cells, against 29,927 at 64), so ``LINES`` is 40. That lowers the
+hit rate but not the peak rate. At 40 lines the slice still stays 13% over the specification's
+estimate: the three-entry response queue, the two 2,048-bit line buffers and the eight-entry
+input queue hold about 13,000 flops, and each flop with only an inverted output needs an
+inverter where its true value is used. The planned size of a slice is therefore about 28,200
+cells. The top comes to 28,003 cells at its first synthesis after the path fixes, against the
+estimate of 18,000, because every trunk stage holds a two-entry buffer and the wide selects
+carry copies of their pointers. Its planned size is therefore about 28,000 cells, under the
+ceiling of 36,000 that the specification's limits set.
+
 SRAMs, clock gates and synchronizers stand behind the wrappers ``dtc_sram``, ``dtc_icg`` and
 ``dtc_sync``.
 

@@ -2,7 +2,7 @@
 package dtc_pkg;
 
   // Lines per slice, legal 40 to 64 in steps of 4
-  localparam int LINES = 64;
+  localparam int LINES = 40;
   localparam int SETS = LINES / 4;
   localparam int SET_BITS = 4;
 
