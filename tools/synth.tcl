@@ -58,6 +58,13 @@ set_design_rules -same_polarity
 # about 580 bits
 set_memory_limit 65536
 
+# Keep each unit apart when SYNTH_UNITS is set, for a cell count by unit
+# Logic is still optimized across the units' borders, so the totals stay
+# close to those of the flat netlist that the layout takes.
+if {[info exists env(SYNTH_UNITS)] && $env(SYNTH_UNITS)} {
+  set_keep_hierarchy -all -across
+}
+
 # Read the design
 foreach block $blocks {
   read_rtl -blackbox $block

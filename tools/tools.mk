@@ -13,12 +13,15 @@ SIDE_THREADS  ?= 4
 # Synthesis: script, then words top, output folder, SDC and sources
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# Layout: one Tcl stage a session
-PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
-PNR_RUN_SIDE = $(PNR) -no_init -no_splash -exit -threads $(SIDE_THREADS)
+# Layout: one Tcl stage a session, SCRIPT LOG THREADS follow
+PNR_STAGE = tools/pnr_stage.sh
 
 # Simulation: file list and top follow
 SIM_RUN = $(SIM) sim
 
-# Equivalence: a job file follows
-EQUIV_RUN = $(EQUIV) --config
+# Equivalence: TOP FOLDER NETLIST STAGES SOURCES.. follow; the job file is
+# written in FOLDER
+EQUIV_PROVE = tools/equiv.sh
+
+# Cell counts by unit, from the synthesis reports of a LINES trial
+CELL_COUNTS = $(PYTHON) tools/cell_counts.py
