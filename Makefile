@@ -1,6 +1,9 @@
 # Wold-DTC build
 
 include tools/tools.mk
+include tb/bench.mk
+include model/murphi/model.mk
+include tests/ci.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -20,8 +23,9 @@ export SLICE_BUILD := $(SLICE)
 SLICE_RTL ?= $(shell $(PYTHON) flow/design_files.py designs/dtc_slice.json 2>/dev/null)
 TOP_RTL ?= $(shell $(PYTHON) flow/design_files.py design.json 2>/dev/null)
 
-.PHONY: all synth-slice place-slice abstract-slice synth-top place-top report-slice report-top \
-        check-slice check-top picture-slice picture-top early-slice early-top test-check clean-layout
+.PHONY: all synth-slice place-slice cts-slice grt-slice route-slice report-route-slice abstract-slice synth-top place-top report-slice report-top \
+        lines-trial check-slice check-top picture-slice picture-top early-slice early-top early-top-synth equiv-slice \
+        test-check test-flow-checks ci-flow clean-layout
 
 all: place-slice place-top
 
@@ -50,8 +54,8 @@ pnr_env = set -a && . flow/common.cfg && . flow/$(1).cfg && set +a && \
 
 pnr_stage = $(call pnr_env,$(1),$(2)) $(if $(5),INPUT_DB=$(2)/$(5).odb) && \
   echo "layout: $(1) $(4)" && \
-  { $(PNR_RUN) -log $(2)/$(4).log flow/$(3).tcl > $(2)/$(4).out 2>&1 || \
-    { grep -E "ERROR|Error" $(2)/$(4).log | tail -5; exit 1; } }
+  { $(PNR_STAGE) flow/$(3).tcl $(2)/$(4).log $(PNR_THREADS) > $(2)/$(4).out 2>&1 || \
+    { grep -E "ERROR|Error|check: |fail" $(2)/$(4).out | tail -12; exit 1; } }
 
 # Synthesis: $(call synth,LEVEL,BUILD,SOURCES,HARDENED BLOCKS,THEIR VIEWS)
 synth = test -n "$(3)" || { echo "synthesis: no sources for $(1)"; exit 1; } && \
@@ -100,11 +104,39 @@ $(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.def &: $(call stamp,$(dtc_slice_FL
 
 $(eval $(call layout_stages,dtc_slice,$(SLICE)))
 
+# Slice clock tree and routes
+$(SLICE)/4_1_cts.odb $(SLICE)/4_1_cts.def &: $(call stamp,$(dtc_slice_FLOW) flow/clock_tree.tcl $(SLICE)/3_place.odb)
+	@$(call pnr_stage,dtc_slice,$(SLICE),clock_tree,4_1_cts,3_place)
+
+$(SLICE)/4_cts.odb $(SLICE)/4_cts.def &: $(call stamp,$(dtc_slice_FLOW) flow/clock_repair.tcl $(SLICE)/4_1_cts.odb)
+	@$(call pnr_stage,dtc_slice,$(SLICE),clock_repair,4_cts,4_1_cts)
+
+$(SLICE)/5_1_grt.odb $(SLICE)/5_1_grt.def $(SLICE)/5_1_grt.guide &: $(call stamp,$(dtc_slice_FLOW) flow/global_route.tcl $(SLICE)/4_cts.odb)
+	@$(call pnr_stage,dtc_slice,$(SLICE),global_route,5_1_grt,4_cts)
+
+# Draw the congestion map of the global route before detailed routing, which
+# starts only from a route without overflow (the global route stops on it)
+$(SLICE)/5_1_grt_congestion.png: $(call stamp,flow/congestion_map.py $(SLICE)/5_1_grt.odb)
+	. flow/dtc_slice.cfg && $(PYTHON) flow/congestion_map.py --report $(SLICE)/5_1_grt_congestion.rpt \
+	  --width $$DIE_WIDTH --height $$DIE_HEIGHT --out $@
+
+$(SLICE)/5_2_route.odb $(SLICE)/5_2_route.def &: $(call stamp,$(dtc_slice_FLOW) flow/detail_route.tcl $(SLICE)/5_1_grt.odb) \
+    $(SLICE)/5_1_grt_congestion.png
+	@$(call pnr_stage,dtc_slice,$(SLICE),detail_route,5_2_route,5_1_grt)
+
+$(SLICE)/5_2_route_failing.tsv: $(call stamp,$(dtc_slice_FLOW) flow/route_report.tcl $(SLICE)/5_2_route.odb)
+	@$(call pnr_stage,dtc_slice,$(SLICE),route_report,5_2_route_report,5_2_route)
+
+cts-slice: $(SLICE)/4_cts.odb
+grt-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_2_route.odb
+report-route-slice: $(SLICE)/5_2_route_failing.tsv
+
 # Slice views for the top: one session a corner, the LEF from the slow one
 # $(call slice_view,CORNER)
 slice_view = $(call pnr_env,dtc_slice,$(SLICE)) CORNER=$(1) ABSTRACT_SDC=constraints/dtc_slice_abstract.sdc \
   INPUT_DB=$(SLICE)/3_place.odb && echo "layout: dtc_slice view $(1)" && \
-  $(PNR_RUN_SIDE) -log $(SLICE)/abstract_$(1).log flow/abstract.tcl > $(SLICE)/abstract_$(1).out 2>&1
+  $(PNR_STAGE) flow/abstract.tcl $(SLICE)/abstract_$(1).log $(SIDE_THREADS) > $(SLICE)/abstract_$(1).out 2>&1
 
 SLICE_VIEW_INPUTS := $(call stamp,flow/setup.tcl flow/abstract.tcl constraints/dtc_slice_abstract.sdc $(SLICE)/3_place.odb)
 
@@ -135,6 +167,27 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(call stamp,$(dtc_FLOW) flow/t
 
 $(eval $(call layout_stages,dtc,$(TOP)))
 
+# LINES trial: the slice synthesized on a copy of its RTL for each value
+# Each folder holds the flat netlist and, under units/, the same synthesis
+# with the units kept apart, whose cell report goes unit by unit.
+LINES_TRIAL ?= 40 48 56 64
+LINES_BUILD := build/flow_lines
+lines_rtl = $(addprefix $(LINES_BUILD)/$(1)/rtl/,$(notdir $(SLICE_RTL)))
+
+$(LINES_BUILD)/%/rtl/dtc_pkg.sv: $(call stamp,$(SLICE_RTL))
+	@rm -rf $(@D) && mkdir -p $(@D) && cp $(SLICE_RTL) $(@D)/
+	@sed -i -E 's/(localparam int LINES = )[0-9]+;/\1$*;/' $@
+	@grep -q "localparam int LINES = $*;" $@ || { echo "lines: LINES not found in $@"; exit 1; }
+
+$(LINES_BUILD)/%/synth.v: $(LINES_BUILD)/%/rtl/dtc_pkg.sv $(call stamp,tools/synth.tcl constraints/dtc_slice.sdc constraints/dtc_slice_flow.sdc)
+	@$(call synth,dtc_slice,$(@D),$(call lines_rtl,$*))
+
+$(LINES_BUILD)/%/units/synth.v: $(LINES_BUILD)/%/rtl/dtc_pkg.sv $(call stamp,tools/synth.tcl constraints/dtc_slice.sdc constraints/dtc_slice_flow.sdc)
+	@export SYNTH_UNITS=1 && $(call synth,dtc_slice,$(@D),$(call lines_rtl,$*))
+
+lines-trial: $(foreach lines,$(LINES_TRIAL),$(LINES_BUILD)/$(lines)/synth.v $(LINES_BUILD)/$(lines)/units/synth.v)
+	@$(CELL_COUNTS) $(foreach lines,$(LINES_TRIAL),$(LINES_BUILD)/$(lines)) | tee $(LINES_BUILD)/counts.txt
+
 # Checks and pictures of the placed levels
 check-slice: $(SLICE)/3_place.def $(SLICE)/scan_chains.txt
 	$(PYTHON) flow/check_floorplan.py --level dtc_slice --def $(SLICE)/3_place.def \
@@ -153,12 +206,48 @@ report-top: $(TOP)/3_place_cells.txt
 test-check:
 	$(PYTHON) tests/test_check_floorplan.py
 
+# The layout stages must stop on bad constraints, macros and supplies
+test-flow-checks: $(SLICE)/slice_pins.tcl $(SLICE)/2_floorplan.odb $(SLICE)/2_scan.odb
+	PNR_STAGE=$(PNR_STAGE) $(PYTHON) tests/test_flow_checks.py --build $(SLICE) --out build/flow_cases
+
 # Constraints and taps of the placed levels, against the specification
 early-slice: $(SLICE)/3_place.def
 	signoff run signoff/dtc_slice.toml --early $(SLICE)/3_place.def
 
 early-top: $(TOP)/3_place.def
 	signoff run signoff/dtc.toml --early $(TOP)/3_place.def
+
+# The top's constraints on its synthesized netlist, for CI, which places no top
+early-top-synth: $(TOP)/synth.v
+	signoff run signoff/dtc.toml --early $(TOP)/synth.v
+
+# Equivalence of the placed slice with its RTL, in functional mode
+# The netlist leaves out the scan outputs and the taps; the proof holds
+# scan_en at 0 and takes the scan outputs off the RTL too.
+$(SLICE)/3_place_equiv.v: $(call stamp,flow/setup.tcl flow/equiv_netlist.tcl $(SLICE)/3_place.odb)
+	@$(call pnr_env,dtc_slice,$(SLICE)) INPUT_DB=$(SLICE)/3_place.odb EQUIV_NETLIST=$@ && \
+	  echo "layout: dtc_slice netlist for equivalence" && \
+	  $(PNR_STAGE) flow/equiv_netlist.tcl $(SLICE)/3_place_equiv.log $(SIDE_THREADS) > $(SLICE)/3_place_equiv.out 2>&1
+
+$(SLICE)/equiv/proved: $(call stamp,tools/equiv.sh $(SLICE)/3_place_equiv.v $(SLICE)/synth.v $(SLICE_RTL))
+	@rm -f $@
+	@$(EQUIV_PROVE) dtc_slice $(SLICE)/equiv $(SLICE)/3_place_equiv.v $(SLICE)/stages $(SLICE_RTL)
+	@touch $@
+
+equiv-slice: $(SLICE)/equiv/proved
+
+# CI's flow check, in order: the slice placed under the stage checks, the
+# checks' bad inputs, the slice's proof, early sign-off of the placed slice
+# and of the synthesized top, and the floorplan check's bad input
+ci-flow:
+	@start=$$(date +%s) && \
+	  $(MAKE) --no-print-directory place-slice && \
+	  $(MAKE) --no-print-directory test-flow-checks && \
+	  $(MAKE) --no-print-directory equiv-slice && \
+	  $(MAKE) --no-print-directory early-slice && \
+	  $(MAKE) --no-print-directory early-top-synth && \
+	  $(MAKE) --no-print-directory test-check && \
+	  echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 clean-layout:
 	rm -rf $(SLICE) $(TOP) $(STAMPS)

@@ -40,8 +40,15 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 proc budget_ports {ports outside budget} {
-  set inputs [get_ports -filter "direction == input" $ports]
-  set outputs [get_ports -filter "direction == output" $ports]
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $budget $inputs
     set_input_delay {*}$outside -min 0 $inputs

@@ -32,8 +32,15 @@ set outside [at_mean_arrival clk]
 set budget 273
 
 proc budget_ports {ports outside budget} {
-  set inputs [get_ports -filter "direction == input" $ports]
-  set outputs [get_ports -filter "direction == output" $ports]
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $budget $inputs
     set_input_delay {*}$outside -min 0 $inputs

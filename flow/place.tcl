@@ -14,4 +14,11 @@ repair_design
 # Legalize
 detailed_placement
 check_placement
+
+# Check that every placed cell reaches the grid
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "power grid: $net leaves cells or shapes unconnected"
+  }
+}
 save_stage 3_place

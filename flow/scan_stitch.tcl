@@ -299,4 +299,5 @@ dict for {chain entry} $chains {
 close $report
 
 global_connect
+check_constraints
 save_stage 3_2_stitch

@@ -29,6 +29,8 @@ foreach lib $::env(ADDITIONAL_LIBS) {
   read_liberty [string map [list @CORNER@ $corner] $lib]
 }
 
+source flow/checks.tcl
+
 # Open the design: the netlist for the first stage, else the last database
 proc open_design {} {
   global top build
@@ -39,13 +41,16 @@ proc open_design {} {
     link_design $top
   }
   read_sdc $::env(FLOW_SDC)
+  check_constraints
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Save a stage as database and DEF
+# Check and save a stage as database and DEF
 proc save_stage {name} {
   global build
+  check_supplies
+  check_macros
   write_db $build/$name.odb
   write_def $build/$name.def
   puts "stage $name saved"

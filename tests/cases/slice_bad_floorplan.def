@@ -3,14 +3,14 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN dtc_slice ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 120096 181440 ) ;
-ROW ROW_0 asap7sc7p5t 540 540 FS DO 2204 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 540 180630 N DO 2204 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 125280 187920 ) ;
+ROW ROW_0 asap7sc7p5t 540 540 FS DO 2300 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 540 187110 N DO 2300 BY 1 STEP 54 0 ;
 COMPONENTS 8 ;
 - sram0 fakeram_256x128 + FIXED ( 540 576 ) FN ;
-- sram1 fakeram_256x128 + FIXED ( 29260 576 ) FN ;
-- sram2 fakeram_256x128 + FIXED ( 57980 576 ) N ;
-- sram3 fakeram_256x128 + FIXED ( 86700 576 ) FN ;
+- sram1 fakeram_256x128 + FIXED ( 30976 576 ) FN ;
+- sram2 fakeram_256x128 + FIXED ( 61412 576 ) N ;
+- sram3 fakeram_256x128 + FIXED ( 91848 576 ) FN ;
 - flop_a SDFHx1_ASAP7_75t_L + PLACED ( 60000 120000 ) N ;
 - flop_b SDFHx1_ASAP7_75t_L + PLACED ( 61026 120000 ) N ;
 - scan_lockup_0 DLLx1_ASAP7_75t_L + PLACED ( 62052 120000 ) N ;
@@ -18,17 +18,17 @@ COMPONENTS 8 ;
 END COMPONENTS
 PINS 3 ;
 - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-  + PORT + LAYER M4 ( -250 -12 ) ( 250 12 ) + PLACED ( 119846 2004 ) N ;
+  + PORT + LAYER M4 ( -250 -12 ) ( 250 12 ) + PLACED ( 125030 2004 ) N ;
 - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-  + PORT + LAYER M4 ( -250 -12 ) ( 250 12 ) + PLACED ( 119846 2100 ) N ;
+  + PORT + LAYER M4 ( -250 -12 ) ( 250 12 ) + PLACED ( 125030 2100 ) N ;
 - req_valid + NET req_valid + DIRECTION INPUT + USE SIGNAL
-  + PORT + LAYER M5 ( -12 -250 ) ( 12 250 ) + PLACED ( 60012 181190 ) N ;
+  + PORT + LAYER M5 ( -12 -250 ) ( 12 250 ) + PLACED ( 60012 187670 ) N ;
 END PINS
 BLOCKAGES 4 ;
-- PLACEMENT + SOFT RECT ( 21260 576 ) ( 29260 84576 ) ;
-- PLACEMENT + SOFT RECT ( 49980 576 ) ( 57980 84576 ) ;
-- PLACEMENT + SOFT RECT ( 78700 576 ) ( 86700 84576 ) ;
-- PLACEMENT + SOFT RECT ( 107420 576 ) ( 115420 84576 ) ;
+- PLACEMENT + SOFT RECT ( 21260 576 ) ( 30976 84576 ) ;
+- PLACEMENT + SOFT RECT ( 51696 576 ) ( 61412 84576 ) ;
+- PLACEMENT + SOFT RECT ( 82132 576 ) ( 91848 84576 ) ;
+- PLACEMENT + SOFT RECT ( 112568 576 ) ( 124740 84576 ) ;
 END BLOCKAGES
 NETS 5 ;
 - scan_in[0] ( PIN scan_in[0] ) ( flop_a SI ) + USE SIGNAL ;
