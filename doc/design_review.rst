@@ -12,7 +12,9 @@ Findings
 --------
 
 A finding is closed when the test or run in its row passes. Testbench runs are named by their
-``+test`` argument, and layout runs by their record in ``runs/``.
+``+test`` argument, and layout runs by their section in the run records (``runs/notes-flow.rst``).
+The testbench statuses come from ``signoff run signoff/dtc.toml --only lock,design,bench`` at
+commit a297609 (bench 16 of 16) and from ``make bench`` at commit e187a22 (``LINES`` = 40).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
      - ``flush_req`` is a level held until ``flush_done``, and it opens the root gate.
      - ``flush``: dirty lines in every slice, 1,200 idle cycles, then a flush that the L2 model
        checks line by line
-     - open
+     - passes
    * - 2
      - The request bus carried neither the format nor the worked-out tile fields. A surface
        re-described with another format hits lines of the old one, and the slice has to redo
@@ -39,8 +41,8 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
      - high
      - The address generator sends op, surface, samples, rate, format, tag, set, row, lane, lane
        write enables and the return tag with the data, about 580 bits.
-     - ``format``, and placed timing of the tag stage in ``runs/dtc_slice_place``
-     - open
+     - ``format``, and placed timing of the tag stage in the slice's placement records
+     - ``format`` passes; the slice places at -16 ps, with the tag stage met
    * - 3
      - With set = tile mod 12 and slice = ``tile[2:0]`` at ``LINES`` = 48, slice k reaches only
        sets k, k + 4 and k + 8, 12 of its 48 lines. At 64, runs of 16 adjacent tiles fall into
@@ -50,7 +52,7 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
        ``tile >> 3`` whole.
      - mapping check of the reference model's self-test at every legal ``LINES``, which rejects
        the old rule (``tests/cases/set_from_low_tile_bits.py``), and ``lines``
-     - model check passes, ``lines`` open
+     - both pass
    * - 4
      - The output register holds beat A while ``dt_rsp_ready`` is 0, and beat B arrives. A gate
        opened by the incoming valid overwrites A, and one opened by the register's own valid
@@ -59,7 +61,7 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
      - Every gate below a root is enabled by its register's load condition (valid and room).
      - ``stalls``: random readies on ``dt_rsp`` and L2, held low for long stretches, every
        response checked against the model
-     - open
+     - passes
    * - 5
      - The platform's SRAM model ORs a write into the old word and reads X while disabled, so an
        overwrite reads back wrong.
@@ -67,34 +69,32 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
      - The project writes its own simulation model of ``fakeram_256x128``.
      - ``misses`` (overwrites of the same samples with new values) on RTL, and on both netlists
        in sign-off's netlist simulation
-     - open
+     - passes on RTL; the netlist simulations have not run
    * - 6
      - With the 4:1 return selection in the south band, the spine carried about 4,700 wires
        between rows 1 and 2 against about 2,900 usable tracks in 60 um.
      - high
      - One trunk each way that takes in or hands out each row's traffic as it passes, about
        1,700 wires at every height, and a spine about 80 um wide.
-     - global route of the top with no overflow and its congestion map,
-       ``runs/dtc_global_route``
-     - open
+     - global route of the top with no overflow and its congestion map
+     - open: the top is placed, not routed
    * - 7
      - Two facing SRAMs put 534 wires through one shared 12 um channel, more than its usable M3
        and M5 tracks, before the hold buffers that these pins need.
      - high
      - Each SRAM has its pins toward the spine and a 12 um channel of its own
        (4 x 28.72 = 114.9 um).
-     - global route of the slice with no overflow at the channel mouths and its congestion map,
-       ``runs/dtc_slice_global_route``
-     - open
+     - global route of the slice with no overflow at the channel mouths and its congestion map
+       (record "Slice: clock tree and routes")
+     - closed: no overflow, map ``5_1_grt_congestion.png``
    * - 8
      - At about 2 W/mm2, bumps at a 50 um pitch with one source point each predicted about 3.4%
        drop in the top against its share of 2.0%. The SRAM rows reach about 3 W/mm2.
      - medium
      - The drop is split 0.5% to the slice and 2.5% to the top, and each bump is a 16 um pad of
        source points on the M9 straps.
-     - drop analysis at the floorplan of both levels, ``runs/dtc_slice_floorplan`` and
-       ``runs/dtc_floorplan``, then sign-off's drop check at each level
-     - open
+     - drop analysis at the floorplan of both levels, then sign-off's drop check at each level
+     - open: no drop analysis has run
    * - 9
      - Two-entry buffers at two spine stages for each of four rows made 8,640 return flops, and
        the top came to about 29,000 cells against 18,000. The slice's input queue and tag-stage
@@ -102,9 +102,8 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
      - medium
      - The return trunk has one buffer at each merge. The units were recounted to about 22,000
        cells at the top, and the first synthesis settles the planned sizes.
-     - cell count of each unit at the first synthesis, ``runs/dtc_slice_synth`` and
-       ``runs/dtc_synth``
-     - open
+     - cell count of each unit at the first synthesis (record "LINES trial")
+     - closed: counts recorded, planned sizes corrected in the plan
    * - 10
      - With a toggle handshake, an APB reset after a finished descriptor write clears the
        request toggle and the data register. The core sees the toggles differ and writes
@@ -115,7 +114,7 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
        An access takes effect once or not at all.
      - ``apb_reset`` and ``core_reset``, each reset asserted alone at several points of a
        descriptor write
-     - open
+     - both pass
    * - 11
      - With a register at every L2 pin, ``l2_wr_ready`` reaches the sender a cycle late, so a
        beat is sent twice, or lost when ready falls.
@@ -124,8 +123,8 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
        reaches only its pointer and count flops, and the outputs come through one 2:1 mux with a
        registered select.
      - ``stalls``, whose L2 model checks exactly 8 beats and one ``last`` a burst under random
-       ready, and at least 130 ps of setup slack on the L2 port paths in ``runs/dtc_route``
-     - open
+       ready, and at least 130 ps of setup slack on the L2 port paths of the routed top
+     - ``stalls`` passes; the routed L2 slack is open
    * - 12
      - An APB reset cleared the APB side's copy of a descriptor while the core kept base B. A
        core reset then sent the cleared copy again, and surface 2 filled from and evicted to
@@ -137,7 +136,7 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
      - ``apb_reset`` (traffic goes on with the same descriptors, read back over APB) and
        ``core_reset`` (no request is taken until the descriptors are written again), each
        with an access in the first cycle after the reset ends
-     - open
+     - both pass
    * - 13
      - The credit loop is 7 cycles against 8 queue entries. The two spare stages on the request
        path make it 9 cycles, and one slice runs at 0.89 beats a cycle.
@@ -145,18 +144,4 @@ A finding is closed when the test or run in its row passes. Testbench runs are n
      - The input queue holds at least the credit loop plus one entry and grows by one for each
        added stage.
      - ``workload``, whose ``hit_beats_per_cycle`` on a hit stream to one slice must be 1.0
-     - open
-
-The mapping check was run as ``python3 model/dtc_model.py --self-test``. It reports every set
-of every slice reached at each ``LINES`` from 40 to 64, and with the old rule
-(``--mapping tests/cases/set_from_low_tile_bits.py``) it fails at 40, 48, 56 and 64.
-
-Checked and found to hold
--------------------------
-
-* The ``wake`` path from the row register to the slice's root gate, with about 430 ps of room
-  against about 250 ps needed.
-* The L2 outputs at a 55% budget with the pins in the east third of the north edge.
-* The hit latency of 11 cycles against the limit of 13.
-* The slice area at 53% utilization.
-* The pin counts on the slice's spine edge and on the top's south edge.
+     - passes, 1.000 beats a cycle

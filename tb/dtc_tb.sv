@@ -258,6 +258,7 @@ module dtc_tb;
   logic         held_wr_last;
 
   // Flush watch
+  bit      flush_in_stream = 1'b0;
   bit      flush_watch = 1'b0;
   realtime ready_high_after_flush = 0.0;
   bit      ready_seen_after_flush = 1'b0;
@@ -709,6 +710,10 @@ module dtc_tb;
           window_first_stall[send_queue[0].window] = $realtime;
         end
         window_stalls[send_queue[0].window]++;
+      end
+      if (flush_in_stream && presenting && dt_req_valid && dt_req_ready !== 1'b1) begin
+        model_flush();
+        flush_in_stream = 1'b0;
       end
       if (presenting && dt_req_valid && dt_req_ready) begin
         beat_t beat;
@@ -1961,37 +1966,99 @@ module dtc_tb;
     flush_and_check("end of misses");
   endtask
 
-  // Every line of every slice filled, read back as hits, then flushed
+  // Four quads of a line that between them reach every row
+  task automatic send_line_rows(line_t line);
+    if (line.samples >= 2) begin
+      send_whole_line(1'b0, line);
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        send_line_quad(1'b0, line, (line.samples == 0) ? i : (2 * i) % 4,
+                       (line.samples == 0) ? i : i / 2, 1);
+      end
+    end
+  endtask
+
+  // Every way of every set in every slice, in two passes of opposite write parity: fills by
+  // write and by read miss, hits in a shuffled order, four conflict misses a set, then a flush
   task automatic test_lines();
     line_t lines [$];
-    setup(4);
-    for (int n = 0; n < 4; n++) begin
-      for (int set = 0; set < SETS; set++) begin
-        for (int k = 0; k < SLICES; k++) begin
-          lines.push_back(make_line(n, 2, set % 4, pick_tile(k, set, n)));
+    line_t conflicts [$];
+    bit written [$];
+    int order [$];
+    int dirty_lines;
+    setup(SURFACES);
+    for (int pass = 0; pass < 2; pass++) begin
+      lines.delete();
+      conflicts.delete();
+      written.delete();
+      order.delete();
+      dirty_lines = 0;
+      for (int n = 0; n < 4; n++) begin
+        for (int set = 0; set < SETS; set++) begin
+          for (int k = 0; k < SLICES; k++) begin
+            lines.push_back(make_line(4 * pass + n, (n + set + pass) % 4, (n + set + k + pass) % 4,
+                                      pick_tile(k, set, n)));
+            written.push_back((n + set + k + pass) % 2 == 0);
+            conflicts.push_back(make_line(4 * pass + (n + 1) % 4, (n + set + k) % 4,
+                                          (n + 2 * set + pass) % 4, pick_tile(k, set, 4 + n)));
+            if ((n + set + k + pass) % 2 == 0) dirty_lines++;
+          end
         end
       end
+
+      // Fill every way
+      note($sformatf("pass %0d: write and read misses into all %0d lines of every slice", pass,
+                     LINES));
+      mark_l2();
+      foreach (lines[i]) begin
+        if (written[i]) send_random_quad(1'b1, lines[i]);
+        else send_random_quad(1'b0, lines[i]);
+      end
+      wait_idle("filling every line");
+      expect_l2("filling every line", LINES * SLICES, 0);
+
+      // Hit every line again, written lines by writes only and the others by reads only
+      note($sformatf("pass %0d: hits on every line in a shuffled order", pass));
+      foreach (lines[i]) order.push_back(i);
+      order.shuffle();
+      mark_l2();
+      foreach (order[i]) begin
+        if (written[order[i]]) begin
+          send_random_quad(1'b1, lines[order[i]]);
+          send_random_quad(1'b1, lines[order[i]]);
+        end else begin
+          send_line_rows(lines[order[i]]);
+        end
+      end
+      wait_idle("hits on every line");
+      expect_l2("hits on every line", 0, 0);
+      note($sformatf("slowest read hit so far %0d cycles, %s", window_latency_max[1],
+                     window_latency_worst[1]));
+
+      // Four read misses into every full set evict each way once, by the trees
+      note($sformatf("pass %0d: four conflict misses into every set of every slice", pass));
+      mark_l2();
+      foreach (conflicts[i]) send_random_quad(1'b0, conflicts[i]);
+      wait_idle("conflict misses");
+      expect_l2("conflict misses", LINES * SLICES, dirty_lines);
+
+      // The refills are clean, so the flush must write nothing back
+      foreach (conflicts[i]) send_random_quad(1'b0, conflicts[i]);
+      mark_l2();
+      flush_and_check($sformatf("pass %0d flushed", pass));
+      expect_l2("flush of clean refills", 0, 0);
     end
-    note($sformatf("write misses into all %0d lines of every slice", LINES));
+
+    // Fill every way of the last set with writes, so that each walk ends on a write-back
+    note("dirty lines in every way of the last set of every slice, then a flush");
     mark_l2();
-    foreach (lines[i]) begin
-      send_line_quad(1'b1, lines[i], i % 2, (i / 2) % 2, 0, full_coverage(2));
-    end
-    wait_idle("filling every line");
-    expect_l2("filling every line", LINES * SLICES, 0);
-    note("reading every row of every line back");
-    mark_l2();
-    foreach (lines[i]) begin
-      for (int q = 0; q < 4; q++) begin
-        send_line_quad(1'b0, lines[i], q % 2, q / 2, 1);
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        send_random_quad(1'b1, lines[(n * SETS + SETS - 1) * SLICES + k]);
       end
     end
-    wait_idle("reading every line");
-    expect_l2("reading every line back", 0, 0);
-    note($sformatf("slowest read hit of the read-back %0d cycles, %s", window_latency_max[1],
-                   window_latency_worst[1]));
-    wait_cycles(1000);
-    flush_and_check("every line flushed");
+    flush_and_check("last sets flushed");
+    expect_l2("last sets flushed", 4 * SLICES, 4 * SLICES);
   endtask
 
   // Random readies, held low for long stretches
@@ -2129,6 +2196,25 @@ module dtc_tb;
     wait_flush_done("flush during traffic");
     check_l2("flush during traffic");
     wait_idle("reads after the flush");
+
+    // A hit stream never stalls, so the first low ready marks where the core took the write
+    note("flush taken in a stream of hits, four times");
+    for (int round = 0; round < 4; round++) begin
+      foreach (lines[i]) send_random_quad(1'b0, lines[i]);
+      wait_idle("lines cached for the stream");
+      for (int i = 0; i < 400; i++) begin
+        send_random_quad($urandom_range(1) == 1, lines[$urandom_range(lines.size() - 1)]);
+      end
+      wait_cycles(20 + 7 * round);
+      flush_in_stream = 1'b1;
+      apb_write(REG_FLUSH, 32'h1);
+      wait_flush_done("flush in a stream of hits");
+      if (flush_in_stream) begin
+        fail("flush", "dt_req_ready never fell after the FLUSH write");
+        flush_in_stream = 1'b0;
+      end
+      wait_idle("stream after the flush");
+    end
     flush_and_check("end of flush");
   endtask
 
@@ -2640,6 +2726,24 @@ module dtc_tb;
     end
     wait_idle("read_stream_rsp_stall");
     expect_l2("read hits to slice 3", 0, 0);
+
+    note("evict_behind_held_hits: dirty victims in slice 3 while its responses are held");
+    for (int round = 0; round < 3; round++) begin
+      lines.delete();
+      for (int n = 0; n < 5; n++) begin
+        lines.push_back(make_line(n % 4, round, n % 4,
+                                  pick_tile(3, (5 + round) % SETS, 8 + 5 * round + n)));
+      end
+      for (int n = 0; n < 4; n++) send_random_quad(1'b1, lines[n]);
+      wait_idle("four dirty ways");
+      set_pattern(CH_RSP, 100, 1);
+      for (int i = 0; i < 6 + 4 * round; i++) send_random_quad(1'b0, lines[i % 4]);
+      send_random_quad(1'b0, lines[4]);
+      send_random_quad(1'b1, lines[(round + 1) % 4]);
+      wait_cycles(150);
+      set_pattern(CH_RSP, 0, 1);
+      wait_idle("evict_behind_held_hits");
+    end
     flush_and_check("end of protocol");
   endtask
 
