@@ -218,7 +218,7 @@ early-top: $(TOP)/3_place.def
 	signoff run signoff/dtc.toml --early $(TOP)/3_place.def
 
 # The top's constraints on its synthesized netlist, for CI, which places no top
-early-top-synth: $(TOP)/synth.v
+early-top-synth: $(TOP)/synth.v $(SLICE)/dtc_slice_TT.lib $(SLICE)/dtc_slice_FF.lib
 	signoff run signoff/dtc.toml --early $(TOP)/synth.v
 
 # Equivalence of the placed slice with its RTL, in functional mode

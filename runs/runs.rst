@@ -1,0 +1,123 @@
+Runs
+====
+
+Every layout run that decided something, newest last. Slack is the slow corner (SS, 0.63 V,
+100 C) with 5% derates and 27 ps of setup uncertainty, from the flow's own timer with ideal
+clocks and estimated wires unless the stage says otherwise. Hold, DRC and overflow are blank
+where the stage does not reach them. Area is the cell area without macros and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 9 9 7 14 7 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+   * - slice_place_1
+     - a9e4cbe
+     - placement
+     - -191
+     - -47.1
+     -
+     - 20% of the die, peak 401%
+     -
+     - 30,990
+   * - slice_place_2
+     - a9e4cbe
+     - placement
+     - -132
+     - -13.4
+     -
+     - 10%, peak 138%
+     -
+     - 30,990
+   * - slice_place_3
+     - a9e4cbe
+     - placement
+     - -129
+     - -21.9
+     -
+     - 5%, peak 132%
+     -
+     - 30,990
+   * - slice_place_4
+     - 4bbc747
+     - placement
+     - -44.3
+     - -0.41
+     -
+     - 10%, peak 132%, no edge short
+     -
+     - 33,951
+   * - top_place_1
+     - c4d7640
+     - placement
+     - -695
+     - -155.6
+     -
+     -
+     -
+     -
+   * - top_place_2
+     - c4d7640
+     - placement
+     - -469
+     - -124.9
+     -
+     -
+     -
+     -
+   * - top_place_3
+     - e1510fe
+     - placement
+     - -378
+     - -99
+     -
+     -
+     -
+     -
+   * - top_place_4
+     - 21497c4
+     - placement
+     - -292
+     - -23.0
+     -
+     - 32 gcell edges over adjusted capacity, all with free tracks
+     -
+     - 58,994
+   * - slice_place_5 (125.28 x 187.92 um)
+     - 2a676cc
+     - placement
+     - -16.1
+     - -0.02
+     -
+     - none over real capacity
+     -
+     -
+   * - top_place_5 (331.64 x 853.2 um)
+     - 2a676cc
+     - placement
+     - -270
+     - -29.0
+     -
+     -
+     -
+     -
+   * - slice_route_1
+     - 2a676cc
+     - detailed route, extracted
+     - -494
+     - -6.5
+     - +12.7 (SS)
+     - none; 939 edges over adjusted capacity, all with free tracks
+     - 0
+     -
+
+The records of these runs, with the failing paths, the diagnosis and the fix that followed,
+are in ``notes-flow.rst``.
