@@ -221,7 +221,8 @@ The first synthesis of the slice, unit by unit at every value of ``LINES`` that 
 recorded in *Runs*, under the LINES trial. Only the tag array grows with ``LINES``, by about 290
 cells for each 4 lines. Counted with every cell, as the sign-off counts logic cells, 40 lines
 come nearest 25,000 (28,214 cells, against 29,927 at 64), so ``LINES`` is 40. That lowers the
-hit rate but not the peak rate. At 40 lines the slice still stays 13% over the specification's
+hit rate but not the peak rate. Each slice then caches 40 lines of 256 bytes, 10 KB of its
+16 KB of SRAM (words 0 to 159), and the block caches 80 KB. At 40 lines the slice still stays 13% over the specification's
 estimate: the three-entry response queue, the two 2,048-bit line buffers and the eight-entry
 input queue hold about 13,000 flops, and each flop with only an inverted output needs an
 inverter where its true value is used. The planned size of a slice is therefore about 28,200
