@@ -1,7 +1,7 @@
 Wold-DTC integration notes
 ==========================
 
-Wold-DTC is the depth and stencil cache of one GPU render back-end: 128 KB in eight hardened
+Wold-DTC is the depth and stencil cache of one GPU render back-end: 80 KB in eight hardened
 slices around a spine, on ASAP7 at 909 ps. You place one copy for each render back-end. The
 ports, registers and access rules are specified in the *Wold-DTC interface*, and the structure
 and floorplan in the *Wold-DTC design plan*. These notes cover what you need to place the block

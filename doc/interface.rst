@@ -2,7 +2,7 @@ Wold-DTC interface
 ==================
 
 Wold-DTC is the depth and stencil cache of one GPU render back-end. It takes quads from the
-depth-test unit, answers reads from eight 16 KB slices, and fills and evicts lines through a
+depth-test unit, answers reads from eight slices, and fills and evicts lines through a
 256-bit L2 port. Surface descriptors are written over APB. This document gives what you see at
 the ports and registers of both levels, enough to build a testbench or a model from.
 

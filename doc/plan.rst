@@ -2,7 +2,8 @@ Wold-DTC design plan
 ====================
 
 Wold-DTC is the depth and stencil cache of one GPU render back-end, built on ASAP7 for a core
-clock of 1.1 GHz (909 ps). It holds 128 KB in eight identical slices of 16 KB. The top level,
+clock of 1.1 GHz (909 ps). It has eight identical slices, each with 16 KB of SRAM, and caches 80 KB at the chosen 40
+lines a slice. The top level,
 ``dtc``, is a vertical spine with the shared logic. The slice, ``dtc_slice``, is one hardened
 partition that is placed eight times, in two columns of four on either side of the spine. The
 ports, registers and the outcome of every access are specified in the *Wold-DTC interface*. This
