@@ -8,11 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5
 # The M5 straps are the slice's supply pins: the top lands on them from M6.
+# The offset keeps the last strap's via stacks clear of the pins' strip on
+# the spine edge, where the pins' wires turn onto M3 and M4.
 define_pdn_grid -name slice -voltage_domains CORE -pins M5
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M5 -width $::env(STRAP_WIDTH) -spacing 0.072 \
-  -pitch $::env(STRAP_PITCH) -offset 1.2 -extend_to_boundary
+  -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET) -extend_to_boundary
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 

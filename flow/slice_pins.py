@@ -7,11 +7,13 @@ import re
 import sys
 
 # Interfaces from north to south along the spine edge
+# The response pins stand lowest, just above the SRAM row, because the
+# response registers take the read data of all four SRAMs in one cycle.
 GROUPS = [
     ("request", re.compile(r"req_")),
-    ("response", re.compile(r"rsp_")),
     ("l2 read", re.compile(r"l2_(rreq|rdata)")),
     ("l2 write", re.compile(r"l2_wr_")),
+    ("response", re.compile(r"rsp_")),
     ("control", re.compile(r"(clk|rst_n|wake|flush_req|flush_done|idle|scan_)")),
 ]
 

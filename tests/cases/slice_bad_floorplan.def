@@ -3,9 +3,9 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN dtc_slice ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 125280 187920 ) ;
-ROW ROW_0 asap7sc7p5t 540 540 FS DO 2300 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 540 187110 N DO 2300 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 123984 185760 ) ;
+ROW ROW_0 asap7sc7p5t 540 540 FS DO 2276 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 540 184950 N DO 2276 BY 1 STEP 54 0 ;
 COMPONENTS 8 ;
 - sram0 fakeram_256x128 + FIXED ( 540 576 ) FN ;
 - sram1 fakeram_256x128 + FIXED ( 30976 576 ) FN ;
@@ -18,17 +18,17 @@ COMPONENTS 8 ;
 END COMPONENTS
 PINS 3 ;
 - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-  + PORT + LAYER M4 ( -250 -12 ) ( 250 12 ) + PLACED ( 125030 2004 ) N ;
+  + PORT + LAYER M4 ( -250 -12 ) ( 250 12 ) + PLACED ( 123734 2004 ) N ;
 - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-  + PORT + LAYER M4 ( -250 -12 ) ( 250 12 ) + PLACED ( 125030 2100 ) N ;
+  + PORT + LAYER M4 ( -250 -12 ) ( 250 12 ) + PLACED ( 123734 2100 ) N ;
 - req_valid + NET req_valid + DIRECTION INPUT + USE SIGNAL
-  + PORT + LAYER M5 ( -12 -250 ) ( 12 250 ) + PLACED ( 60012 187670 ) N ;
+  + PORT + LAYER M5 ( -12 -250 ) ( 12 250 ) + PLACED ( 60012 185510 ) N ;
 END PINS
 BLOCKAGES 4 ;
 - PLACEMENT + SOFT RECT ( 21260 576 ) ( 30976 84576 ) ;
 - PLACEMENT + SOFT RECT ( 51696 576 ) ( 61412 84576 ) ;
 - PLACEMENT + SOFT RECT ( 82132 576 ) ( 91848 84576 ) ;
-- PLACEMENT + SOFT RECT ( 112568 576 ) ( 124740 84576 ) ;
+- PLACEMENT + SOFT RECT ( 112568 576 ) ( 123444 84576 ) ;
 END BLOCKAGES
 NETS 5 ;
 - scan_in[0] ( PIN scan_in[0] ) ( flop_a SI ) + USE SIGNAL ;
