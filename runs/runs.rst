@@ -118,6 +118,60 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none; 939 edges over adjusted capacity, all with free tracks
      - 0
      -
+   * - slice_place_6 (123.984 x 185.76 um, guides in regions)
+     - b81d4a1
+     - placement
+     - -367
+     - -50.0
+     -
+     - 36% of the die over, peak 1,212%
+     -
+     - 32,368
+   * - slice_place_7 (eviction rows in regions)
+     - b81d4a1
+     - placement
+     - -88
+     - -1.6
+     -
+     - 19% of the die over, peak 203%
+     -
+     - 32,123
+   * - slice_route_2 (guides)
+     - b81d4a1
+     - detailed route, stopped on DRC
+     - -19.5 (global route)
+     - -0.09
+     - +14.5 (SS)
+     - none; 4,309 edges over adjusted capacity, all with free tracks
+     - 115
+     -
+   * - slice_grt_3 (straps moved)
+     - b81d4a1
+     - global route
+     - -107
+     - -1.0
+     - +10.0 (SS)
+     - none
+     -
+     -
+   * - slice_grt_4 (response pins lowest, no guides)
+     - b81d4a1
+     - global route
+     - -204
+     - -1.6
+     - +11.2 (SS)
+     - none
+     -
+     -
+   * - slice_route_3 (guides, straps moved, response pins lowest)
+     - b81d4a1
+     - detailed route, extracted
+     - 0 (+16.0)
+     - 0
+     - +13.5 (SS)
+     - none; 1,012 edges over adjusted capacity, all with free tracks
+     - 0
+     - 32,169
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``.
