@@ -29,6 +29,9 @@ PIN_WIDTH = {"M5": 0.024, "M7": 0.032}
 PIN_DEPTH = 0.5
 GROUP_GAP = 2.0
 EDGE_MARGIN = 2.0
+# Width of the south pins (um), centred on the spine, which takes requests and gives responses
+SOUTH_SPAN = 200.0
+HANDSHAKE = re.compile(r".*_(valid|ready|last)$")
 
 
 def tracks(layer, low, high):
@@ -54,6 +57,11 @@ def place_edge(groups, ports, low, high, y, edge):
     x = low
     for name, _ in groups:
         bits = members[name]
+        # Put the handshake pins in the middle of the group
+        # Their registers steer the whole group's bits, so the middle keeps every load close.
+        handshake = [p for p in bits if HANDSHAKE.match(p)]
+        rest = [p for p in bits if not HANDSHAKE.match(p)]
+        bits = rest[:len(rest) // 2] + handshake + rest[len(rest) // 2:]
         span = room * len(bits) / total
         for layer, share in (("M5", bits[0::2]), ("M7", bits[1::2])):
             places = spread(len(share), tracks(layer, x, x + span))
@@ -86,7 +94,9 @@ def main():
     south = [p for p in ports if any(pattern.match(p) for _, pattern in SOUTH)]
     north = [p for p in ports if any(pattern.match(p) for _, pattern in NORTH)]
     spine_west = (args.width - args.spine) / 2
-    lines = place_edge(SOUTH, south, EDGE_MARGIN, args.width - EDGE_MARGIN, PIN_DEPTH / 2, "south")
+    south_low = max(EDGE_MARGIN, (args.width - SOUTH_SPAN) / 2)
+    south_high = min(args.width - EDGE_MARGIN, (args.width + SOUTH_SPAN) / 2)
+    lines = place_edge(SOUTH, south, south_low, south_high, PIN_DEPTH / 2, "south")
     lines += place_edge(NORTH, north, spine_west + EDGE_MARGIN, spine_west + args.spine - EDGE_MARGIN,
                         args.height - PIN_DEPTH / 2, "north")
 

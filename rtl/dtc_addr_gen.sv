@@ -66,7 +66,18 @@ module dtc_addr_gen
   logic [3:0]           credit_count [SLICES];
   logic [SLICES-1:0]    credit_return;
   logic [SLICES-1:0]    credit_available;
+  logic [SLICES-1:0]    credit_take;
   logic                 load_clk;
+
+  // Weight of a tag nibble, 16 to its place, modulo SETS
+  function automatic int nibble_weight(input int place);
+    int weight;
+    weight = 1;
+    for (int step = 0; step < place; step++) begin
+      weight = (weight * 16) % SETS;
+    end
+    return weight;
+  endfunction
 
   // Unpack the header
   assign x = in_header[HDR_X +: 12];
@@ -135,7 +146,30 @@ module dtc_addr_gen
   if (SETS == (1 << SET_BITS)) begin : g_set_bits
     assign set = tag[SET_BITS-1:0];
   end else begin : g_set_modulo
-    assign set = SET_BITS'(tag % TAG_BITS'(SETS));
+    // Reduce the tag by nibbles
+    // Each nibble's share of the remainder, the nibble times 16 to its place modulo SETS, is a
+    // table of 16 entries, so that only a sum of a few small values is left to divide. A plain
+    // remainder of the 20-bit tag took over 900 ps.
+    localparam int NIBBLES = (TAG_BITS + 3) / 4;
+
+    logic [4*NIBBLES-1:0] tag_nibbles;
+    logic [SET_BITS-1:0]  share [NIBBLES];
+    logic [7:0]           share_sum;
+
+    assign tag_nibbles = (4*NIBBLES)'(tag);
+
+    for (genvar nibble = 0; nibble < NIBBLES; nibble++) begin : g_share
+      assign share[nibble] = SET_BITS'((8'(tag_nibbles[4*nibble +: 4]) * 8'(nibble_weight(nibble))) % 8'(SETS));
+    end
+
+    always_comb begin
+      share_sum = '0;
+      for (int nibble = 0; nibble < NIBBLES; nibble++) begin
+        share_sum = share_sum + 8'(share[nibble]);
+      end
+    end
+
+    assign set = SET_BITS'(share_sum % 8'(SETS));
   end
 
   // Number the quad within the tile, by blocks of one coarse quad
@@ -191,14 +225,18 @@ module dtc_addr_gen
   assign fields.rtag = {in_last, surface, y, x};
 
   // Count credits, one counter a slice
+  // Each counter decodes its own take, so that the slice field does not pass the credit mux
   for (genvar index = 0; index < SLICES; index++) begin : g_credit
     assign credit_available[index] = credit_count[index] != 4'd0;
+    assign credit_take[index] = in_valid & (slice == 3'(index)) & credit_available[index];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_count[index] <= 4'(CREDITS);
-      end else begin
-        credit_count[index] <= credit_count[index] - 4'(issue && slice == 3'(index)) + 4'(credit_return[index]);
+      end else if (credit_take[index] && !credit_return[index]) begin
+        credit_count[index] <= credit_count[index] - 4'd1;
+      end else if (!credit_take[index] && credit_return[index]) begin
+        credit_count[index] <= credit_count[index] + 4'd1;
       end
     end
   end

@@ -75,8 +75,10 @@ module dtc_l2_port
   logic                            write_wants;
   read_state_t                     read_state;
   logic         [SLICES-1:0]       rreq_grant;
-  logic         [2:0]              rreq_pointer;
-  logic         [2:0]              rreq_pick;
+  logic         [SLICES-1:0]       rreq_mask;
+  logic         [SLICES-1:0]       rreq_masked;
+  logic         [SLICES-1:0]       rreq_first;
+  logic         [SLICES-1:0]       rreq_pick;
   logic                            rreq_found;
   logic         [L2_TILE_BITS-1:0] rreq_granted_tile;
   logic         [2:0]              rreq_granted_slice;
@@ -84,6 +86,7 @@ module dtc_l2_port
   logic         [2:0]              request_slice;
   logic                            rreq_push;
   logic                            rreq_room;
+  logic                            rreq_room_seen;
   logic         [BEAT_BITS-1:0]    wr_beat [SLICES];
   logic         [BEAT_BITS-1:0]    lower_source [4];
   logic                            lower_trunk_valid;
@@ -155,15 +158,27 @@ module dtc_l2_port
   assign rdata_valid = {upper_valid[7:4], lower_valid};
 
   // Pick a fill request round-robin
+  // The mask marks the slices after the last grant. The first of them wins, else the first of
+  // all, and the one-hot pick keeps the slices' valids off an adder.
+  assign rreq_masked = rreq_valid & rreq_mask;
+  assign rreq_found = |rreq_valid;
+
   always_comb begin
-    rreq_found = 1'b0;
-    rreq_pick = rreq_pointer;
-    for (int step = 0; step < SLICES; step++) begin
-      logic [2:0] slice;
-      slice = rreq_pointer + 3'(step);
-      if (!rreq_found && rreq_valid[slice]) begin
-        rreq_found = 1'b1;
-        rreq_pick = slice;
+    rreq_first = '0;
+    for (int slice = SLICES - 1; slice >= 0; slice--) begin
+      if (rreq_valid[slice]) begin
+        rreq_first = '0;
+        rreq_first[slice] = 1'b1;
+      end
+    end
+    rreq_pick = rreq_first;
+    if (|rreq_masked) begin
+      rreq_pick = '0;
+      for (int slice = SLICES - 1; slice >= 0; slice--) begin
+        if (rreq_masked[slice]) begin
+          rreq_pick = '0;
+          rreq_pick[slice] = 1'b1;
+        end
       end
     end
   end
@@ -183,14 +198,16 @@ module dtc_l2_port
     if (!rst_n) begin
       read_state <= READ_IDLE;
       rreq_grant <= '0;
-      rreq_pointer <= '0;
+      rreq_mask <= '1;
     end else begin
       rreq_grant <= '0;
       case (read_state)
         READ_IDLE: begin
           if (rreq_found) begin
-            rreq_grant <= 8'd1 << rreq_pick;
-            rreq_pointer <= rreq_pick + 3'd1;
+            rreq_grant <= rreq_pick;
+            for (int slice = 0; slice < SLICES; slice++) begin
+              rreq_mask[slice] <= |(rreq_pick & SLICES'((1 << slice) - 1));
+            end
             read_state <= READ_GRANT;
           end
         end
@@ -222,7 +239,18 @@ module dtc_l2_port
   assign rreq_ready = rreq_grant;
 
   // Start only with room in the output buffer, which nothing else fills
-  assign read_wants = (read_state == READ_START) & rreq_room;
+  // The start looks at the room of the cycle before, from a copy beside the address unit. This
+  // is safe because the last push left the buffer at least two cycles before the next start
+  // (through READ_IDLE and READ_GRANT), and only a read pushes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rreq_room_seen <= 1'b0;
+    end else begin
+      rreq_room_seen <= rreq_room;
+    end
+  end
+
+  assign read_wants = (read_state == READ_START) & rreq_room_seen;
   assign rreq_push = address_done & (address_done_owner == OWNER_READ);
 
   dtc_obuf #(

@@ -26,8 +26,9 @@ module dtc_line_addr
 
   logic                     select_valid;
   logic                     partial_valid;
+  logic                     pair_valid;
   logic                     product_valid;
-  logic [2:0]               owner;
+  logic [3:0]               owner;
   logic [31:0]              read_base;
   logic [11:0]              read_pitch;
   logic [31:0]              write_base;
@@ -39,11 +40,13 @@ module dtc_line_addr
   logic [31:0]              partial_base;
   logic [10:0]              partial_x;
   logic [12+PART_BITS-1:0]  partial [PARTS];
-  logic [23:0]              product_sum;
+  logic [17:0]              pair [2];
+  logic [31:0]              pair_offset;
   logic [23:0]              product;
   logic [31:0]              offset;
   logic                     select_clk;
   logic                     partial_clk;
+  logic                     pair_clk;
   logic                     product_clk;
   logic                     address_clk;
 
@@ -51,19 +54,21 @@ module dtc_line_addr
     if (!rst_n) begin
       select_valid <= 1'b0;
       partial_valid <= 1'b0;
+      pair_valid <= 1'b0;
       product_valid <= 1'b0;
       done <= 1'b0;
     end else begin
       select_valid <= start;
       partial_valid <= select_valid;
-      product_valid <= partial_valid;
+      pair_valid <= partial_valid;
+      product_valid <= pair_valid;
       done <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    owner <= {owner[1:0], start_owner};
-    done_owner <= owner[2];
+    owner <= {owner[2:0], start_owner};
+    done_owner <= owner[3];
   end
 
   // Select the descriptor and split the tile {tag, slice}
@@ -111,24 +116,32 @@ module dtc_line_addr
     partial_x <= select_x;
   end
 
-  // Sum the partial products, and the base and the column
-  always_comb begin
-    product_sum = '0;
-    for (int part = 0; part < PARTS; part++) begin
-      product_sum = product_sum + (24'(partial[part]) << (part * PART_BITS));
-    end
-  end
-
-  dtc_icg u_product_icg (
+  // Sum the partial products in pairs, and the base and the column
+  // The four-way sum took over 800 ps in one cycle, so it is split over two.
+  dtc_icg u_pair_icg (
     .clk         (clk),
     .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair[0] <= 18'(partial[0]) + (18'(partial[1]) << PART_BITS);
+    pair[1] <= 18'(partial[2]) + (18'(partial[3]) << PART_BITS);
+    pair_offset <= partial_base + 32'(partial_x);
+  end
+
+  // Sum the pairs
+  dtc_icg u_product_icg (
+    .clk         (clk),
+    .enable      (pair_valid),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product <= product_sum;
-    offset <= partial_base + 32'(partial_x);
+    product <= 24'(pair[0]) + (24'(pair[1]) << (2 * PART_BITS));
+    offset <= pair_offset;
   end
 
   // Add the row offset

@@ -8,6 +8,7 @@ module dtc_merge #(
   parameter bit                 TRUNK_LATE = 1'b0,
   parameter bit                 LOCK = 1'b0,
   parameter int                 LAST_BIT = 0,
+  parameter bit                 DEEP = 1'b0,
   parameter int                 LOADS = 32
 ) (
   input  logic               clk,
@@ -52,18 +53,9 @@ module dtc_merge #(
   logic [SOURCE_BITS-1:0] lock_source_next;
   logic [SOURCE_BITS-1:0] pick_source;
   logic                   take;
-  logic                   pop;
-  logic                   has_entry;
-  logic                   room;
   logic                   has_entry_next;
   logic                   room_next;
-  logic                   write_pointer;
-  logic                   read_pointer;
-  logic                   read_pointer_next;
-  logic [COPIES-1:0]      read_select;
   logic [WIDTH-1:0]       in_data;
-  logic [1:0]             slot_load;
-  logic [1:0]             slot_clk;
 
   // Select the granted source, a register copy for each group of bits
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_select
@@ -81,11 +73,6 @@ module dtc_merge #(
   end
 
   assign take = |(grant & source_valid);
-  assign pop = has_entry & out_ready;
-
-  // Count entries after this edge
-  assign has_entry_next = take | (has_entry & ~(pop & room));
-  assign room_next = pop | (room & ~(take & has_entry));
 
   // Aim the grant at a beat that is sure to be there
   // A slice's valid enters the pick only through the waiting register, so that no slice pin
@@ -176,27 +163,16 @@ module dtc_merge #(
   end
 
   assign grant_next = room_next ? select_next : '0;
-  assign read_pointer_next = read_pointer ^ pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
       pointer <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      read_select <= '0;
-      has_entry <= 1'b0;
-      room <= 1'b1;
     end else begin
       grant <= grant_next;
       if (!locked_next && found && room_next) begin
         pointer <= pick + SLOT_BITS'(1);
       end
-      write_pointer <= write_pointer ^ take;
-      read_pointer <= read_pointer_next;
-      read_select <= {COPIES{read_pointer_next}};
-      has_entry <= has_entry_next;
-      room <= room_next;
     end
   end
 
@@ -225,35 +201,150 @@ module dtc_merge #(
     end
   end
 
-  // Load the slots
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic [WIDTH-1:0] data;
+  // Buffer two beats
+  if (!DEEP) begin : g_pair
+    logic              pop;
+    logic              has_entry;
+    logic              room;
+    logic              write_pointer;
+    logic              read_pointer;
+    logic              read_pointer_next;
+    logic [COPIES-1:0] read_select;
+    logic [1:0]        slot_load;
+    logic [1:0]        slot_clk;
 
-    assign slot_load[slot] = take & (write_pointer == 1'(slot));
+    assign pop = has_entry & out_ready;
 
-    dtc_icg u_icg (
-      .clk         (clk),
-      .enable      (slot_load[slot]),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk[slot])
-    );
+    // Count entries after this edge
+    assign has_entry_next = take | (has_entry & ~(pop & room));
+    assign room_next = pop | (room & ~(take & has_entry));
+    assign read_pointer_next = read_pointer ^ pop;
 
-    always_ff @(posedge slot_clk[slot]) begin
-      data <= in_data;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+        read_select <= '0;
+        has_entry <= 1'b0;
+        room <= 1'b1;
+      end else begin
+        write_pointer <= write_pointer ^ take;
+        read_pointer <= read_pointer_next;
+        read_select <= {COPIES{read_pointer_next}};
+        has_entry <= has_entry_next;
+        room <= room_next;
+      end
     end
-  end
 
-  // Drive the output through a 2:1 mux, one select copy for each group of bits
-  for (genvar copy = 0; copy < COPIES; copy++) begin : g_out
-    localparam int LOW = copy * LOADS;
-    localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+    // Load the slots
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic [WIDTH-1:0] data;
 
-    assign out_data[LOW +: BITS] = read_select[copy] ? g_slot[1].data[LOW +: BITS] : g_slot[0].data[LOW +: BITS];
+      assign slot_load[slot] = take & (write_pointer == 1'(slot));
+
+      dtc_icg u_icg (
+        .clk         (clk),
+        .enable      (slot_load[slot]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk[slot])
+      );
+
+      always_ff @(posedge slot_clk[slot]) begin
+        data <= in_data;
+      end
+    end
+
+    // Drive the output through a 2:1 mux, one select copy for each group of bits
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_out
+      localparam int LOW = copy * LOADS;
+      localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+
+      assign out_data[LOW +: BITS] = read_select[copy] ? g_slot[1].data[LOW +: BITS] : g_slot[0].data[LOW +: BITS];
+    end
+
+    assign out_valid = has_entry;
+    assign out_full = ~room;
+  end else begin : g_deep
+    // Buffer three beats, so that out_ready reaches only the count and the read pointer
+    // The grant counts the entries as if nothing left this cycle. Three entries still take one
+    // beat a cycle, and the pin's ready no longer has to cross to the grant logic.
+    logic [1:0]        count;
+    logic [1:0]        count_next;
+    logic              pop;
+    logic [1:0]        write_pointer;
+    logic [1:0]        read_pointer;
+    logic [1:0]        read_pointer_next;
+    logic [1:0]        read_select [COPIES];
+    logic [2:0]        slot_load;
+    logic [2:0]        slot_clk;
+
+    assign pop = (count != 2'd0) & out_ready;
+    assign count_next = count + 2'(take) - 2'(pop);
+    assign has_entry_next = count_next != 2'd0;
+    assign room_next = (count <= 2'd1) | ((count == 2'd2) & ~take);
+    assign read_pointer_next = pop ? ((read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1) : read_pointer;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= 2'd0;
+        write_pointer <= 2'd0;
+        read_pointer <= 2'd0;
+      end else begin
+        count <= count_next;
+        if (take) begin
+          write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+        end
+        read_pointer <= read_pointer_next;
+      end
+    end
+
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_select_copy
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          read_select[copy] <= 2'd0;
+        end else begin
+          read_select[copy] <= read_pointer_next;
+        end
+      end
+    end
+
+    // Load the slots
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      logic [WIDTH-1:0] data;
+
+      assign slot_load[slot] = take & (write_pointer == 2'(slot));
+
+      dtc_icg u_icg (
+        .clk         (clk),
+        .enable      (slot_load[slot]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk[slot])
+      );
+
+      always_ff @(posedge slot_clk[slot]) begin
+        data <= in_data;
+      end
+    end
+
+    // Drive the output through a 3:1 mux, one select copy for each group of bits
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_out
+      localparam int LOW = copy * LOADS;
+      localparam int BITS = (WIDTH - LOW < LOADS) ? WIDTH - LOW : LOADS;
+
+      always_comb begin
+        case (read_select[copy])
+          2'd1: out_data[LOW +: BITS] = g_slot[1].data[LOW +: BITS];
+          2'd2: out_data[LOW +: BITS] = g_slot[2].data[LOW +: BITS];
+          default: out_data[LOW +: BITS] = g_slot[0].data[LOW +: BITS];
+        endcase
+      end
+    end
+
+    assign out_valid = count != 2'd0;
+    assign out_full = count == 2'd3;
   end
 
   assign source_ready = grant;
-  assign out_valid = has_entry;
   assign out_valid_next = has_entry_next;
-  assign out_full = ~room;
 
 endmodule

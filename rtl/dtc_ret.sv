@@ -124,7 +124,8 @@ module dtc_ret
     .SLOTS    (8),
     .SCHEDULE (32'h4030_2010),
     .TRUNK      (5'b00001),
-    .TRUNK_LATE (1'b1)
+    .TRUNK_LATE (1'b1),
+    .DEEP       (1'b1)
   ) u_south (
     .clk            (clk),
     .rst_n          (rst_n),

@@ -29,6 +29,11 @@ module dtc_skid #(
   logic             skid_load;
   logic             main_valid_next;
   logic             skid_valid_next;
+  logic             hold;
+  logic             skid_keep;
+  logic             skid_take;
+  logic             ready_keep;
+  logic             ready_take;
   logic             main_clk;
   logic             skid_clk;
   logic [COPIES-1:0] skid_select;
@@ -41,7 +46,16 @@ module dtc_skid #(
 
   // Track occupancy
   assign main_valid_next = main_free ? (skid_valid | accept) : 1'b1;
-  assign skid_valid_next = ~main_free & (skid_valid | accept);
+
+  // Work out the skid and ready for both values of in_valid
+  // The pin's valid then only picks between them, in a mux beside the flops, while the terms
+  // from the far side of the port are formed on their own.
+  assign hold = ~main_free;
+  assign skid_keep = hold & skid_valid;
+  assign skid_take = hold & (skid_valid | ready);
+  assign ready_keep = in_enable_next & ~skid_keep;
+  assign ready_take = in_enable_next & ~skid_take;
+  assign skid_valid_next = in_valid ? skid_take : skid_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,7 +67,7 @@ module dtc_skid #(
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
       skid_select <= {COPIES{skid_valid_next}};
-      ready <= ~skid_valid_next & in_enable_next;
+      ready <= in_valid ? ready_take : ready_keep;
     end
   end
 
