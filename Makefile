@@ -24,7 +24,7 @@ SLICE_RTL ?= $(shell $(PYTHON) flow/design_files.py designs/dtc_slice.json 2>/de
 TOP_RTL ?= $(shell $(PYTHON) flow/design_files.py design.json 2>/dev/null)
 
 .PHONY: all synth-slice place-slice cts-slice grt-slice route-slice report-route-slice abstract-slice synth-top place-top report-slice report-top \
-        lines-trial check-slice check-top picture-slice picture-top early-slice early-top early-top-synth equiv-slice \
+        doc-picture lines-trial check-slice check-top picture-slice picture-top early-slice early-top early-top-synth equiv-slice \
         test-check test-flow-checks ci-flow clean-layout
 
 all: place-slice place-top
@@ -251,3 +251,8 @@ ci-flow:
 
 clean-layout:
 	rm -rf $(SLICE) $(TOP) $(STAMPS)
+
+# README picture: the routed slice at 0.25 um a pixel, committed as doc/slice_route.png
+doc-picture: $(SLICE)/5_2_route.def
+	@$(call pnr_env,dtc_slice,$(SLICE)) && PICTURE_DEF=$(SLICE)/5_2_route.def PICTURE_PNG=doc/slice_route.png \
+	  PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/doc_picture.log 2>&1
