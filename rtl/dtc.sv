@@ -47,6 +47,12 @@ module dtc
 );
 
   logic                    core_rst_n;
+  logic                    port_rst_n;
+  logic                    issue_rst_n;
+  logic                    dist_rst_n;
+  logic                    ret_rst_n;
+  logic                    l2_rst_n;
+  logic                    regs_rst_n;
 
   // Request path
   logic                    accept_next;
@@ -118,10 +124,22 @@ module dtc
     .sync_out (core_rst_n)
   );
 
+  // Copy it for each unit
+  // Each unit's control flops take the reset from a register of their own, so that no single
+  // flop drives the whole spine. The core leaves reset one cycle later than the synchronizer.
+  always_ff @(posedge clk) begin
+    port_rst_n <= core_rst_n;
+    issue_rst_n <= core_rst_n;
+    dist_rst_n <= core_rst_n;
+    ret_rst_n <= core_rst_n;
+    l2_rst_n <= core_rst_n;
+    regs_rst_n <= core_rst_n;
+  end
+
   // Take, place and distribute requests
   dtc_dt_port u_dt_port (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (port_rst_n),
     .scan_en       (scan_en),
     .accept_next   (accept_next),
     .dt_req_valid  (dt_req_valid),
@@ -141,7 +159,7 @@ module dtc
 
   dtc_addr_gen u_addr_gen (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (issue_rst_n),
     .scan_en        (scan_en),
     .in_valid       (port_valid),
     .in_ready       (port_ready),
@@ -163,7 +181,7 @@ module dtc
 
   dtc_dist u_dist (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (dist_rst_n),
     .scan_en       (scan_en),
     .in_valid      (issue_valid),
     .in_slice      (issue_slice),
@@ -182,7 +200,7 @@ module dtc
   // Return read responses
   dtc_ret u_ret (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (ret_rst_n),
     .scan_en      (scan_en),
     .rsp_valid    (slice_rsp_valid),
     .slice_idle   (slice_idle),
@@ -198,7 +216,7 @@ module dtc
   // Fill and evict through the L2 port
   dtc_l2_port u_l2_port (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (l2_rst_n),
     .scan_en          (scan_en),
     .surface_base     (surface_base),
     .surface_pitch    (surface_pitch),
@@ -235,7 +253,7 @@ module dtc
   // Cross APB accesses to the core registers
   dtc_regs u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (regs_rst_n),
     .scan_en          (scan_en),
     .apb_request      (apb_request),
     .apb_address      (apb_request_address),

@@ -92,14 +92,14 @@ module dtc_l2_port
   logic                            lower_trunk_valid;
   logic                            lower_trunk_full;
   logic                            lower_trunk_expect;
-  logic                            lower_trunk_valid_next_unused;
+  logic                            lower_trunk_stay_unused;
   logic         [BEAT_BITS-1:0]    lower_trunk_data;
   logic         [BEAT_BITS-1:0]    upper_source [5];
   logic         [4:0]              upper_valid_in;
   logic         [4:0]              upper_hint;
   logic         [4:0]              upper_ready;
   logic                            head_valid;
-  logic                            head_valid_next_unused;
+  logic                            head_stay_unused;
   logic                            head_full_unused;
   logic                            head_ready;
   logic         [BEAT_BITS-1:0]    head;
@@ -292,11 +292,11 @@ module dtc_l2_port
     .source_valid   (wr_valid[3:0]),
     .source_hint    (4'b0000),
     .source_full    (4'b0000),
-    .source_valid_next (4'b0000),
+    .source_stay    (4'b0000),
     .source_data    (lower_source),
     .source_ready   (wr_ready[3:0]),
     .out_valid      (lower_trunk_valid),
-    .out_valid_next (lower_trunk_valid_next_unused),
+    .out_stay       (lower_trunk_stay_unused),
     .out_full       (lower_trunk_full),
     .out_ready      (upper_ready[0]),
     .out_data       (lower_trunk_data)
@@ -327,11 +327,11 @@ module dtc_l2_port
     .source_valid   (upper_valid_in),
     .source_hint    (upper_hint),
     .source_full    ({4'b0000, lower_trunk_full}),
-    .source_valid_next (5'b00000),
+    .source_stay    (5'b00000),
     .source_data    (upper_source),
     .source_ready   (upper_ready),
     .out_valid      (head_valid),
-    .out_valid_next (head_valid_next_unused),
+    .out_stay       (head_stay_unused),
     .out_full       (head_full_unused),
     .out_ready      (head_ready),
     .out_data       (head)

@@ -9,6 +9,7 @@ module dtc_merge #(
   parameter bit                 LOCK = 1'b0,
   parameter int                 LAST_BIT = 0,
   parameter bit                 DEEP = 1'b0,
+  parameter bit                 SPLIT_GRANT = 1'b0,
   parameter int                 LOADS = 32
 ) (
   input  logic               clk,
@@ -17,11 +18,11 @@ module dtc_merge #(
   input  logic [SOURCES-1:0] source_valid,
   input  logic [SOURCES-1:0] source_hint,
   input  logic [SOURCES-1:0] source_full,
-  input  logic [SOURCES-1:0] source_valid_next,
+  input  logic [SOURCES-1:0] source_stay,
   input  logic [WIDTH-1:0]   source_data [SOURCES],
   output logic [SOURCES-1:0] source_ready,
   output logic               out_valid,
-  output logic               out_valid_next,
+  output logic               out_stay,
   output logic               out_full,
   input  logic               out_ready,
   output logic [WIDTH-1:0]   out_data
@@ -32,6 +33,7 @@ module dtc_merge #(
   localparam int COPIES = (WIDTH + LOADS - 1) / LOADS;
 
   logic [SOURCES-1:0]     grant;
+  logic [SOURCES-1:0]     source_grant;
   logic [SOURCES-1:0]     select [COPIES];
   logic [SOURCES-1:0]     waiting;
   logic [SOURCES-1:0]     certain;
@@ -53,7 +55,6 @@ module dtc_merge #(
   logic [SOURCE_BITS-1:0] lock_source_next;
   logic [SOURCE_BITS-1:0] pick_source;
   logic                   take;
-  logic                   has_entry_next;
   logic                   room_next;
   logic [WIDTH-1:0]       in_data;
 
@@ -79,8 +80,9 @@ module dtc_merge #(
   // reaches the round-robin pointer in the cycle that it crosses the spine. Only when no beat is
   // sure does the grant go to a source whose hint says that it may produce one.
   // A trunk buffer's beat is sure when the buffer is full, or keeps an entry that is not popped
-  // now, both from registers of the stage below. With TRUNK_LATE the buffer's own next valid says
-  // it instead; that comes late, so the pick is made both ways and it only chooses between them.
+  // now, both from registers of the stage below. With TRUNK_LATE the buffer's next valid says it
+  // instead, formed here from its stay and this grant; that comes late, so the pick is made both
+  // ways and it only chooses between them.
   assign certain = (waiting & ~grant & ~TRUNK)
                  | (((source_valid & ~grant) | source_full) & TRUNK & {SOURCES{~TRUNK_LATE}});
   assign trunk_demand = certain | TRUNK;
@@ -114,7 +116,7 @@ module dtc_merge #(
     end
   end
 
-  assign trunk_sure = |(source_valid_next & TRUNK);
+  assign trunk_sure = |((source_stay | (source_valid & ~grant)) & TRUNK);
   assign found = trunk_sure ? trunk_found : spare_found;
   assign pick = trunk_sure ? trunk_pick : spare_pick;
   assign pick_source = trunk_sure ? trunk_pick_source : spare_pick_source;
@@ -203,6 +205,7 @@ module dtc_merge #(
 
   // Buffer two beats
   if (!DEEP) begin : g_pair
+    logic              has_entry_next;
     logic              pop;
     logic              has_entry;
     logic              room;
@@ -264,6 +267,7 @@ module dtc_merge #(
 
     assign out_valid = has_entry;
     assign out_full = ~room;
+    assign out_stay = take | (has_entry & ~room);
   end else begin : g_deep
     // Buffer three beats, so that out_ready reaches only the count and the read pointer
     // The grant counts the entries as if nothing left this cycle. Three entries still take one
@@ -280,7 +284,6 @@ module dtc_merge #(
 
     assign pop = (count != 2'd0) & out_ready;
     assign count_next = count + 2'(take) - 2'(pop);
-    assign has_entry_next = count_next != 2'd0;
     assign room_next = (count <= 2'd1) | ((count == 2'd2) & ~take);
     assign read_pointer_next = pop ? ((read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1) : read_pointer;
 
@@ -342,9 +345,24 @@ module dtc_merge #(
 
     assign out_valid = count != 2'd0;
     assign out_full = count == 2'd3;
+    assign out_stay = take | (count >= 2'd2);
   end
 
-  assign source_ready = grant;
-  assign out_valid_next = has_entry_next;
+  // Register the grant a second time for the sources when they are far away
+  // With SPLIT_GRANT the sources' copy drives the long wires to the slices and the stage above,
+  // so that the pick's own grant carries only local loads.
+  if (SPLIT_GRANT) begin : g_split
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        source_grant <= '0;
+      end else begin
+        source_grant <= grant_next;
+      end
+    end
+  end else begin : g_shared
+    assign source_grant = grant;
+  end
+
+  assign source_ready = source_grant;
 
 endmodule

@@ -11,7 +11,7 @@ module dtc_pair_merge #(
   input  logic [WIDTH-1:0] source_data [2],
   output logic [1:0]       source_ready,
   output logic             out_valid,
-  output logic             out_valid_next,
+  output logic             out_stay,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
@@ -131,6 +131,10 @@ module dtc_pair_merge #(
 
   assign source_ready = grant;
   assign out_valid = has_entry;
-  assign out_valid_next = count_next != 2'd0;
+
+  // Tell the stage below whether a beat stays if it takes one now
+  // The stage below works out the next valid from this and its own grant, so that its grant
+  // does not cross back up the spine and return in the same cycle.
+  assign out_stay = ~room | (|take);
 
 endmodule

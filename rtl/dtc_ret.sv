@@ -24,7 +24,7 @@ module dtc_ret
 
   logic [WIDTH-1:0] north_source [2];
   logic             north_valid;
-  logic             north_valid_next;
+  logic             north_stay;
   logic [WIDTH-1:0] north_data;
   logic             north_ready;
 
@@ -32,16 +32,19 @@ module dtc_ret
   logic [2:0]       middle_hint;
   logic [2:0]       middle_ready;
   logic             middle_valid;
-  logic             middle_valid_next;
+  logic             middle_stay;
   logic             middle_full_unused;
   logic [WIDTH-1:0] middle_data;
+
+  logic [3:0]       capture_valid;
+  logic [WIDTH-1:0] capture_data [4];
 
   logic [WIDTH-1:0] south_source [5];
   logic [4:0]       south_hint;
   logic [4:0]       south_valid;
   logic [4:0]       south_ready;
   logic [WIDTH-1:0] south_data;
-  logic             south_valid_next_unused;
+  logic             south_stay_unused;
   logic             south_full_unused;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_beat
@@ -72,7 +75,7 @@ module dtc_ret
     .source_data    (north_source),
     .source_ready   (rsp_ready[7:6]),
     .out_valid      (north_valid),
-    .out_valid_next (north_valid_next),
+    .out_stay       (north_stay),
     .out_ready      (north_ready),
     .out_data       (north_data)
   );
@@ -97,11 +100,11 @@ module dtc_ret
     .source_valid   ({rsp_valid[5:4], north_valid}),
     .source_hint    (middle_hint),
     .source_full    (3'b000),
-    .source_valid_next ({2'b00, north_valid_next}),
+    .source_stay    ({2'b00, north_stay}),
     .source_data    (middle_source),
     .source_ready   (middle_ready),
     .out_valid      (middle_valid),
-    .out_valid_next (middle_valid_next),
+    .out_stay       (middle_stay),
     .out_full       (middle_full_unused),
     .out_ready      (south_ready[0]),
     .out_data       (middle_data)
@@ -110,12 +113,31 @@ module dtc_ret
   assign north_ready = middle_ready[0];
   assign rsp_ready[5:4] = middle_ready[2:1];
 
+  // Capture rows 1 and 0 beside their slices
+  // The merge below stands at the south pins, a row or two away, so each beat is held in a
+  // buffer beside its slice first. This costs these rows a cycle of hit latency.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_capture
+    dtc_obuf #(
+      .WIDTH (WIDTH)
+    ) u_buffer (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (rsp_valid[slice]),
+      .in_ready  (rsp_ready[slice]),
+      .in_data   (beat[slice]),
+      .out_valid (capture_valid[slice]),
+      .out_ready (south_ready[slice+1]),
+      .out_data  (capture_data[slice])
+    );
+  end
+
   // Merge rows 1 and 0 in the output buffer; the trunk carries four slices and gets four turns
   assign south_source[0] = middle_data;
   for (genvar slice = 0; slice < 4; slice++) begin : g_south
-    assign south_source[slice+1] = beat[slice];
+    assign south_source[slice+1] = capture_data[slice];
   end
-  assign south_valid = {rsp_valid[3:0], middle_valid};
+  assign south_valid = {capture_valid, middle_valid};
   assign south_hint = {busy[3:0], 1'b0};
 
   dtc_merge #(
@@ -125,7 +147,8 @@ module dtc_ret
     .SCHEDULE (32'h4030_2010),
     .TRUNK      (5'b00001),
     .TRUNK_LATE (1'b1),
-    .DEEP       (1'b1)
+    .DEEP       (1'b1),
+    .SPLIT_GRANT (1'b1)
   ) u_south (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -133,17 +156,16 @@ module dtc_ret
     .source_valid   (south_valid),
     .source_hint    (south_hint),
     .source_full    (5'b00000),
-    .source_valid_next ({4'b0000, middle_valid_next}),
+    .source_stay    ({4'b0000, middle_stay}),
     .source_data    (south_source),
     .source_ready   (south_ready),
     .out_valid      (dt_rsp_valid),
-    .out_valid_next (south_valid_next_unused),
+    .out_stay       (south_stay_unused),
     .out_full       (south_full_unused),
     .out_ready      (dt_rsp_ready),
     .out_data       (south_data)
   );
 
-  assign rsp_ready[3:0] = south_ready[4:1];
   assign dt_rsp_tag = south_data[WIDTH-1:512];
   assign dt_rsp_data = south_data[511:0];
 

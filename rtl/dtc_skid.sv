@@ -17,6 +17,7 @@ module dtc_skid #(
 );
 
   localparam int COPIES = (WIDTH + LOADS - 1) / LOADS;
+  localparam int SEEN_COPIES = (COPIES + 4) / 5;
 
   logic             main_valid;
   logic             skid_valid;
@@ -37,6 +38,9 @@ module dtc_skid #(
   logic             main_clk;
   logic             skid_clk;
   logic [COPIES-1:0] skid_select;
+  logic [COPIES-1:0] select_take;
+  logic [COPIES-1:0] select_keep;
+  logic [SEEN_COPIES-1:0] valid_seen;
 
   // Take and give beats
   assign accept = in_valid & ready;
@@ -61,14 +65,26 @@ module dtc_skid #(
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      skid_select <= '0;
+      valid_seen <= '0;
+      select_take <= '0;
+      select_keep <= '0;
       ready <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      skid_select <= {COPIES{skid_valid_next}};
+      valid_seen <= {SEEN_COPIES{in_valid}};
+      select_take <= {COPIES{skid_take}};
+      select_keep <= {COPIES{skid_keep}};
       ready <= in_valid ? ready_take : ready_keep;
     end
+  end
+
+  // Rebuild the skid's valid for each group of bits
+  // The pin's valid is registered in a few copies beside it, and each group picks its
+  // registered take or keep with them in the next cycle, so that the pin reaches only a
+  // handful of flops.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_select
+    assign skid_select[copy] = valid_seen[copy / 5] ? select_take[copy] : select_keep[copy];
   end
 
   // Load the data registers
