@@ -92,8 +92,13 @@ row   row register loads output queue loads   response accepted
 ===== ================== ==================== ====================
 3     edge 3             edge 7               edge 11
 2     edge 3             edge 7               edge 10
-0, 1  edge 2             edge 6               edge 8
+0, 1  edge 2             edge 6               edge 9
 ===== ================== ==================== ====================
+
+Rows 0 and 1 answer a cycle later than their trunks alone would need. Each of their slices
+feeds a two-entry buffer beside it before the output merge at the south pins, because their
+response pins reached the output buffer across about 300 um in one cycle at the first
+placements.
 
 Responses from different slices merge by round-robin, so in a sustained stream that mixes rows a
 response of a lower row can meet one of an upper row and wait in a merge buffer. The limit of 13

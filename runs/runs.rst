@@ -172,6 +172,33 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none; 1,012 edges over adjusted capacity, all with free tracks
      - 0
      - 32,169
+   * - top_place_J (331.64 x 853.2 um)
+     - d66774b
+     - placement
+     - -253.7
+     - -16.6
+     -
+     -
+     -
+     - 55,582
+   * - top_place_K (329.048 x 844.56 um, new slice views)
+     - d66774b
+     - placement
+     - -373.0
+     - -10.5
+     -
+     -
+     -
+     - 53,886
+   * - top_place_P
+     - f55db7f
+     - placement
+     - -201.3
+     - -19.3
+     -
+     -
+     -
+     -
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``.

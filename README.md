@@ -26,7 +26,7 @@ not built yet.
 | level | stage reached | worst setup | TNS | hold | overflow | DRC | cells placed | run |
 |---|---|---|---|---|---|---|---|---|
 | `dtc_slice` | detailed route, extracted | +16.0 ps | 0 | +13.5 ps (slow corner only) | none | 0 | 32,169 | `slice_route_3`, commit b81d4a1 |
-| `dtc` | placement | -253.7 ps | -16.6 ns | not run | not run | not run | 55,582 | `top_place_J`, commit d66774b |
+| `dtc` | placement | -201.3 ps | -19.3 ns | not run | not run | not run | not read | `top_place_P`, commit f55db7f |
 
 The testbench's twelve runs pass on the RTL (`signoff run --only lock,design,bench` on both
 levels, commit 71511c9). Coverage is 99.8% of lines and 99.5% of branches. The mutant check
@@ -36,9 +36,12 @@ runs at both levels.
 
 What is open, each with its figure, is listed in [signoff/pending](signoff/pending):
 
-* The top misses 909 ps at placement by 253.7 ps. The remaining paths are wide captures of the
-  return and write trunks across 600 um, the depth-test valid into the skid buffer, and the L2
-  read-data valid into the read trunk (-105 ps). The top has no clock tree or route yet.
+* The top misses 909 ps at placement by 201.3 ps (the specification's issue asks for no worse
+  than -45 ps). The remaining paths are the line-address and set computations (about 800 ps of
+  logic each), the output buffer's pick reading the row 0 and 1 buffers from 130 to 330 um, the
+  depth-test valid into the skid's clock-gate enables (-46 ps), and the L2 read-data valid into
+  the read trunk (-109 ps, which a pin-side register closed but which made the bench's random
+  run fail, not yet understood). The top has no clock tree or route yet.
 * The slice is routed and meets setup and hold at the slow corner on extracted wires; hold at
   the fast corner, fill, GDS and a whole sign-off run are still to come.
 * Not yet measured: idle power ratio, static IR drop at either level, flat timing across the
@@ -59,23 +62,22 @@ What is open, each with its figure, is listed in [signoff/pending](signoff/pendi
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| core period | 909 ps | slice met on extracted wires (+16.0 ps); top -253.7 ps at placement | `slice_route_3`; `top_place_J` |
+| core period | 909 ps | slice met on extracted wires (+16.0 ps); top -201.3 ps at placement | `slice_route_3`; `top_place_P` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | `constraints/` |
 | depth-test port delay | 40% (364 ps) | in the SDC; early sign-off passes | CI |
 | APB port delay | 50% of 10 ns | in the SDC; early sign-off passes | CI |
-| L2 port delay, base | 45% (409 ps) | in the SDC; at top placement +161 to +267 ps, but l2_rdata -105 ps | `top_place_J` |
+| L2 port delay, base | 45% (409 ps) | in the SDC; at top placement +166 to +337 ps, but l2_rdata in -109 ps | `top_place_P` |
 | slice utilization | 53% | 52.5% of the core at synthesis size | `runs/notes-flow.rst`, slice outline at LINES = 40 |
 | channels between slices | at most 10 um | 6.48 um | `flow/dtc.cfg` |
 | SLVT share | at most 32% of cells | slice 12.5%; top not measured | `slice_route_3` |
 | idle power | at most 15% of full load | not measured | |
 | static IR drop | at most 3% (slice 0.5%, top 2.5%) | not measured | |
-| hit latency | at most 13 cycles | 11 | testbench `workload`, `FIGURE hit_latency_cycles` |
+| hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | testbench `workload`, `FIGURE hit_latency_cycles` |
 | hit throughput | 1 beat a cycle | 1.000, also to one slice | testbench `workload`, `FIGURE hit_beats_per_cycle` |
 | cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis, LINES = 40 | LINES trial |
 | cells, top | about 18,000 (ceiling 36,000) | 28,003 at synthesis | commit 21497c4 |
 
-The figures come from the commits named in the table; the README describes commit d66774b and
-later. Figures of the slice rest on the platform's abstract and typical-only SRAM model, so its
+The figures come from the commits named in the tables; the README describes commit f55db7f. Figures of the slice rest on the platform's abstract and typical-only SRAM model, so its
 SRAM timing is an estimate.
 
 ## Build and test
