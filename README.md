@@ -36,7 +36,7 @@ runs at both levels.
 
 What is open, each with its figure, is listed in [signoff/pending](signoff/pending):
 
-* The top misses 909 ps at placement by 201.3 ps (the specification's issue asks for no worse
+* The top misses 909 ps at placement by 201.3 ps (the placement target is no worse
   than -45 ps). The remaining paths are the line-address and set computations (about 800 ps of
   logic each), the output buffer's pick reading the row 0 and 1 buffers from 130 to 330 um, the
   depth-test valid into the skid's clock-gate enables (-46 ps), and the L2 read-data valid into
