@@ -24,6 +24,15 @@ module dtc_line_addr
   localparam int   PARTS = 4;
   localparam int   PART_BITS = 12 / PARTS;
 
+  logic                     input_valid;
+  logic                     input_owner;
+  logic [2:0]               input_read_surface;
+  logic [TAG_BITS-1:0]      input_read_tag;
+  logic [2:0]               input_read_slice;
+  logic [2:0]               input_write_surface;
+  logic [TAG_BITS-1:0]      input_write_tag;
+  logic [2:0]               input_write_slice;
+  logic                     input_clk;
   logic                     select_valid;
   logic                     partial_valid;
   logic                     pair_valid;
@@ -52,13 +61,15 @@ module dtc_line_addr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      input_valid <= 1'b0;
       select_valid <= 1'b0;
       partial_valid <= 1'b0;
       pair_valid <= 1'b0;
       product_valid <= 1'b0;
       done <= 1'b0;
     end else begin
-      select_valid <= start;
+      input_valid <= start;
+      select_valid <= input_valid;
       partial_valid <= select_valid;
       pair_valid <= partial_valid;
       product_valid <= pair_valid;
@@ -67,36 +78,54 @@ module dtc_line_addr
   end
 
   always_ff @(posedge clk) begin
-    owner <= {owner[2:0], start_owner};
+    input_owner <= start_owner;
+    owner <= {owner[2:0], input_owner};
     done_owner <= owner[3];
   end
 
+  // Hold both candidates beside the descriptors
+  // The read tile comes from the upper trunk, about 300 um away, so it gets a cycle of its own
+  // before the descriptor select.
+  dtc_icg u_input_icg (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_read_surface <= read_surface;
+    input_read_tag <= read_tag;
+    input_read_slice <= read_slice;
+    input_write_surface <= write_surface;
+    input_write_tag <= write_tag;
+    input_write_slice <= write_slice;
+  end
+
   // Select the descriptor and split the tile {tag, slice}
-  // Both candidates look up their descriptor at once, so that the owner, which comes late from
-  // the two state machines, drives only the last mux.
-  assign read_base = surface_base[read_surface];
-  assign read_pitch = surface_pitch[read_surface];
-  assign write_base = surface_base[write_surface];
-  assign write_pitch = surface_pitch[write_surface];
+  assign read_base = surface_base[input_read_surface];
+  assign read_pitch = surface_pitch[input_read_surface];
+  assign write_base = surface_base[input_write_surface];
+  assign write_pitch = surface_pitch[input_write_surface];
 
   dtc_icg u_select_icg (
     .clk         (clk),
-    .enable      (start),
+    .enable      (input_valid),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
 
   always_ff @(posedge select_clk) begin
-    if (start_owner == OWNER_READ) begin
+    if (input_owner == OWNER_READ) begin
       select_base <= read_base;
       select_pitch <= read_pitch;
-      select_y <= read_tag[TAG_BITS-1 -: 12];
-      select_x <= {read_tag[7:0], read_slice};
+      select_y <= input_read_tag[TAG_BITS-1 -: 12];
+      select_x <= {input_read_tag[7:0], input_read_slice};
     end else begin
       select_base <= write_base;
       select_pitch <= write_pitch;
-      select_y <= write_tag[TAG_BITS-1 -: 12];
-      select_x <= {write_tag[7:0], write_slice};
+      select_y <= input_write_tag[TAG_BITS-1 -: 12];
+      select_x <= {input_write_tag[7:0], input_write_slice};
     end
   end
 
