@@ -28,11 +28,12 @@ not built yet.
 | `dtc_slice` | detailed route, extracted | +16.0 ps | 0 | +13.5 ps (slow corner only) | none | 0 | 32,169 | `slice_route_3`, commit b81d4a1 |
 | `dtc` | placement | -201.3 ps | -19.3 ns | not run | not run | not run | not read | `top_place_P`, commit f55db7f |
 
-The testbench's twelve runs pass on the RTL (`signoff run --only lock,design,bench` on both
-levels, commit 71511c9). Coverage is 99.8% of lines and 99.5% of branches. The mutant check
-passes its bars, 28 of 30 and 19 of 20 in control logic, with four survivors listed below. The
-placed slice is proved equal to its RTL in CI. `signoff run --early` passes every check that it
-runs at both levels.
+A clean CI run on commit f85d553 passed all four of its steps in about 12 minutes. The
+testbench's twelve runs pass on the RTL at both levels (`signoff run --only lock,design,bench`),
+coverage is 99.8% of lines and 99.5% of branches, and the mutant check passes its bars (28 of 30
+and 19 of 20 in control logic at commit 71511c9), with the survivors listed below. The placed
+slice is proved equal to its RTL, and `signoff run --early` passes every check that it runs at
+both levels.
 
 What is open, each with its figure, is listed in [signoff/pending](signoff/pending):
 
@@ -48,8 +49,9 @@ What is open, each with its figure, is listed in [signoff/pending](signoff/pendi
   levels, scan shift through every chain, and the four-state reset check.
 * The late L2 change (ECO) and the hand-off views are not built.
 * Mutant survivors: the distribution's pending flag held at 0 (a flush starts a cycle earlier,
-  which the specification leaves free), the north and middle return merges' preferences (they
-  change only which of two slices goes first, which is free between slices), and the slice's
+  which the specification leaves free), the grant choices of the north and middle return merges
+  and of the L2 write trunk's upper merge (they change only which slice goes first, which is
+  free between slices), and the slice's
   dirty bits left out of reset (a fill clears them before any use). No port-level rule of the
   specification tells these apart; they are listed as weaknesses of the bench, not fixed in
   the design.
