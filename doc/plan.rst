@@ -234,8 +234,11 @@ input queue hold about 13,000 flops, and each flop with only an inverted output 
 inverter where its true value is used. The planned size of a slice is therefore about 28,200
 cells. The top comes to 28,003 cells at its first synthesis after the path fixes, against the
 estimate of 18,000, because every trunk stage holds a two-entry buffer and the wide selects
-carry copies of their pointers. Its planned size is therefore about 28,000 cells, under the
-ceiling of 36,000 that the specification's limits set.
+carry copies of their pointers. The timing fixes after the first placements added a response buffer beside each slice of rows
+0 and 1, reset copies and registered select copies, and brought the top to 34,717 cells (commit
+15f29ed). Its planned size is therefore about 35,000 cells, just under the ceiling of 36,000
+that the specification's limits set, so further fixes at the top must save cells where they
+add them.
 
 SRAMs, clock gates and synchronizers stand behind the wrappers ``dtc_sram``, ``dtc_icg`` and
 ``dtc_sync``.

@@ -199,6 +199,15 @@ where the stage does not reach them. Area is the cell area without macros and ta
      -
      -
      -
+   * - top_place_Q
+     - 15f29ed
+     - placement
+     - -94.3
+     - -1.7
+     -
+     -
+     -
+     - 61,393
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``.

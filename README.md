@@ -26,9 +26,9 @@ not built yet.
 | level | stage reached | worst setup | TNS | hold | overflow | DRC | cells placed | run |
 |---|---|---|---|---|---|---|---|---|
 | `dtc_slice` | detailed route, extracted | +16.0 ps | 0 | +13.5 ps (slow corner only) | none | 0 | 32,169 | `slice_route_3`, commit b81d4a1 |
-| `dtc` | placement | -201.3 ps | -19.3 ns | not run | not run | not run | not read | `top_place_P`, commit f55db7f |
+| `dtc` | placement | -94.3 ps | -1.7 ns | not run | not run | not run | 61,393 | `top_place_Q`, commit 15f29ed |
 
-A clean CI run on commit f85d553 passed all four of its steps in about 12 minutes. The
+A clean CI run on commit 8ae74ce passed all four of its steps in about 12 minutes. The
 testbench's twelve runs pass on the RTL at both levels (`signoff run --only lock,design,bench`),
 coverage is 99.8% of lines and 99.5% of branches, and the mutant check passes its bars (28 of 30
 and 19 of 20 in control logic at commit 71511c9), with the survivors listed below. The placed
@@ -37,12 +37,18 @@ both levels.
 
 What is open, each with its figure, is listed in [signoff/pending](signoff/pending):
 
-* The top misses 909 ps at placement by 201.3 ps (the placement target is no worse
-  than -45 ps). The remaining paths are the line-address and set computations (about 800 ps of
-  logic each), the output buffer's pick reading the row 0 and 1 buffers from 130 to 330 um, the
-  depth-test valid into the skid's clock-gate enables (-46 ps), and the L2 read-data valid into
-  the read trunk (-109 ps, which a pin-side register closed but which made the bench's random
-  run fail, not yet understood). The top has no clock tree or route yet.
+* The top misses 909 ps at placement by 94.3 ps (the placement target is no worse than
+  -45 ps). The worst paths are the fill arbiter's grant into slice 6's `l2_rreq_ready` across
+  340 um (-94.3 ps), the output buffer's pick reading the row 0 and 1 buffers (-40 to -69 ps),
+  and `l2_rdata_id` into the read trunk (-26.3 ps). The set computation and the line-address
+  multiply carry about 800 ps of logic each and pass only narrowly. At the late change's 55%
+  budget, `l2_rreq` and `l2_rdata` inputs would miss by 4 and 117 ps, against the plan's
+  130 ps of margin. The top has no clock tree or route yet.
+* A pin-side register on `l2_rdata` closed that input but made the bench's random run fail its
+  STATUS rule: a slice whose miss is due must read busy within 20 cycles, while the
+  specification counts in a slice's idle bit only what the slice itself holds, so a beat held
+  in the spine behind another slice's credit shows in no STATUS bit. The register is left out;
+  the bench rule and the STATUS definition are to be settled.
 * The slice is routed and meets setup and hold at the slow corner on extracted wires; hold at
   the fast corner, fill, GDS and a whole sign-off run are still to come.
 * Not yet measured: idle power ratio, static IR drop at either level, flat timing across the
@@ -57,18 +63,18 @@ What is open, each with its figure, is listed in [signoff/pending](signoff/pendi
   the design.
 * `LINES` is 40, the legal value nearest 25,000 cells a slice, so the block caches 80 KB in
   its 128 KB of SRAM. The slice still comes to 28,214 cells at synthesis and the top to
-  28,003, above the specification's estimates of 25,000 and 18,000 and under the ceilings of
+  34,717 (commit 15f29ed, after the timing fixes added buffers beside the rows), above the specification's estimates of 25,000 and 18,000 and under the ceilings of
   50,000 and 36,000; the plan explains why.
 
 ## Targets
 
 | target | limit | measured | where from |
 |---|---|---|---|
-| core period | 909 ps | slice met on extracted wires (+16.0 ps); top -201.3 ps at placement | `slice_route_3`; `top_place_P` |
+| core period | 909 ps | slice met on extracted wires (+16.0 ps); top -94.3 ps at placement | `slice_route_3`; `top_place_Q` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | `constraints/` |
 | depth-test port delay | 40% (364 ps) | in the SDC; early sign-off passes | CI |
 | APB port delay | 50% of 10 ns | in the SDC; early sign-off passes | CI |
-| L2 port delay, base | 45% (409 ps) | in the SDC; at top placement +166 to +337 ps, but l2_rdata in -109 ps | `top_place_P` |
+| L2 port delay, base | 45% (409 ps) | in the SDC; at top placement l2_rreq in +86.6 ps, l2_rdata in -26.3 ps, the others +220 to +343 ps | `top_place_Q` |
 | slice utilization | 53% | 52.5% of the core at synthesis size | `runs/notes-flow.rst`, slice outline at LINES = 40 |
 | channels between slices | at most 10 um | 6.48 um | `flow/dtc.cfg` |
 | SLVT share | at most 32% of cells | slice 12.5%; top not measured | `slice_route_3` |
@@ -77,9 +83,9 @@ What is open, each with its figure, is listed in [signoff/pending](signoff/pendi
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | testbench `workload`, `FIGURE hit_latency_cycles` |
 | hit throughput | 1 beat a cycle | 1.000, also to one slice | testbench `workload`, `FIGURE hit_beats_per_cycle` |
 | cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis, LINES = 40 | LINES trial |
-| cells, top | about 18,000 (ceiling 36,000) | 28,003 at synthesis | commit 21497c4 |
+| cells, top | about 18,000 (ceiling 36,000) | 34,717 at synthesis | commit 15f29ed |
 
-The figures come from the commits named in the tables; the README describes commit f55db7f. Figures of the slice rest on the platform's abstract and typical-only SRAM model, so its
+The figures come from the commits named in the tables; the README describes commit 15f29ed. Figures of the slice rest on the platform's abstract and typical-only SRAM model, so its
 SRAM timing is an estimate.
 
 ## Build and test
