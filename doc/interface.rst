@@ -361,6 +361,11 @@ when it changes, the surface's cached lines become format misses at their next a
 
 A write of 1 to ``FLUSH[0]`` while a flush runs is ignored. Writing 0 does nothing.
 
+A slice's ``STATUS`` bit is 0 from the cycle after the slice takes a beat until it holds no
+request, miss, write-back or flush walk. A beat accepted on ``dt_req`` may wait in the spine for
+any number of cycles behind a beat for a slice without room, and it counts in no ``STATUS`` bit
+until it reaches its slice.
+
 Flush
 -----
 

@@ -127,6 +127,7 @@ module dtc_tb;
   // Run bookkeeping
   int errors = 0;
   longint cycle = 0;
+  longint ready_since = 0;
   bit checks_on = 1'b0;
 
   // Register shadow
@@ -694,6 +695,13 @@ module dtc_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     scan_in <= 17'($urandom());
+  end
+
+  // Count how long the spine has taken every beat offered
+  always @(posedge clk) begin
+    if (dt_req_ready !== 1'b1) begin
+      ready_since <= cycle + 1;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -1330,12 +1338,14 @@ module dtc_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // A slice whose fill has been due for 20 cycles, and stays due through the read, is busy
+  // A slice whose fill has been due for 20 cycles, and stays due through the read, is busy.
+  // A beat may wait in the spine behind a beat for a full slice and then counts in no STATUS
+  // bit, so the rule applies only once dt_req_ready has been 1 for 20 cycles.
   task automatic read_status(output logic [31:0] status);
     bit busy [SLICES];
     longint taken [SLICES];
     for (int k = 0; k < SLICES; k++) begin
-      busy[k] = fills_due[k].size() > 0 && cycle - fill_due_since[k] >= 20;
+      busy[k] = fills_due[k].size() > 0 && cycle - fill_due_since[k] >= 20 && cycle - ready_since >= 20;
       taken[k] = fills_taken[k];
     end
     apb_read(REG_STATUS, status);
