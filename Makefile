@@ -167,6 +167,10 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(call stamp,$(dtc_FLOW) flow/t
 
 $(eval $(call layout_stages,dtc,$(TOP)))
 
+include flow/top.mk
+include checks/sim.mk
+include checks/sta.mk
+
 # LINES trial: the slice synthesized on a copy of its RTL for each value
 # Each folder holds the flat netlist and, under units/, the same synthesis
 # with the units kept apart, whose cell report goes unit by unit.

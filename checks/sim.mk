@@ -1,0 +1,1 @@
+# Scan shift and reset simulations of the netlists

@@ -1,0 +1,1 @@
+# Flat timing, power and layout targets
