@@ -62,6 +62,11 @@ module dtc_l2_port
 
   logic                            rdata_ready;
   logic                            rdata_accept;
+  logic                            pin_rdata_valid;
+  logic         [2:0]              pin_rdata_id;
+  logic                            pin_rdata_last;
+  logic         [255:0]            pin_rdata_data;
+  logic                            pin_rdata_clk;
   logic         [SLICES-1:0]       upper_valid;
   logic         [3:0]              lower_valid;
   logic                            upper_clk;
@@ -75,6 +80,8 @@ module dtc_l2_port
   logic                            write_wants;
   read_state_t                     read_state;
   logic         [SLICES-1:0]       rreq_grant;
+  logic         [SLICES-1:0]       rreq_answer;
+  logic         [SLICES-1:0]       rreq_seen;
   logic         [SLICES-1:0]       rreq_mask;
   logic         [SLICES-1:0]       rreq_masked;
   logic         [SLICES-1:0]       rreq_first;
@@ -87,6 +94,7 @@ module dtc_l2_port
   logic                            rreq_push;
   logic                            rreq_room;
   logic                            rreq_room_seen;
+  logic                            rreq_valid_copy_unused;
   logic         [BEAT_BITS-1:0]    wr_beat [SLICES];
   logic         [BEAT_BITS-1:0]    lower_source [4];
   logic                            lower_trunk_valid;
@@ -108,6 +116,7 @@ module dtc_l2_port
   logic                            burst_address_clk;
   logic                            burst_address_load;
   logic                            wr_room;
+  logic                            wr_valid_copy_unused;
   logic                            head_take;
   logic                            pin_take;
   logic         [2:0]              pin_slice;
@@ -115,31 +124,48 @@ module dtc_l2_port
   logic         [3:0]              done_lower;
 
   // Take fill beats from the pins
+  // The beat is held beside the pins for a cycle before it goes down the spine, so that the
+  // pins reach nothing else. The slices always take a beat, so the ready stays high.
   assign rdata_accept = l2_rdata_valid & rdata_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rdata_ready <= 1'b0;
+      pin_rdata_valid <= 1'b0;
       upper_valid <= '0;
       lower_valid <= '0;
     end else begin
       rdata_ready <= 1'b1;
-      upper_valid <= rdata_accept ? (8'd1 << l2_rdata_id) : 8'd0;
+      pin_rdata_valid <= rdata_accept;
+      upper_valid <= pin_rdata_valid ? (8'd1 << pin_rdata_id) : 8'd0;
       lower_valid <= upper_valid[3:0];
     end
+  end
+
+  dtc_icg u_pin_icg (
+    .clk         (clk),
+    .enable      (rdata_accept),
+    .test_enable (scan_en),
+    .gated_clk   (pin_rdata_clk)
+  );
+
+  always_ff @(posedge pin_rdata_clk) begin
+    pin_rdata_id <= l2_rdata_id;
+    pin_rdata_last <= l2_rdata_last;
+    pin_rdata_data <= l2_rdata_data;
   end
 
   // Route the beat down the spine; the slices always take it
   dtc_icg u_upper_icg (
     .clk         (clk),
-    .enable      (rdata_accept),
+    .enable      (pin_rdata_valid),
     .test_enable (scan_en),
     .gated_clk   (upper_clk)
   );
 
   always_ff @(posedge upper_clk) begin
-    upper_rdata <= l2_rdata_data;
-    upper_rdata_last <= l2_rdata_last;
+    upper_rdata <= pin_rdata_data;
+    upper_rdata_last <= pin_rdata_last;
   end
 
   dtc_icg u_lower_icg (
@@ -157,16 +183,27 @@ module dtc_l2_port
   assign l2_rdata_ready = rdata_ready;
   assign rdata_valid = {upper_valid[7:4], lower_valid};
 
+  // Register the slices' fill requests before the pick
+  // A request stays valid until its slice is answered, so the request seen in the cycle of the
+  // answer is dropped here and no stale request reaches the pick.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rreq_seen <= '0;
+    end else begin
+      rreq_seen <= rreq_valid & ~rreq_answer;
+    end
+  end
+
   // Pick a fill request round-robin
   // The mask marks the slices after the last grant. The first of them wins, else the first of
   // all, and the one-hot pick keeps the slices' valids off an adder.
-  assign rreq_masked = rreq_valid & rreq_mask;
-  assign rreq_found = |rreq_valid;
+  assign rreq_masked = rreq_seen & rreq_mask;
+  assign rreq_found = |rreq_seen;
 
   always_comb begin
     rreq_first = '0;
     for (int slice = SLICES - 1; slice >= 0; slice--) begin
-      if (rreq_valid[slice]) begin
+      if (rreq_seen[slice]) begin
         rreq_first = '0;
         rreq_first[slice] = 1'b1;
       end
@@ -236,7 +273,19 @@ module dtc_l2_port
     end
   end
 
-  assign rreq_ready = rreq_grant;
+  // Answer each slice from a copy of its grant beside its row
+  // One grant register driving all eight slices' pins and the tile select sat far from every
+  // slice, so each slice gets a register of its own, a cycle later. The slice holds its request
+  // and tile until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rreq_answer <= '0;
+    end else begin
+      rreq_answer <= rreq_grant;
+    end
+  end
+
+  assign rreq_ready = rreq_answer;
 
   // Start only with room in the output buffer, which nothing else fills
   // The start looks at the room of the cycle before, from a copy beside the address unit. This
@@ -257,15 +306,16 @@ module dtc_l2_port
     .WIDTH (35),
     .LOADS (16)
   ) u_rreq_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (rreq_push),
-    .in_ready  (rreq_room),
-    .in_data   ({request_slice, address}),
-    .out_valid (l2_rreq_valid),
-    .out_ready (l2_rreq_ready),
-    .out_data  ({l2_rreq_id, l2_rreq_addr})
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .in_valid       (rreq_push),
+    .in_ready       (rreq_room),
+    .in_data        ({request_slice, address}),
+    .out_valid      (l2_rreq_valid),
+    .out_valid_copy (rreq_valid_copy_unused),
+    .out_ready      (l2_rreq_ready),
+    .out_data       ({l2_rreq_id, l2_rreq_addr})
   );
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_wr_beat
@@ -384,15 +434,16 @@ module dtc_l2_port
     .WIDTH (PIN_BITS),
     .LOADS (16)
   ) u_wr_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (head_valid & (write_state == WRITE_OPEN)),
-    .in_ready  (wr_room),
-    .in_data   ({head[BEAT_BITS-1 -: 3], burst_address, head[LAST_BIT:0]}),
-    .out_valid (l2_wr_valid),
-    .out_ready (l2_wr_ready),
-    .out_data  ({pin_slice, l2_wr_addr, l2_wr_last, l2_wr_data})
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .in_valid       (head_valid & (write_state == WRITE_OPEN)),
+    .in_ready       (wr_room),
+    .in_data        ({head[BEAT_BITS-1 -: 3], burst_address, head[LAST_BIT:0]}),
+    .out_valid      (l2_wr_valid),
+    .out_valid_copy (wr_valid_copy_unused),
+    .out_ready      (l2_wr_ready),
+    .out_data       ({pin_slice, l2_wr_addr, l2_wr_last, l2_wr_data})
   );
 
   // Tell a slice when the last beat of its burst has left at the pins

@@ -270,8 +270,10 @@ module dtc_merge #(
     assign out_stay = take | (has_entry & ~room);
   end else begin : g_deep
     // Buffer three beats, so that out_ready reaches only the count and the read pointer
-    // The grant counts the entries as if nothing left this cycle. Three entries still take one
-    // beat a cycle, and the pin's ready no longer has to cross to the grant logic.
+    // The grant counts the entries as if nothing left this cycle, and grants only while at most
+    // one entry is held, so that no source's valid reaches the grant or the pointer. Three
+    // entries still take one beat a cycle while out_ready stays 1. After a stall that leaves two
+    // entries or more, the output loses one cycle.
     logic [1:0]        count;
     logic [1:0]        count_next;
     logic              pop;
@@ -284,7 +286,7 @@ module dtc_merge #(
 
     assign pop = (count != 2'd0) & out_ready;
     assign count_next = count + 2'(take) - 2'(pop);
-    assign room_next = (count <= 2'd1) | ((count == 2'd2) & ~take);
+    assign room_next = count <= 2'd1;
     assign read_pointer_next = pop ? ((read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1) : read_pointer;
 
     always_ff @(posedge clk) begin

@@ -1,7 +1,8 @@
 // Two-entry output buffer
 module dtc_obuf #(
   parameter int WIDTH = 8,
-  parameter int LOADS = 32
+  parameter int LOADS = 32,
+  parameter bit VALID_COPY = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,6 +11,7 @@ module dtc_obuf #(
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
+  output logic             out_valid_copy,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
@@ -19,6 +21,7 @@ module dtc_obuf #(
   logic             write_pointer;
   logic             read_pointer;
   logic             has_entry;
+  logic             has_entry_next;
   logic             room;
   logic             push;
   logic             pop;
@@ -29,6 +32,7 @@ module dtc_obuf #(
   // Take and give beats
   assign push = in_valid & room;
   assign pop = has_entry & out_ready;
+  assign has_entry_next = push | (has_entry & ~(pop & room));
 
   // Update pointers and count
   // out_ready reaches only these flops. The read pointer has a copy for each group of output
@@ -44,7 +48,7 @@ module dtc_obuf #(
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
       read_select <= {COPIES{read_pointer ^ pop}};
-      has_entry <= push | (has_entry & ~(pop & room));
+      has_entry <= has_entry_next;
       room <= pop | (room & ~(push & has_entry));
     end
   end
@@ -77,5 +81,24 @@ module dtc_obuf #(
 
   assign in_ready = room;
   assign out_valid = has_entry;
+
+  // Copy the valid for a far reader
+  // With VALID_COPY a second register holds the same valid, so that a reader in another place
+  // loads a flop beside it and not the wire back to this buffer.
+  if (VALID_COPY) begin : g_valid_copy
+    logic has_entry_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        has_entry_copy <= 1'b0;
+      end else begin
+        has_entry_copy <= has_entry_next;
+      end
+    end
+
+    assign out_valid_copy = has_entry_copy;
+  end else begin : g_valid_shared
+    assign out_valid_copy = has_entry;
+  end
 
 endmodule

@@ -37,6 +37,7 @@ module dtc_ret
   logic [WIDTH-1:0] middle_data;
 
   logic [3:0]       capture_valid;
+  logic [3:0]       capture_valid_unused;
   logic [WIDTH-1:0] capture_data [4];
 
   logic [WIDTH-1:0] south_source [5];
@@ -118,17 +119,19 @@ module dtc_ret
   // buffer beside its slice first. This costs these rows a cycle of hit latency.
   for (genvar slice = 0; slice < 4; slice++) begin : g_capture
     dtc_obuf #(
-      .WIDTH (WIDTH)
+      .WIDTH      (WIDTH),
+      .VALID_COPY (1'b1)
     ) u_buffer (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (rsp_valid[slice]),
-      .in_ready  (rsp_ready[slice]),
-      .in_data   (beat[slice]),
-      .out_valid (capture_valid[slice]),
-      .out_ready (south_ready[slice+1]),
-      .out_data  (capture_data[slice])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .in_valid       (rsp_valid[slice]),
+      .in_ready       (rsp_ready[slice]),
+      .in_data        (beat[slice]),
+      .out_valid      (capture_valid_unused[slice]),
+      .out_valid_copy (capture_valid[slice]),
+      .out_ready      (south_ready[slice+1]),
+      .out_data       (capture_data[slice])
     );
   end
 
