@@ -14,3 +14,14 @@ unset_case_analysis [get_ports scan_en]
 # check of the same edge. The shift constraints time it at 10 ns.
 set_multicycle_path -setup 11 -from [get_ports scan_en]
 set_multicycle_path -hold 10 -from [get_ports scan_en]
+
+# Time the scan hops at the shift clock
+# A chain's hops between the north and south bands run the length of the
+# spine. A scan input takes its bit only with scan_en at 1, in shift at
+# 10 ns, so layout gives these paths 11 core periods for setup and keeps
+# their hold check. The scan flops exist only after the swap.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+  set_multicycle_path -setup 11 -to $scan_inputs
+  set_multicycle_path -hold 10 -to $scan_inputs
+}
