@@ -145,3 +145,68 @@ commit a297609 (bench 16 of 16) and from ``make bench`` at commit e187a22 (``LIN
        added stage.
      - ``workload``, whose ``hit_beats_per_cycle`` on a hit stream to one slice must be 1.0
      - passes, 1.000 beats a cycle
+
+Second review
+-------------
+
+A second reading of the plan against the specification raised six cases. Each became a sequence
+in one of the testbench's runs, and each sequence was seen to fail on a copy of the RTL with one
+line broken. All six held on the design as it stood (``make bench`` at commits 5eb4774 and
+ddaea32, every run from random register values), so no RTL was changed for them. Where the
+specification was silent, the rule now stands in the interface and in the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 33 20 10
+
+   * - #
+     - case
+     - rule and where it is kept
+     - covered by
+     - status
+   * - 1
+     - A write taken behind a slice whose queue is full waits in the spine while a flush starts.
+       If the other slices walk first, the write dirties a line after its slice's walk, and it
+       reaches L2 only later, at the surface's new base.
+     - The flush first drains every beat that the port took, and only then raises ``flush_req``.
+     - ``flush``, sequence ``flush_behind_full_queue``
+     - already handled
+   * - 2
+     - A flush that only writes back leaves clean lines valid, so a surface moved to a new base
+       hits its old data. ``DONE`` could also rise before the last write beat is accepted.
+     - The walk invalidates every line, and a slice answers only after every write-back's
+       ``l2_wr_done``.
+     - ``flush``, sequences ``flush_invalidates`` and ``flush_done_after_last_beat``
+     - already handled
+   * - 3
+     - If a tile's size in pixels followed the rate, one pixel would lie in different tiles and
+       slices at two rates, and a read at one rate would miss a dirty line of the other.
+     - A tile's size depends on the sample count alone, the rate orders the quads inside it, and
+       the conversion moves whole quads.
+     - ``format``, sequence ``rate_shared_region``, and the model's self-test
+     - already handled
+   * - 4
+     - A register with a reset value behind a gate that its reset does not open keeps its value
+       through a core reset, such as a descriptor's enable or a tag's valid bit.
+     - Only data registers without a reset sit behind load-enabled gates. The slice's root gate
+       and the descriptor base gates open on reset.
+     - ``core_reset``, power-on and ``reset_after_traffic`` sequences from random register
+       values, and the four-state reset check of the netlists
+     - already handled
+   * - 5
+     - A core reset shorter than a ``pclk`` period, in the middle of an APB write, could repeat
+       the write after the reset or leave ``apb_pready`` low for ever.
+     - The core side ignores a request that was high through its reset and refuses accesses
+       until the request has been low for 64 cycles. An access open at a core reset ends within
+       10 ``pclk`` cycles, and no write takes effect after the reset that it met.
+     - ``core_reset``, sequence ``short_reset_in_apb_access`` (220 resets of 1 to 10 cycles at
+       11 phases)
+     - already handled
+   * - 6
+     - The outcome of a request to a disabled surface was open, and a request in the first
+       cycle after a core reset always meets one.
+     - The port takes nothing until ``CTRL.ENABLE`` is written. A quad to a disabled surface is
+       served with the descriptor as it stands and sets ``ERR_SURFACE``.
+     - ``registers``, sequence ``disabled_surface_served``, and ``core_reset``, sequence
+       ``request_at_reset_end``
+     - already handled

@@ -137,8 +137,14 @@ Top-level ports
 
 The L2 partner and the depth-test unit are reset by the same ``rst_n`` as the core. Hold
 ``rst_n`` low for at least 8 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with the
-clocks running. The reset values in the register table are those seen once the reset has ended;
-``STATUS`` then shows every slice idle.
+clocks running. When both are applied together, as at power-up, ``rst_n`` must not rise before
+``presetn`` has been low for 4 ``pclk`` cycles, because the core side samples the APB side's request
+as soon as its own reset ends. The reset values in the register table are those seen once the
+reset has ended; ``STATUS`` then shows every slice idle.
+
+Every valid and ready output is 0 or 1 from the end of its domain's reset. A port's ``last``,
+``id``, address, tag and data outputs are defined only while its valid is 1 and may be unknown
+before the first transfer.
 
 Quad requests
 -------------
@@ -356,7 +362,8 @@ reset, ends with ``apb_pslverr`` and has no effect; a read then returns 0.
      - block identity
 
 Surface i is 0 to 7. A quad that names a disabled surface is still served, with the descriptor's
-values as they stand, and sets ``ERR_SURFACE``. ``FORMAT`` is a code that the cache only compares:
+values as they stand, and sets ``ERR_SURFACE`` when the quad reaches the address generator, which
+can be some cycles after the port took it. ``FORMAT`` is a code that the cache only compares:
 when it changes, the surface's cached lines become format misses at their next access.
 
 A write of 1 to ``FLUSH[0]`` while a flush runs is ignored. Writing 0 does nothing.
@@ -397,8 +404,10 @@ Resets
      - ``dt_req_ready``, ``l2_rdata_ready`` are 0 during the reset. After it ends,
        ``dt_req_ready`` stays 0 until software sets ``CTRL.ENABLE``; it rises in the cycle after
        the core takes that write. ``l2_rdata_ready`` rises within four cycles. An APB access
-       that starts within a few ``pclk`` cycles after ``rst_n`` rises may still end with
-       ``apb_pslverr`` and no effect; software repeats it.
+       open when the core reset starts ends within 10 ``pclk`` cycles. A write that ends with
+       ``apb_pslverr`` has no effect, and no write takes effect after the core reset that it
+       met. An APB access that starts within a few ``pclk`` cycles after ``rst_n`` rises may
+       still end with ``apb_pslverr`` and no effect; software repeats it.
    * - ``presetn`` alone
      - Resets only the APB slave and its side of the handshake. Descriptors, ``CTRL`` and the
        cache keep their state and traffic goes on. An access in flight takes effect on the core
@@ -436,6 +445,10 @@ Requests that meet
    * - a format miss against an eviction in flight
      - The fill's read request waits until the last beat of every eviction of that region has
        been accepted on ``l2_wr``, so the refill sees the evicted data.
+   * - two tiles on one L2 line
+     - Tiles of overlapping surfaces, or of rows closer than the surface's width (a pitch of 0
+       after a core reset), can share an L2 line. The cache keeps them as separate lines, and
+       the L2 line takes their write-backs in the order of eviction.
    * - a descriptor write during traffic
      - Takes effect for quads that reach the address generator, and for fills and evictions
        that are issued, after the core takes the write; for beats in flight the order is free.

@@ -334,6 +334,10 @@ class Cache:
                 for line in ways:
                     self.evict(line, cache_slice.number, set_index)
 
+    def write_status(self, data):
+        if data & 0x100:
+            self.error_surface = False
+
     def reset(self):
         self.descriptors = [Descriptor() for _ in range(SURFACES)]
         self.slices = [Slice(k, self.lines) for k in range(SLICES)]
@@ -537,11 +541,83 @@ def check_cache(seed=1, count=4000, lines=40, report=print):
     return failures
 
 
+def check_rate_region(report=print):
+    """A 1x1 write read back at 2x2 is one region: one write-back and one refill of one line."""
+    failures = 0
+    cache = Cache(40)
+    descriptor = cache.descriptors[0]
+    descriptor.base, descriptor.pitch, descriptor.enable = 0x1000, 64, True
+    written = [0x11111111 * (i + 1) for i in range(4)]
+    cache.access(Quad(WRITE, 0, 0, 0, 4, 0, 0xF, written))
+    got = cache.access(Quad(READ, 0, 0, 3, 4, 0))
+    address = line_address(0x1000, 64, 1, 0)
+    if got != [written]:
+        report(f"FAIL rate region: the 2x2 read returned {got}, expected {[written]}")
+        failures += 1
+    if cache.memory.writes != [address] or [a for a, _ in cache.memory.reads] != [address] * 2:
+        report(f"FAIL rate region: reads {cache.memory.reads}, writes {cache.memory.writes}, "
+               f"expected line {address:#x} read twice and written once")
+        failures += 1
+    for qy in range(4):
+        for qx in range(4):
+            if (qx, qy) == (0, 0):
+                continue
+            values = cache.access(Quad(READ, 0, 0, 3, 4 + qx, qy))[0]
+            memory = cache.memory.line(address)
+            wanted = [memory[memory_index(qx, qy, v, 0)] for v in range(4)]
+            if values != wanted:
+                report(f"FAIL rate region: quad ({4 + qx}, {qy}) lost its values at 2x2")
+                failures += 1
+    report(f"rate region: {failures} failures")
+    return failures
+
+
+def check_flush_and_registers(report=print):
+    """A flush invalidates clean lines, and a disabled surface is served and flagged."""
+    failures = 0
+    cache = Cache(40)
+    descriptor = cache.descriptors[0]
+    descriptor.base, descriptor.pitch, descriptor.enable = 0x2000, 16, True
+    cache.access(Quad(READ, 0, 0, 0, 0, 0))
+    cache.flush()
+    descriptor.base = 0x9000
+    got = cache.access(Quad(READ, 0, 0, 0, 0, 0))
+    if cache.memory.reads[-1][0] != 0x9000 or got != [cache.memory.line(0x9000)[0:4]]:
+        report("FAIL flush: the quad after a flush and base change did not come from the new base")
+        failures += 1
+    if cache.memory.writes:
+        report(f"FAIL flush: a clean line was written back to {cache.memory.writes}")
+        failures += 1
+
+    cache.reset()
+    got = cache.access(Quad(READ, 2, 0, 0, 8, 4))
+    if cache.memory.reads[-1][0] != line_address(0, 0, 2, 1) or not cache.error_surface:
+        report("FAIL disabled surface: not served at the reset descriptor's values, or not flagged")
+        failures += 1
+    cache.write_status(0)
+    if not cache.error_surface:
+        report("FAIL disabled surface: ERR_SURFACE cleared by writing 0")
+        failures += 1
+    cache.write_status(0x100)
+    if cache.error_surface:
+        report("FAIL disabled surface: ERR_SURFACE not cleared by writing 1")
+        failures += 1
+    cache.access(Quad(WRITE, 2, 3, 1, 8, 4, MASK32, list(range(32))))
+    cache.flush()
+    if cache.memory.writes != [line_address(0, 0, 4, 4)]:
+        report(f"FAIL disabled surface: write-back to {cache.memory.writes}")
+        failures += 1
+    report(f"flush and registers: {failures} failures")
+    return failures
+
+
 def self_test(mapping_path=None):
     mapping = load_mapping(mapping_path) if mapping_path else None
     failures = check_mapping(mapping)
     failures += check_footprint()
     failures += check_conversion()
+    failures += check_rate_region()
+    failures += check_flush_and_registers()
     for lines in (40, 64):
         failures += check_cache(seed=lines, lines=lines)
     print("MODEL PASS" if failures == 0 else f"MODEL FAIL ({failures} failures)")

@@ -7,6 +7,10 @@ BENCH_SEED := 1
 CLK_PERIOD_NS := 0.909
 BENCH_JOBS ?= 4
 
+# Start every register from a random value, so that a reset held off by a clock gate shows
+BENCH_X_FLAGS := --x-assign unique --x-initial unique
+BENCH_RANDOM_STATE := +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
+
 # Kit model of the clock-gate cell, read where the kit keeps it
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -24,20 +28,20 @@ $(BENCH_BIN): $(BENCH_SOURCES) tb/dtc_tb.f | bench-files
 	@mkdir -p $(BENCH_DIR)
 	@echo "verilator: building the testbench, log in $(BENCH_DIR)/build.log"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -j $(BENCH_JOBS) --output-split 20000 -f tb/dtc_tb.f $(KIT_SEQ_MODEL) --top-module dtc_tb \
+	  -j $(BENCH_JOBS) --output-split 20000 $(BENCH_X_FLAGS) -f tb/dtc_tb.f $(KIT_SEQ_MODEL) --top-module dtc_tb \
 	  -Mdir $(BENCH_DIR)/obj -o dtc_tb > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_BIN)
 
 # A run passes when its last line of its own is BENCH PASS and nothing says BENCH FAIL
-# $(call bench_runs,COMMAND,LOG FOLDER)
+# $(call bench_runs,COMMAND,LOG FOLDER,EXTRA ARGUMENTS)
 define bench_runs
 	@mkdir -p $(2); failed=0; start=$$(date +%s.%N); \
 	for t in $(BENCH_TESTS); do \
 	  args="+test=$$t"; [ $$t = random ] && args="$$args +seed=$(BENCH_SEED)"; \
 	  t0=$$(date +%s.%N); \
-	  $(1) $$args +period_ns=$(CLK_PERIOD_NS) > $(2)/$$t.log 2>&1 || true; \
+	  $(1) $$args +period_ns=$(CLK_PERIOD_NS) $(3) > $(2)/$$t.log 2>&1 || true; \
 	  t1=$$(date +%s.%N); \
 	  last=$$(grep -v -e '^- ' -e '^ *$$' $(2)/$$t.log | tail -1 || true); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2)/$$t.log; then \
@@ -53,7 +57,7 @@ endef
 
 # Every run in Verilator, as sign-off gives them
 bench: $(BENCH_BIN)
-	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR)/verilator)
+	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR)/verilator,$(BENCH_RANDOM_STATE))
 
 # Every run in the four-state simulator; SIM_RUN comes from the tool include
 bench-sim: bench-files

@@ -238,6 +238,8 @@ module dtc_tb;
   int           eighth_hold_left = 0;
   longint       read_cycle_of [logic [31:0]];
   longint       write_cycle_of [logic [31:0]];
+  bit           rdata_hold [SLICES];
+  longint       last_write_beat_cycle = 0;
 
   // Reset tracking
   int     core_resets = 0;
@@ -833,6 +835,7 @@ module dtc_tb;
                                       write_count, write_addr, address));
     end
     l2_beats++;
+    last_write_beat_cycle = cycle;
     write_line[256 * write_count +: 256] = data;
     write_count++;
     if (last !== (write_count == 8)) begin
@@ -945,7 +948,7 @@ module dtc_tb;
         int choices [$];
         choices.delete();
         for (int k = 0; k < SLICES; k++) begin
-          if (pending_valid[k] && pending_due[k] <= cycle) begin
+          if (pending_valid[k] && pending_due[k] <= cycle && !rdata_hold[k]) begin
             choices.push_back(k);
           end
         end
@@ -2117,6 +2120,160 @@ module dtc_tb;
     flush_and_check("end of stalls");
   endtask
 
+  // Wait until the port has taken no beat for a number of cycles
+  task automatic wait_port_stalled(int cycles);
+    longint last;
+    int still;
+    still = 0;
+    last = beats_accepted;
+    for (int i = 0; i < 4000 && still < cycles; i++) begin
+      @(posedge clk);
+      still = (beats_accepted == last) ? still + 1 : 0;
+      last = beats_accepted;
+    end
+  endtask
+
+  // Flush while accepted beats wait in the spine behind a slice whose fill is held
+  task automatic flush_behind_full_queue();
+    line_t measured, blocked, clean;
+    logic [31:0] clean_address, new_address, old_base;
+    longint beats_before;
+    int capacity;
+
+    note("flush_behind_full_queue: slice 0 waits for a held fill with its queue full, a slice 5 write behind, then FLUSH");
+    flush_and_check("before flush_behind_full_queue");
+    measured = make_line(1, 0, 0, pick_tile(0, 4 % SETS, 10));
+    blocked = make_line(1, 0, 0, pick_tile(0, 6 % SETS, 11));
+    clean = make_line(1, 2, 0, pick_tile(5, 3 % SETS, 10));
+
+    // Count the slice 0 beats that the port takes behind a held fill
+    rdata_hold[0] = 1'b1;
+    beats_before = beats_accepted;
+    send_line_quad(1'b0, measured, 0, 0);
+    for (int i = 0; i < 24; i++) begin
+      send_line_quad(1'b1, measured, i % 4, (i / 4) % 4, 0, full_coverage(0));
+    end
+    wait_port_stalled(60);
+    capacity = int'(beats_accepted - beats_before);
+    note($sformatf("flush_behind_full_queue: the port takes %0d slice 0 beats behind a held fill",
+                   capacity));
+    rdata_hold[0] = 1'b0;
+    wait_idle("capacity measured");
+    flush_and_check("capacity measured");
+    send_line_quad(1'b0, clean, 1, 1);
+    wait_idle("slice 5 line cached clean");
+
+    // Send one slice 0 beat fewer, so that the last of them waits at the head of the port with
+    // the slice 5 write behind it
+    mark_l2();
+    rdata_hold[0] = 1'b1;
+    beats_before = beats_accepted;
+    send_line_quad(1'b0, blocked, 0, 0);
+    for (int i = 0; i < capacity - 2; i++) begin
+      send_line_quad(1'b1, blocked, i % 4, (i / 4) % 4, 0, full_coverage(0));
+    end
+    send_line_quad(1'b1, clean, 0, 1, 0, full_coverage(2));
+    wait_port_stalled(60);
+    if (beats_accepted - beats_before != capacity || send_queue.size() != 0 || dt_req_ready !== 1'b0) begin
+      fail("bench", $sformatf("flush_behind_full_queue: %0d of %0d beats taken, dt_req_ready %b",
+                              beats_accepted - beats_before, capacity, dt_req_ready));
+    end
+    start_flush();
+    wait_cycles(200);
+    apb_expect(REG_FLUSH, 32'h3, 32'h1, "FLUSH while slice 0 waits for its fill");
+    clean_address = address_of(clean);
+    if (writes_of(clean_address) != 0) begin
+      note("flush_behind_full_queue: the slice 5 line was written back while the fill was held");
+    end
+    rdata_hold[0] = 1'b0;
+    wait_flush_done("flush_behind_full_queue");
+    if (writes_of(clean_address) != 1 || writes_of(address_of(blocked)) != 1) begin
+      fail("flush_behind_full_queue", $sformatf("at DONE slice 5 line %08h written back %0d times, slice 0 line %08h %0d times, expected once each",
+                                                clean_address, writes_of(clean_address),
+                                                address_of(blocked), writes_of(address_of(blocked))));
+    end
+    wait_quiet("flush_behind_full_queue");
+    check_l2("flush_behind_full_queue");
+
+    // Move the surface; nothing may reach L2 at either base until the quad is read again
+    old_base = shadow_base[1];
+    apb_write(12'h010, old_base + 32'h0010_0000);
+    new_address = address_of(clean);
+    mark_l2();
+    wait_cycles(300);
+    expect_l2("flush_behind_full_queue, base changed", 0, 0);
+    send_line_quad(1'b0, clean, 0, 1);
+    wait_idle("flush_behind_full_queue, read at the new base");
+    flush_and_check("flush_behind_full_queue, new base");
+    if (reads_of(new_address) != 1 || writes_of(new_address) != 0 || reads_of(clean_address) != 0
+        || writes_of(clean_address) != 0) begin
+      fail("flush_behind_full_queue", $sformatf("after the base change: old line %08h %0d reads %0d writes, new line %08h %0d reads %0d writes, expected 0 0 1 0",
+                                                clean_address, reads_of(clean_address),
+                                                writes_of(clean_address), new_address,
+                                                reads_of(new_address), writes_of(new_address)));
+    end
+    apb_write(12'h010, old_base);
+  endtask
+
+  // Flush a clean line and move its surface, then hold the last write beat of a flush
+  task automatic flush_invalidates();
+    line_t line;
+    logic [31:0] base_a, base_b, address_a, address_b, value;
+    int busy_polls;
+    longint asked;
+
+    note("flush_invalidates: tile 0 of surface 0 filled clean at base A, flushed, read at base B");
+    line = make_line(0, 0, 0, pick_tile(0, 0, 0));
+    flush_and_check("before flush_invalidates");
+    base_a = shadow_base[0];
+    base_b = base_a + 32'h0040_0000;
+    address_a = address_of(line);
+    mark_l2();
+    send_line_quad(1'b0, line, 1, 2);
+    wait_idle("clean fill at base A");
+    expect_l2("clean fill at base A", 1, 0);
+    start_flush();
+    wait_flush_done("flush of a clean line");
+    apb_write(12'h000, base_b);
+    address_b = address_of(line);
+    mark_l2();
+    send_line_quad(1'b0, line, 1, 2);
+    wait_idle("read at base B");
+    expect_l2("read at base B", 1, 0);
+    if (reads_of(address_b) != 1 || reads_of(address_a) != 0) begin
+      fail("flush_invalidates", $sformatf("after the flush and base change the quad read line %08h %0d times and %08h %0d times, expected %08h once",
+                                          address_a, reads_of(address_a), address_b,
+                                          reads_of(address_b), address_b));
+    end
+
+    note("flush_done_after_last_beat: one dirty line, its eighth write beat held for 300 cycles");
+    send_line_quad(1'b1, line, 2, 3, 0, full_coverage(0));
+    wait_idle("one dirty line");
+    eighth_hold = 300;
+    busy_polls = 0;
+    start_flush();
+    do begin
+      asked = cycle;
+      apb_read(REG_FLUSH, value);
+      if (value[1] && (write_count != 0 || flush_writes_due.num() > 0)) begin
+        fail("flush_done_after_last_beat", $sformatf("FLUSH reads %08h (read started at cycle %0d) while the write-back has %0d of 8 beats accepted",
+                                                     value, asked, write_count));
+      end
+      if (value[0]) busy_polls++;
+    end while (value[1:0] != 2'b10 && busy_polls < 400);
+    eighth_hold = 0;
+    note($sformatf("flush_done_after_last_beat: %0d BUSY reads, last write beat at cycle %0d, DONE read from cycle %0d",
+                   busy_polls, last_write_beat_cycle, asked));
+    if (busy_polls < 3) begin
+      fail("flush_done_after_last_beat", $sformatf("only %0d BUSY reads while the eighth beat was held",
+                                                   busy_polls));
+    end
+    check_flush_dues("flush_done_after_last_beat");
+    wait_quiet("flush_done_after_last_beat");
+    check_l2("flush_done_after_last_beat");
+    apb_write(12'h000, base_a);
+  endtask
+
   // Flush after a long idle time, flush with L2 writes held, flush during traffic
   task automatic test_flush();
     line_t lines [$];
@@ -2225,6 +2382,9 @@ module dtc_tb;
       end
       wait_idle("stream after the flush");
     end
+
+    flush_behind_full_queue();
+    flush_invalidates();
     flush_and_check("end of flush");
   endtask
 
@@ -2243,6 +2403,7 @@ module dtc_tb;
     line_t lines [$];
     logic [31:0] value, unused;
     bit error, cut;
+    check_reset_state("power-on reset");
     setup(4);
     fill_pool(lines, 24, 4, 5, 0);
     set_pattern(CH_RREQ, 20, 6);
@@ -2312,6 +2473,151 @@ module dtc_tb;
     wait_idle("read-back after the reset");
     foreach (lines[i]) send_random_quad(1'b1, lines[i]);
     flush_and_check("end of core reset");
+
+    reset_after_traffic();
+    request_at_reset_end();
+    short_reset_in_apb_access();
+  endtask
+
+  // Check every register against its reset value
+  task automatic check_reset_state(string where);
+    check_registers(where, SURFACES);
+    apb_expect(REG_FLUSH, 32'h3, 32'h0, where);
+    apb_expect(REG_STATUS, 32'h1FF, 32'h0FF, where);
+  endtask
+
+  // Reset the core alone after traffic on descriptor 3, with no APB access in flight
+  task automatic reset_after_traffic();
+    line_t lines [$];
+    logic [31:0] address;
+    note("reset_after_traffic: lines of surface 3 cached in every slice, then a core reset alone");
+    apb_write(12'h038, {26'h0, 2'((3 + 1) % 4), 4'b0001});
+    for (int k = 0; k < SLICES; k++) begin
+      lines.push_back(make_line(3, k % 4, (k / 2) % 4, pick_tile(k, (k + 2) % SETS, 30)));
+    end
+    foreach (lines[i]) begin
+      send_random_quad(i % 2 == 1, lines[i]);
+      send_random_quad(1'b0, lines[i]);
+    end
+    wait_idle("surface 3 lines cached");
+    @(negedge clk);
+    core_reset_pulse(8);
+    wait_cycles(RESET_SETTLE_EDGES + 1);
+    check_reset_state("reset_after_traffic");
+
+    // Read the same lines again; a stale tag would hit and issue no fill
+    setup(4);
+    mark_l2();
+    foreach (lines[i]) send_random_quad(1'b0, lines[i]);
+    wait_idle("reset_after_traffic reads");
+    expect_l2("reset_after_traffic reads", longint'(lines.size()), 0);
+    foreach (lines[i]) begin
+      address = address_of(lines[i]);
+      if (reads_of(address) != 1) begin
+        fail("reset_after_traffic", $sformatf("line %08h cached before the core reset filled %0d times after it",
+                                              address, reads_of(address)));
+      end
+    end
+  endtask
+
+  // Present a beat as the core reset ends; it waits for CTRL.ENABLE and is served unconfigured
+  task automatic request_at_reset_end();
+    logic [31:0] address;
+    longint beats_before;
+    note("request_at_reset_end: a read of surface 2 presented in the first cycle after the core reset");
+    @(negedge clk);
+    core_reset_pulse(8);
+    beats_before = beats_accepted;
+    send_quad(1'b0, 2, 0, 0, 8, 4, 32'h0);
+    wait_cycles(300);
+    if (send_queue.size() != 1 || beats_accepted != beats_before) begin
+      fail("request_at_reset_end", "the beat was accepted before CTRL.ENABLE was written");
+    end
+    mark_l2();
+    address = line_address(2, 2, 1);
+    apb_write(REG_CTRL, 32'h1);
+    wait_idle("request_at_reset_end");
+    expect_l2("request_at_reset_end", 1, 0);
+    if (reads_of(address) != 1) begin
+      fail("request_at_reset_end", $sformatf("no fill of line %08h, the reset descriptor's address",
+                                             address));
+    end
+    apb_expect(REG_STATUS, 32'h100, 32'h100, "ERR_SURFACE after request_at_reset_end");
+    apb_write(REG_STATUS, 32'h100);
+    apb_expect(REG_STATUS, 32'h1FF, 32'h0FF, "STATUS after clearing ERR_SURFACE");
+  endtask
+
+  // Cut SURF_CTRL writes and reads with core resets of 1 to 10 cycles at every clk phase of pclk
+  task automatic short_reset_in_apb_access();
+    logic [31:0] value, readback;
+    bit error, cut;
+    realtime started;
+    int pclk_cycles, longest, late_writes, errors_seen;
+    longest = 0;
+    late_writes = 0;
+    errors_seen = 0;
+
+    // Close the port first, since a reset shorter than the synchronizer leaves ready up for a
+    // few cycles after rst_n rises
+    apb_write(REG_CTRL, 32'h0);
+    for (int op = 0; op < 2; op++) begin
+      note($sformatf("short_reset_in_apb_access: core resets in %0s of SURF_CTRL[2]",
+                     op == 0 ? "a write" : "a read"));
+      for (int length = 1; length <= 10; length++) begin
+        for (int phase = 0; phase < 11; phase++) begin
+          int offset;
+          offset = 12 + phase + 11 * ((length + op) % 3);
+          if (op == 1) apb_write(12'h028, 32'h0000_0031);
+          fork
+            begin
+              started = $realtime;
+              apb_access(op == 0, 12'h028, 32'h0000_0001, value, error, cut);
+              pclk_cycles = int'(($realtime - started) / 10.0);
+            end
+            begin
+              @(posedge pclk);
+              repeat (offset) @(negedge clk);
+              core_reset_pulse(length);
+            end
+          join
+          if (pclk_cycles > longest) longest = pclk_cycles;
+          if (error) errors_seen++;
+          if (cut) fail("short_reset_in_apb_access", "access cut with presetn high");
+
+          // Read back, repeating refused accesses
+          apb_read(12'h028, readback);
+          if (op == 0) begin
+            if (readback !== 32'h0 && readback !== 32'h1) begin
+              fail("short_reset_in_apb_access", $sformatf("%0d-cycle reset at offset %0d: SURF_CTRL[2] reads %08h",
+                                                          length, offset, readback));
+            end else if (readback === 32'h1 && error) begin
+              fail("short_reset_in_apb_access", $sformatf("%0d-cycle reset at offset %0d: the write ended with pslverr and took effect",
+                                                          length, offset));
+            end else if (readback === 32'h1) begin
+              late_writes++;
+              note($sformatf("%0d-cycle reset at offset %0d: the write took effect after the reset",
+                             length, offset));
+              shadow_write(12'h028, 32'h1);
+              apb_write(12'h028, 32'h0);
+            end
+          end else begin
+            if (!error && value !== 32'h31 && value !== 32'h0) begin
+              fail("short_reset_in_apb_access", $sformatf("%0d-cycle reset at offset %0d: the read returned %08h",
+                                                          length, offset, value));
+            end
+            if (readback !== 32'h0) begin
+              fail("short_reset_in_apb_access", $sformatf("%0d-cycle reset at offset %0d: SURF_CTRL[2] reads %08h after the reset",
+                                                          length, offset, readback));
+            end
+          end
+        end
+      end
+    end
+    note($sformatf("short_reset_in_apb_access: 220 resets, longest access %0d pclk cycles, %0d ended with pslverr, %0d writes took effect after the reset",
+                   longest, errors_seen, late_writes));
+    $display("FIGURE short_reset_longest_access_pclk %0d", longest);
+    $display("FIGURE short_reset_late_writes %0d", late_writes);
+    check_reset_state("after the short resets");
   endtask
 
   // APB reset alone, at several points of a descriptor access, with traffic running
@@ -2384,6 +2690,67 @@ module dtc_tb;
     flush_and_check("end of APB reset");
   endtask
 
+
+  // Write at 1x1 and read at 2x2; slice, set and L2 line follow the tile alone
+  task automatic rate_shared_region();
+    line_t fine, coarse;
+    line_t others [3];
+    logic [31:0] address;
+
+    note("rate_shared_region: 1x1 write at quad (4, 0) of a 1x surface, then a 2x2 read of it");
+    flush_and_check("before rate_shared_region");
+    fine = make_line(0, 0, 0, pick_tile(1, 0, 0));
+    coarse = fine;
+    coarse.rate = 3;
+    if (fine.tx != 1 || fine.ty != 0) fail("bench", "rate_shared_region: the line is not tile (1, 0)");
+    for (int n = 0; n < 3; n++) begin
+      others[n] = make_line(n + 1, n % 4, (n + 1) % 4, pick_tile(1, 0, n + 1));
+      send_random_quad(1'b0, others[n]);
+    end
+    wait_idle("three other ways of slice 1, set 0");
+    address = address_of(fine);
+
+    // Fill the last way by the write, then convert the line by the read
+    mark_l2();
+    send_quad(1'b1, 0, 0, 0, 4, 0, full_coverage(0));
+    wait_idle("1x1 write at quad (4, 0)");
+    expect_l2("1x1 write miss", 1, 0);
+    mark_l2();
+    send_quad(1'b0, 0, 0, 3, 4, 0, 32'h0);
+    wait_idle("2x2 read at quad (4, 0)");
+    expect_l2("2x2 read of the 1x1 line", 1, 1);
+    if (reads_of(address) != 1 || writes_of(address) != 1) begin
+      fail("rate_shared_region", $sformatf("line %08h: %0d fills and %0d write-backs at the rate change, expected 1 and 1",
+                                           address, reads_of(address), writes_of(address)));
+    end
+    expect_fill_after_write("rate_shared_region", address);
+
+    // Read the other ways and every quad of the tile at 2x2, all hits
+    mark_l2();
+    for (int n = 0; n < 3; n++) send_random_quad(1'b0, others[n]);
+    send_whole_line(1'b0, coarse);
+    wait_idle("rest of the set and tile at 2x2");
+    expect_l2("rest of the set and tile at 2x2", 0, 0);
+
+    // Convert the line through every rate
+    note("rate_shared_region: the line converted through every rate");
+    send_line_quad(1'b1, coarse, 1, 2, 0, full_coverage(0));
+    for (int step = 0; step < 4; step++) begin
+      line_t other;
+      other = fine;
+      other.rate = step;
+      mark_l2();
+      send_whole_line(1'b0, other);
+      wait_idle("whole line at another rate");
+      expect_l2($sformatf("whole line at rate %0d", step), 1, (step == 0) ? 1 : 0);
+      if (reads_of(address) != 1) begin
+        fail("rate_shared_region", $sformatf("rate %0d: line %08h filled %0d times", step, address,
+                                             reads_of(address)));
+      end
+    end
+    flush_and_check("rate_shared_region");
+  endtask
+
   // FORMAT rewritten between draws
   task automatic test_format();
     line_t lines [$];
@@ -2437,7 +2804,41 @@ module dtc_tb;
       end
       wait_idle("writes between draws");
     end
+    rate_shared_region();
     flush_and_check("end of format");
+  endtask
+
+  // Write and read an 8x line of disabled surface 6, then flush it
+  task automatic disabled_surface_served();
+    line_t line;
+    logic [31:0] address;
+    longint first;
+    note("disabled_surface_served: 8x writes and reads of disabled surface 6, then a flush");
+    line = make_line(6, 3, 2, pick_tile(2, 7 % SETS, 1));
+    address = address_of(line);
+    mark_l2();
+    first = responses_checked;
+    send_whole_line(1'b1, line);
+    send_whole_line(1'b0, line);
+    wait_idle("disabled_surface_served");
+    if (responses_checked - first != 4) begin
+      fail("disabled_surface_served", $sformatf("%0d response beats for four read beats",
+                                                responses_checked - first));
+    end
+    expect_l2("disabled_surface_served", 1, 0);
+    if (reads_of(address) != 1) begin
+      fail("disabled_surface_served", $sformatf("line %08h at the descriptor's base filled %0d times",
+                                                address, reads_of(address)));
+    end
+    apb_expect(REG_STATUS, 32'h100, 32'h100, "ERR_SURFACE after disabled_surface_served");
+    mark_l2();
+    flush_and_check("disabled_surface_served");
+    if (writes_of(address) != 1) begin
+      fail("disabled_surface_served", $sformatf("line %08h written back %0d times by the flush, expected once",
+                                                address, writes_of(address)));
+    end
+    apb_write(REG_STATUS, 32'h100);
+    apb_expect(REG_STATUS, 32'h1FF, 32'h0FF, "STATUS after disabled_surface_served");
   endtask
 
   // Register access rules
@@ -2496,6 +2897,7 @@ module dtc_tb;
     apb_expect(REG_STATUS, 32'h100, 32'h100, "ERR_SURFACE after writing 0");
     apb_write(REG_STATUS, 32'h100);
     apb_expect(REG_STATUS, 32'h1FF, 32'h0FF, "STATUS after clearing ERR_SURFACE");
+    disabled_surface_served();
 
     note("a surface whose lines wrap through address 0");
     line = make_line(7, 0, 3, pick_tile(7, 9 % SETS, 200));
@@ -2808,6 +3210,7 @@ module dtc_tb;
       pending_valid[k] = 1'b0;
       pending_addr[k] = '0;
       pending_due[k] = 0;
+      rdata_hold[k] = 1'b0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       stretch_value[c] = 1'b1;

@@ -34,6 +34,14 @@ def test_fill_then_evict_is_identity():
     assert dtc_model.check_conversion(report=quiet) == 0
 
 
+def test_rate_change_keeps_one_region():
+    assert dtc_model.check_rate_region(report=quiet) == 0
+
+
+def test_flush_invalidates_and_disabled_surface_is_served():
+    assert dtc_model.check_flush_and_registers(report=quiet) == 0
+
+
 def test_cache_against_write_through():
     for lines in (40, 52, 64):
         assert dtc_model.check_cache(seed=lines, count=2000, lines=lines, report=quiet) == 0
