@@ -23,9 +23,14 @@ case $(basename "$script" .tcl) in
   clock_repair) checks="placement power_grid clocked timed setup hold" ;;
   route_report) checks="clocked timed" ;;
   detail_route) checks="placement power_grid routed route_violations" allow="$allow,DRT-9890" ;;
-  equiv_netlist) checks="" strict="" ;;
+  route_eco|top_route_eco) checks="clocked timed" allow="$allow,STA-1122,STA-1556,DRT-9890" ;;
+  finish) checks="clocked timed" allow="$allow,STA-1122,STA-1556,DRT-9890,ANT-9700" ;;
+  equiv_netlist|slice_views) checks="" strict="" ;;
   *) checks="clocked timed" ;;
 esac
+if [ "${DESIGN_NAME:-}" = dtc ]; then
+  allow="$allow,STA-3793"
+fi
 
 # Run the stage under --no-guess, which ends it with an error where laypnr
 # would only warn and go on, such as a constraint whose object is not found
@@ -35,6 +40,17 @@ esac
 # in the scan swap: exceptions on the replaced flops are dropped, and come
 # back when the next stage reads the constraints. DRT-9890, in detailed
 # routing: the kit's metal density rules wait for fill, which no stage runs.
+# The two-corner stages, the repair on the routed database and the finish,
+# also pass STA-1122 (the kit's fast RVT XOR and XNOR cells have arcs by
+# input state where the slow ones have one) and STA-1556 (the end checks
+# name no corner and take the first, the slow one; the stages report each
+# corner themselves); the finish passes ANT-9700 too, since the kit's LEF has
+# no antenna rules, so antennas stay unchecked. At the top, once the clocks
+# are propagated, the constraints' mean arrival times the slices' scan_en
+# pins while case analysis holds them at 0 (STA-3793, the tied twin of
+# STA-3792), which passes for the same reason as STA-3792. The slice's views
+# are written from constraints without port delays, so their sessions run
+# without end checks and check their own clocks.
 if [ -n "$strict" ]; then
   strict="$strict --allow $allow"
 fi

@@ -25,3 +25,13 @@ EQUIV_PROVE = tools/equiv.sh
 
 # Cell counts by unit, from the synthesis reports of a LINES trial
 CELL_COUNTS = $(PYTHON) tools/cell_counts.py
+
+# Simulation of the scan and reset checks, four-state on four threads; file
+# list, top and plus-args follow. Netlists run on the kit's cell models
+# without their timing.
+SIM_CHECK_RTL = $(SIM) sim --threads 4
+SIM_CHECK_GATES = $(SIM) sim -nospecify --threads 4
+
+# Gate-level run of the testbench for the power check, four-state and
+# without the cells' timing; a file list and plus-args follow
+SIM_GATE = $(SIM) sim -nospecify --threads $(SIDE_THREADS) --top power_dump -f
