@@ -23,7 +23,7 @@ export SLICE_BUILD := $(SLICE)
 SLICE_RTL ?= $(shell $(PYTHON) flow/design_files.py designs/dtc_slice.json 2>/dev/null)
 TOP_RTL ?= $(shell $(PYTHON) flow/design_files.py design.json 2>/dev/null)
 
-.PHONY: all synth-slice place-slice cts-slice grt-slice route-slice report-route-slice abstract-slice synth-top place-top report-slice report-top \
+.PHONY: all synth-slice place-slice cts-slice grt-slice route-slice report-route-slice abstract-slice eco-slice final-slice views-slice signoff-slice power-sources-slice synth-top place-top report-slice report-top \
         doc-picture lines-trial check-slice check-top picture-slice picture-top early-slice early-top early-top-synth equiv-slice \
         test-check test-flow-checks ci-flow clean-layout
 
@@ -148,6 +148,68 @@ $(SLICE)/dtc_slice_TT.lib: $(SLICE_VIEW_INPUTS)
 
 $(SLICE)/dtc_slice_FF.lib: $(SLICE_VIEW_INPUTS)
 	@$(call slice_view,FF)
+
+# Slice timing repair at both corners and finish
+$(SLICE)/5_3_eco.odb $(SLICE)/5_3_eco.def &: $(call stamp,$(dtc_slice_FLOW) flow/corners.tcl flow/route_eco.tcl $(SLICE)/5_2_route.odb)
+	@$(call pnr_stage,dtc_slice,$(SLICE),route_eco,5_3_eco,5_2_route)
+
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.spef &: $(call stamp,$(dtc_slice_FLOW) flow/corners.tcl flow/finish.tcl $(SLICE)/5_3_eco.odb)
+	@$(call pnr_stage,dtc_slice,$(SLICE),finish,6_final,5_3_eco)
+
+# Merge the kit's cell layouts into the routed DEF
+# The SRAM has no layout in the kit and stays a black box with its LEF pins.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef
+SLICE_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/6_final.gds: $(call stamp,flow/gds_merge.py $(SLICE)/6_final.def)
+	@echo "layout: dtc_slice 6_final.gds"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(SLICE)/6_final.def --lyt $(ASAP7)/KLayout/asap7.lyt \
+	  --lef $(SLICE_GDS_LEFS) --gds $(SLICE_CELL_GDS) --black-box fakeram_256x128 --out $@ > $(SLICE)/6_final_gds.log 2>&1 || \
+	  { tail -5 $(SLICE)/6_final_gds.log; exit 1; }
+
+eco-slice: $(SLICE)/5_3_eco.odb
+final-slice: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
+
+# Slice views from the final database, one session a corner
+# The views' constraints set no port delays, which the timing model does not
+# need, so the session runs without the stage's end checks and checks its
+# own clocks instead.
+# $(call final_view,CORNER)
+final_view = $(call pnr_env,dtc_slice,$(SLICE)) CORNER=$(1) VIEW_SDC=constraints/dtc_slice_views.sdc \
+  VIEW_SPEF=$(SLICE)/6_final.spef INPUT_DB=$(SLICE)/6_final.odb && echo "layout: dtc_slice final view $(1)" && \
+  { $(PNR_STAGE) flow/slice_views.tcl $(SLICE)/views_$(1).log $(SIDE_THREADS) > $(SLICE)/views_$(1).out 2>&1 || \
+    { grep -E "ERROR|Error" $(SLICE)/views_$(1).out | tail -5; exit 1; } }
+
+FINAL_VIEW_INPUTS := $(call stamp,flow/setup.tcl flow/slice_views.tcl constraints/dtc_slice_views.sdc \
+  $(SLICE)/6_final.odb $(SLICE)/6_final.spef)
+
+$(SLICE)/views/dtc_slice_SS.lib $(SLICE)/views/dtc_slice.lef &: $(FINAL_VIEW_INPUTS)
+	@$(call final_view,SS)
+
+$(SLICE)/views/dtc_slice_TT.lib: $(FINAL_VIEW_INPUTS)
+	@$(call final_view,TT)
+
+$(SLICE)/views/dtc_slice_FF.lib: $(FINAL_VIEW_INPUTS)
+	@$(call final_view,FF)
+
+$(SLICE)/views/figures.txt: $(call stamp,flow/view_figures.py $(SLICE)/views/dtc_slice_SS.lib \
+    $(SLICE)/views/dtc_slice_TT.lib $(SLICE)/views/dtc_slice_FF.lib)
+	$(PYTHON) flow/view_figures.py $(SLICE)/views/dtc_slice_SS.lib $(SLICE)/views/dtc_slice_TT.lib \
+	  $(SLICE)/views/dtc_slice_FF.lib | tee $@
+
+views-slice: $(SLICE)/views/dtc_slice.lef $(SLICE)/views/figures.txt
+
+# Power sources for sign-off: the top's M6 straps on the slice in its lowest row
+# The output replaces the sources in signoff/dtc_slice.toml by hand.
+power-sources-slice: $(SLICE)/6_final.def
+	. flow/dtc.cfg && $(PYTHON) flow/power_sources.py --def $(SLICE)/6_final.def --height 185.76 \
+	  --slice-y $$SOUTH_BAND --core-y $$CORE_MARGIN --offset 1.5 --width 0.288 --spacing 0.096 --pitch 5.4
+
+# Slice from its netlist to sign-off
+signoff-slice: views-slice final-slice
+	signoff run signoff/dtc_slice.toml --out build/signoff/slice
 
 # Top
 dtc_FLOW := flow/setup.tcl flow/common.cfg flow/dtc.cfg \
