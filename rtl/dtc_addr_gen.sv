@@ -38,11 +38,8 @@ module dtc_addr_gen
   logic [1:0]           shape_samples;
   logic [1:0]           shape_y;
   logic [1:0]           shape_x;
-  logic [1:0]           tile_width_log;
-  logic [1:0]           tile_height_log;
   logic                 beat;
-  logic [7:0]           tile_column;
-  logic [11:0]          tile_y;
+  logic [TAG_BITS-1:0]  count_tag [4];
   logic [TAG_BITS-1:0]  tag;
   logic [SET_BITS-1:0]  set;
   logic [2:0]           slice;
@@ -62,6 +59,8 @@ module dtc_addr_gen
   logic [3:0]           lane_write;
   logic [15:0]          beat_coverage;
   req_fields_t          fields;
+  req_fields_t          held_fields;
+  logic [SET_BITS-1:0]  held_set;
   logic                 issue;
   logic [3:0]           credit_count [SLICES];
   logic [SLICES-1:0]    credit_return;
@@ -77,6 +76,39 @@ module dtc_addr_gen
       weight = (weight * 16) % SETS;
     end
     return weight;
+  endfunction
+
+  // One-hot remainder of a six-bit chunk modulo 5
+  function automatic logic [4:0] fifth_of(input logic [5:0] chunk);
+    logic [4:0] fifth;
+    fifth = '0;
+    for (int value = 0; value < 64; value++) begin
+      if (chunk == 6'(value)) begin
+        fifth[value % 5] = 1'b1;
+      end
+    end
+    return fifth;
+  endfunction
+
+  // One-hot remainder times 4 modulo 5
+  function automatic logic [4:0] fifth_times_four(input logic [4:0] fifth);
+    logic [4:0] product;
+    for (int value = 0; value < 5; value++) begin
+      product[(4 * value) % 5] = fifth[value];
+    end
+    return product;
+  endfunction
+
+  // Sum of two one-hot remainders modulo 5
+  function automatic logic [4:0] fifth_sum(input logic [4:0] left, input logic [4:0] right);
+    logic [4:0] sum;
+    sum = '0;
+    for (int result = 0; result < 5; result++) begin
+      for (int part = 0; part < 5; part++) begin
+        sum[result] = sum[result] | (left[part] & right[(result - part + 5) % 5]);
+      end
+    end
+    return sum;
   endfunction
 
   // Unpack the header
@@ -116,35 +148,97 @@ module dtc_addr_gen
     endcase
   end
 
-  always_comb begin
-    case (samples)
-      SAMPLES_1X: begin
-        tile_width_log = 2'd2;
-        tile_height_log = 2'd2;
-      end
-      SAMPLES_2X: begin
-        tile_width_log = 2'd2;
-        tile_height_log = 2'd1;
-      end
-      SAMPLES_4X: begin
-        tile_width_log = 2'd1;
-        tile_height_log = 2'd1;
-      end
-      default: begin
-        tile_width_log = 2'd1;
-        tile_height_log = 2'd0;
-      end
-    endcase
+  // Form the tag from the tile address {y, x} for each sample count
+  // The tile's size in quads is fixed for each count, so every tag is a plain slice of the
+  // header and samples only picks among them at the end. The port has picked the slice from
+  // x[4:1].
+  for (genvar count = 0; count < 4; count++) begin : g_count_tag
+    localparam int WIDTH_LOG = (count <= 1) ? 2 : 1;
+    localparam int HEIGHT_LOG = (count == 0) ? 2 : (count == 3) ? 0 : 1;
+
+    assign count_tag[count] = {12'(y >> HEIGHT_LOG), 8'(x >> (3 + WIDTH_LOG))};
   end
 
-  // Form the tag from the tile address {y, x}; the port has picked the slice from x[4:1]
-  assign tile_column = 8'(x >> (3'd3 + {1'b0, tile_width_log}));
-  assign tile_y = y >> tile_height_log;
-  assign tag = {tile_y, tile_column};
+  assign tag = count_tag[samples];
   assign slice = in_slice;
 
   if (SETS == (1 << SET_BITS)) begin : g_set_bits
     assign set = tag[SET_BITS-1:0];
+    assign held_set = held_fields.set;
+  end else if (SETS == 10) begin : g_set_ten
+    // Split the remainder into its parts modulo 2 and 5
+    // The part modulo 2 is the tag's low bit. Modulo 5, 256 leaves 1, so the tile row and the tile
+    // column add up to the tag's remainder, and 64 leaves 4, so each is cut into chunks of six
+    // bits. Remainders are kept one-hot, where adding two is a rotation of a few AND-OR gates and
+    // times 4 is a swap of wires. Rows and columns of every tile size are reduced side by side,
+    // and samples picks among them before the output register. The last sum, which also forms the
+    // set, follows the register, on the way to the rows, where there is time to spare.
+    logic [4:0] row_fifth [3];
+    logic [4:0] column_fifth [2];
+    logic [4:0] row_pick;
+    logic [4:0] column_pick;
+    logic [4:0] held_row;
+    logic [4:0] held_column;
+    logic       held_low;
+
+    // Reduce the tile row for each height, y >> 0 to 2
+    for (genvar shift = 0; shift < 3; shift++) begin : g_row
+      assign row_fifth[shift] = fifth_sum(fifth_of(6'(y >> shift)),
+                                          fifth_times_four(fifth_of(6'(y >> (shift + 6)))));
+    end
+
+    // Reduce the tile column for each width, x >> 4 and 5
+    for (genvar shift = 0; shift < 2; shift++) begin : g_column
+      assign column_fifth[shift] = fifth_sum(fifth_of(6'(x >> (shift + 4))),
+                                             fifth_times_four(fifth_of(6'(x >> (shift + 10)))));
+    end
+
+    // Pick the tile size
+    always_comb begin
+      case (samples)
+        SAMPLES_1X: begin
+          row_pick = row_fifth[2];
+          column_pick = column_fifth[1];
+        end
+        SAMPLES_2X: begin
+          row_pick = row_fifth[1];
+          column_pick = column_fifth[1];
+        end
+        SAMPLES_4X: begin
+          row_pick = row_fifth[1];
+          column_pick = column_fifth[0];
+        end
+        default: begin
+          row_pick = row_fifth[0];
+          column_pick = column_fifth[0];
+        end
+      endcase
+    end
+
+    // Hold the picked remainders with the other fields
+    // The register's own set slot is left at 0.
+    assign set = '0;
+
+    always_ff @(posedge load_clk) begin
+      held_row <= row_pick;
+      held_column <= column_pick;
+    end
+
+    // Add the row and column and join the two parts in one AND-OR
+    // The set is the remainder modulo 5, plus 5 where its parity differs from the tag's.
+    assign held_low = held_fields.tag[0];
+
+    always_comb begin
+      held_set = '0;
+      for (int row = 0; row < 5; row++) begin
+        for (int column = 0; column < 5; column++) begin
+          if (held_row[row] && held_column[column]) begin
+            held_set = held_set
+                     | SET_BITS'(((row + column) % 5) + 5 * ((((row + column) % 5) + int'(held_low)) % 2));
+          end
+        end
+      end
+    end
   end else begin : g_set_modulo
     // Reduce the tag by nibbles
     // Each nibble's share of the remainder, the nibble times 16 to its place modulo SETS, is a
@@ -170,6 +264,7 @@ module dtc_addr_gen
     end
 
     assign set = SET_BITS'(share_sum % 8'(SETS));
+    assign held_set = held_fields.set;
   end
 
   // Number the quad within the tile, by blocks of one coarse quad
@@ -272,8 +367,14 @@ module dtc_addr_gen
 
   always_ff @(posedge load_clk) begin
     out_slice <= slice;
-    out_fields <= fields;
+    held_fields <= fields;
     out_data <= in_data;
+  end
+
+  // Put the set in its slot
+  always_comb begin
+    out_fields = held_fields;
+    out_fields.set = held_set;
   end
 
   assign empty = ~out_valid;

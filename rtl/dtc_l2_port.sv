@@ -353,6 +353,8 @@ module dtc_l2_port
   );
 
   // Merge rows 2 and 3; the trunk carries four slices and gets four turns
+  // Each slice's ready comes from its own copy of the grant, placed beside its row, since the
+  // ready pin needs most of the cycle inside the slice.
   assign upper_source[0] = lower_trunk_data;
   for (genvar slice = 0; slice < 4; slice++) begin : g_upper_source
     assign upper_source[slice+1] = wr_beat[slice+4];
@@ -363,13 +365,14 @@ module dtc_l2_port
   assign upper_hint = {4'b0000, lower_trunk_expect};
 
   dtc_merge #(
-    .WIDTH    (BEAT_BITS),
-    .SOURCES  (5),
-    .SLOTS    (8),
-    .SCHEDULE (32'h4030_2010),
-    .TRUNK    (5'b00001),
-    .LOCK     (1'b1),
-    .LAST_BIT (LAST_BIT)
+    .WIDTH       (BEAT_BITS),
+    .SOURCES     (5),
+    .SLOTS       (8),
+    .SCHEDULE    (32'h4030_2010),
+    .TRUNK       (5'b00001),
+    .LOCK        (1'b1),
+    .LAST_BIT    (LAST_BIT),
+    .SPLIT_GRANT (1'b1)
   ) u_upper_trunk (
     .clk            (clk),
     .rst_n          (rst_n),

@@ -28,7 +28,6 @@ module dtc_merge #(
   output logic [WIDTH-1:0]   out_data
 );
 
-  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int SOURCE_BITS = (SOURCES > 1) ? $clog2(SOURCES) : 1;
   localparam int COPIES = (WIDTH + LOADS - 1) / LOADS;
 
@@ -37,26 +36,81 @@ module dtc_merge #(
   logic [SOURCES-1:0]     select [COPIES];
   logic [SOURCES-1:0]     waiting;
   logic [SOURCES-1:0]     certain;
-  logic [SOURCES-1:0]     demand;
   logic [SOURCES-1:0]     trunk_demand;
   logic                   trunk_sure;
+  logic                   any_certain;
+  logic [SLOTS-1:0]       trunk_pick;
+  logic [SLOTS-1:0]       certain_pick;
+  logic [SLOTS-1:0]       hint_pick;
+  logic [SLOTS-1:0]       spare_pick;
   logic                   trunk_found;
-  logic [SLOT_BITS-1:0]   trunk_pick;
-  logic [SOURCE_BITS-1:0] trunk_pick_source;
   logic                   spare_found;
-  logic [SLOT_BITS-1:0]   spare_pick;
-  logic [SOURCE_BITS-1:0] spare_pick_source;
+  logic [SOURCES-1:0]     pick_source;
   logic [SOURCES-1:0]     select_next;
   logic [SOURCES-1:0]     grant_next;
-  logic [SLOT_BITS-1:0]   pointer;
-  logic [SLOT_BITS-1:0]   pick;
+  logic [SLOTS-1:0]       pointer;
+  logic [SLOTS-1:0]       pointer_next;
   logic                   found;
   logic                   locked_next;
   logic [SOURCE_BITS-1:0] lock_source_next;
-  logic [SOURCE_BITS-1:0] pick_source;
   logic                   take;
   logic                   room_next;
   logic [WIDTH-1:0]       in_data;
+
+  // Slots of the schedule that belong to the given sources
+  function automatic logic [SLOTS-1:0] slots_of(input logic [SOURCES-1:0] sources);
+    logic [SLOTS-1:0] slots;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slots[slot] = 1'b0;
+      for (int source = 0; source < SOURCES; source++) begin
+        if (SCHEDULE[4*slot +: 4] == 4'(source)) begin
+          slots[slot] = sources[source];
+        end
+      end
+    end
+    return slots;
+  endfunction
+
+  // Source of each slot that is set
+  function automatic logic [SOURCES-1:0] sources_of(input logic [SLOTS-1:0] slots);
+    logic [SOURCES-1:0] sources;
+    sources = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        if (SCHEDULE[4*slot +: 4] == 4'(source)) begin
+          sources[source] = sources[source] | slots[slot];
+        end
+      end
+    end
+    return sources;
+  endfunction
+
+  // First set slot
+  function automatic logic [SLOTS-1:0] first_slot(input logic [SLOTS-1:0] slots);
+    logic [SLOTS-1:0] first;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first[slot] = slots[slot] & ~(|(slots & (SLOTS'(1) << slot) - SLOTS'(1)));
+    end
+    return first;
+  endfunction
+
+  // First wanted slot at or after the pointer, wrapping round
+  function automatic logic [SLOTS-1:0] next_slot(input logic [SLOTS-1:0] wanted,
+                                                input logic [SLOTS-1:0] mask);
+    logic [SLOTS-1:0] ahead;
+    ahead = wanted & mask;
+    return (|ahead) ? first_slot(ahead) : first_slot(wanted);
+  endfunction
+
+  // Mask of the slots after a one-hot slot; after the last slot it is empty, which picks as
+  // a full mask does
+  function automatic logic [SLOTS-1:0] slots_after(input logic [SLOTS-1:0] slot_hot);
+    logic [SLOTS-1:0] after;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      after[slot] = |(slot_hot & ((SLOTS'(1) << slot) - SLOTS'(1)));
+    end
+    return after;
+  endfunction
 
   // Select the granted source, a register copy for each group of bits
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_select
@@ -86,40 +140,24 @@ module dtc_merge #(
   assign certain = (waiting & ~grant & ~TRUNK)
                  | (((source_valid & ~grant) | source_full) & TRUNK & {SOURCES{~TRUNK_LATE}});
   assign trunk_demand = certain | TRUNK;
-  assign demand = (|certain) ? certain : source_hint;
+  assign any_certain = |certain;
 
   // Pick the next slot of the schedule whose source is in demand
-  always_comb begin
-    spare_found = 1'b0;
-    spare_pick = pointer;
-    spare_pick_source = '0;
-    trunk_found = 1'b0;
-    trunk_pick = pointer;
-    trunk_pick_source = '0;
-    for (int step = 0; step < SLOTS; step++) begin
-      logic [SLOT_BITS-1:0] slot;
-      logic [3:0]           slot_source;
-      slot = pointer + SLOT_BITS'(step);
-      slot_source = SCHEDULE[4*slot +: 4];
-      for (int source = 0; source < SOURCES; source++) begin
-        if (!spare_found && slot_source == 4'(source) && demand[source]) begin
-          spare_found = 1'b1;
-          spare_pick = slot;
-          spare_pick_source = SOURCE_BITS'(source);
-        end
-        if (!trunk_found && slot_source == 4'(source) && trunk_demand[source]) begin
-          trunk_found = 1'b1;
-          trunk_pick = slot;
-          trunk_pick_source = SOURCE_BITS'(source);
-        end
-      end
-    end
-  end
+  // The pointer is kept as a mask of the slots at or after it, so a pick is the first wanted slot
+  // under the mask, else the first wanted slot. The picks for certain beats, hints and the trunk,
+  // and the pointers that follow them, are made side by side and chosen between at the end, since
+  // a late trunk's stay comes through two merges.
+  assign certain_pick = next_slot(slots_of(certain), pointer);
+  assign hint_pick = next_slot(slots_of(source_hint), pointer);
+  assign trunk_pick = next_slot(slots_of(trunk_demand), pointer);
+  assign spare_pick = any_certain ? certain_pick : hint_pick;
+  assign spare_found = any_certain ? (|slots_of(certain)) : (|slots_of(source_hint));
+  assign trunk_found = |slots_of(trunk_demand);
 
   assign trunk_sure = |((source_stay | (source_valid & ~grant)) & TRUNK);
   assign found = trunk_sure ? trunk_found : spare_found;
-  assign pick = trunk_sure ? trunk_pick : spare_pick;
-  assign pick_source = trunk_sure ? trunk_pick_source : spare_pick_source;
+  assign pick_source = trunk_sure ? sources_of(trunk_pick) : sources_of(spare_pick);
+  assign pointer_next = trunk_sure ? slots_after(trunk_pick) : slots_after(spare_pick);
 
   // Hold a burst's source until its last beat
   if (LOCK) begin : g_lock
@@ -159,7 +197,7 @@ module dtc_merge #(
       if (locked_next) begin
         select_next[source] = lock_source_next == SOURCE_BITS'(source);
       end else begin
-        select_next[source] = found & (pick_source == SOURCE_BITS'(source));
+        select_next[source] = pick_source[source];
       end
     end
   end
@@ -169,11 +207,11 @@ module dtc_merge #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
-      pointer <= '0;
+      pointer <= '1;
     end else begin
       grant <= grant_next;
       if (!locked_next && found && room_next) begin
-        pointer <= pick + SLOT_BITS'(1);
+        pointer <= pointer_next;
       end
     end
   end
