@@ -29,6 +29,23 @@ lib = { slow = "build/dtc_slice/views/dtc_slice_SS.lib", typical = "build/dtc_sl
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# APB to core registers: a four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.core_acknowledge", "u_regs.core_blocked"]
+reason = "the request, its acknowledge and the core's blocked flag each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_write_data"]
+reason = "held while the request is high; the core acts on them only on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "held while the acknowledge is high; the APB side loads them only once the synchronized acknowledge is seen"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
