@@ -1,1 +1,102 @@
 # Flat timing, power and layout targets
+
+CHECKS_BUILD := build/checks_sta
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Databases that the checks read: the routed slice, and the routed top once
+# it exists (TOP=build/top_route). Until then the placed top runs with
+# FLAT_TOP_STAGE=3_place FLAT_TOP_PARASITICS=estimated.
+FLAT_SLICE_STAGE ?= 5_2_route
+FLAT_TOP_STAGE ?= 5_2_route
+FLAT_TOP_PARASITICS ?= extracted
+FLAT_UNANNOTATED_MAX ?= 10
+POWER_CORNER ?= TT
+POWER_LIMIT_PCT ?= 15
+SLICE_UTILIZATION_PCT ?= 53
+SLICE_UTILIZATION_TOLERANCE ?= 2
+SLICE_CHANNEL_MAX_UM ?= 10
+SLVT_MAX_PCT ?= 32
+CHECK_JOBS ?= 2
+
+VIEWS := $(CHECKS_BUILD)/views
+SLICE_NETLIST := $(VIEWS)/dtc_slice_$(FLAT_SLICE_STAGE).v
+SLICE_SPEF := $(VIEWS)/dtc_slice_$(FLAT_SLICE_STAGE).spef
+TOP_NETLIST := $(VIEWS)/dtc_$(FLAT_TOP_STAGE).v
+TOP_SPEF := $(VIEWS)/dtc_$(FLAT_TOP_STAGE).spef
+
+.PHONY: flat-views flat-timing idle-power layout-targets test-sta-checks
+
+# Netlist and parasitics of each level, written by the layout tool
+# The views are rewritten when the database, the script or the kind of
+# parasitics changes. Their make rule names no database, so that no layout
+# stage ever reruns for a check.
+# $(call level_views,LEVEL,BUILD,STAGE,PARASITICS,NETLIST,SPEF)
+level_views = mkdir -p $(VIEWS) && \
+  sum=$$(cat $(2)/$(3).odb checks/flat_views.tcl | md5sum | cut -d' ' -f1)-$(4) && \
+  if [ -f $(5) ] && [ -f $(6) ] && [ "$$(cat $(VIEWS)/$(1)_$(3).sum 2>/dev/null)" = "$$sum" ]; then \
+    echo "views: $(1) $(3) up to date"; \
+  else \
+    rm -f $(VIEWS)/$(1)_$(3).sum && echo "views: $(1) $(3), $(4) parasitics" && \
+    { $(call pnr_env,$(1),$(2)) INPUT_DB=$(2)/$(3).odb FLAT_NETLIST=$(5) FLAT_SPEF=$(6) FLAT_PARASITICS=$(4) && \
+      $(PNR_STAGE) checks/flat_views.tcl $(VIEWS)/$(1)_$(3).log $(SIDE_THREADS) > $(VIEWS)/$(1)_$(3).out 2>&1; } || \
+      { grep -E "ERROR|Error" $(VIEWS)/$(1)_$(3).out | tail -8; exit 1; }; \
+    echo "$$sum" > $(VIEWS)/$(1)_$(3).sum; \
+  fi
+
+flat-views:
+	@test -f $(SLICE)/$(FLAT_SLICE_STAGE).odb || { echo "views: no $(SLICE)/$(FLAT_SLICE_STAGE).odb"; exit 1; }
+	@test -f $(TOP)/$(FLAT_TOP_STAGE).odb || { echo "views: no $(TOP)/$(FLAT_TOP_STAGE).odb"; exit 1; }
+	@$(call level_views,dtc_slice,$(SLICE),$(FLAT_SLICE_STAGE),extracted,$(SLICE_NETLIST),$(SLICE_SPEF))
+	@$(call level_views,dtc,$(TOP),$(FLAT_TOP_STAGE),$(FLAT_TOP_PARASITICS),$(TOP_NETLIST),$(TOP_SPEF))
+
+# Flat timing of both modes at the slow and fast corners, one corner a session
+flat_timing = $(PYTHON) checks/flat_timing.py --platform $(PLATFORM_DIR) \
+  --slice-netlist $(SLICE_NETLIST) --slice-spef $(SLICE_SPEF) \
+  --func-sdc constraints/dtc.sdc --shift-sdc constraints/dtc_shift.sdc \
+  --slice-func-sdc constraints/dtc_slice.sdc --slice-shift-sdc constraints/dtc_slice_shift.sdc \
+  --unannotated-max $(FLAT_UNANNOTATED_MAX) --jobs $(CHECK_JOBS)
+
+flat-timing: flat-views
+	$(flat_timing) --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) --out $(CHECKS_BUILD)/flat
+
+# Idle and workload power of the standard cells, from a gate-level run of the
+# testbench on both netlists
+power_ratio = $(PYTHON) checks/power_ratio.py --platform $(PLATFORM_DIR) --corner $(POWER_CORNER) \
+  --simulator "$(SIM_GATE)" \
+  --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) --top-spef $(TOP_SPEF) \
+  --slice-spef $(SLICE_SPEF) --sdc checks/power_clocks.sdc --period-ns $(CLK_PERIOD_NS) \
+  --sources rtl/dtc_pkg.sv sim/fakeram_256x128.sv tb/dtc_tb.sv checks/power_dump.sv \
+  --limit-pct $(POWER_LIMIT_PCT) --threads $(CHECK_JOBS)
+
+idle-power: flat-views
+	$(power_ratio) --out $(CHECKS_BUILD)/power
+
+# Utilization, channels and SLVT share, from the levels' DEFs
+layout_targets = $(PYTHON) checks/layout_targets.py --platform $(PLATFORM_DIR) \
+  --slice-lef $(SLICE)/dtc_slice.lef --utilization-pct $(SLICE_UTILIZATION_PCT) \
+  --utilization-tolerance $(SLICE_UTILIZATION_TOLERANCE) --channel-max-um $(SLICE_CHANNEL_MAX_UM) \
+  --slvt-max-pct $(SLVT_MAX_PCT)
+
+layout-targets:
+	$(layout_targets) --slice-def $(SLICE)/$(FLAT_SLICE_STAGE).def --top-def $(TOP)/$(FLAT_TOP_STAGE).def
+
+# Each check must fail on its bad inputs
+# $(call expect_fail,NAME,COMMAND,LOG,LINE THAT THE FAILURE PRINTS)
+expect_fail = echo "test: $(1)" && mkdir -p $(CHECKS_BUILD)/cases && \
+  if $(2) > $(3) 2>&1; then echo "test: $(1) passed a bad input, see $(3)"; exit 1; fi && \
+  grep -q "$(4)" $(3) || { echo "test: $(1) failed without '$(4)', see $(3)"; tail -5 $(3); exit 1; } && \
+  echo "test: $(1) failed as it must: $$(grep -m1 '$(4)' $(3))"
+
+test-sta-checks: flat-views
+	@$(call expect_fail,flat timing with a missing SPEF,$(flat_timing) --top-netlist $(TOP_NETLIST) \
+	  --top-spef $(CHECKS_BUILD)/cases/missing.spef --out $(CHECKS_BUILD)/cases/flat_missing,\
+	  $(CHECKS_BUILD)/cases/flat_missing.log,FAIL flat timing: inputs missing)
+	@$(call expect_fail,flat timing with a wide uncertainty,$(flat_timing) --top-netlist $(TOP_NETLIST) \
+	  --top-spef $(TOP_SPEF) --func-sdc tests/cases/flat_wide_uncertainty.sdc --scopes flat --modes func \
+	  --corners SS --out $(CHECKS_BUILD)/cases/flat_uncertainty,$(CHECKS_BUILD)/cases/flat_uncertainty.log,\
+	  func SS: negative slack)
+	@$(call expect_fail,idle power without activity,$(power_ratio) --idle-activity tests/cases/power_no_activity.saif \
+	  --workload-activity tests/cases/power_no_activity.saif --out $(CHECKS_BUILD)/cases/power,\
+	  $(CHECKS_BUILD)/cases/power.log,activity covers)
+	@$(call expect_fail,layout targets on a bad layout,$(layout_targets) --slice-def tests/cases/layout_bad_slice.def \
+	  --top-def tests/cases/layout_bad_top.def,$(CHECKS_BUILD)/cases/layout.log,FAIL layout targets: 5 failed)
