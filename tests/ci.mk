@@ -20,9 +20,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Reference model and the project's own checks
+# Reference model and the project's own checks, with the four-state reset check of the RTL
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_dtc_model.py tests/test_check_floorplan.py
+	$(MAKE) --no-print-directory reset-check-rtl
 
 # Sign-off of the function at each level; the top's mutants cover the slice's RTL too
 ci-signoff-top:
