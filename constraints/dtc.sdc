@@ -10,6 +10,19 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Functional mode holds the scan enable low; shift has its own file.
 set_case_analysis 0 [get_ports scan_en]
 
+# Leave the scan paths' setup to the shift mode
+# A scan input, a slice's scan_in and a chain's lockup latch take their bit
+# only with scan_en at 1, which functional mode never sets (the testbench
+# asserts it), and the shift mode times their setup at its 10 ns clock.
+# Their hold stays checked here too. Slice to slice, such a path crosses two
+# slices' budgets, so it could not meet one core period. The scan flops exist
+# only after the swap.
+set scan_inputs [concat [get_pins -quiet -hierarchical */SI] \
+  [get_pins -quiet -hierarchical */scan_in*] [get_pins -quiet scan_lockup_*/D]]
+if {[llength $scan_inputs]} {
+  set_false_path -setup -to $scan_inputs
+}
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -21,16 +21,3 @@ set_multicycle_path -hold 10 -from [get_ports scan_en]
 # and in shift both clocks are one 10 ns clock, which the shift constraints
 # time.
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
-
-# Time the scan hops at the shift clock
-# A chain's hops between the north and south bands, and from slice to
-# slice, run the length of the spine. A scan input, a slice's scan_in or a
-# chain's lockup latch takes its bit only with scan_en at 1, in shift at
-# 10 ns, so layout gives these paths 11 core periods for setup and keeps
-# their hold check. The scan flops exist only after the swap.
-set scan_inputs [concat [get_pins -quiet -hierarchical */SI] \
-  [get_pins -quiet -hierarchical */scan_in*] [get_pins -quiet scan_lockup_*/D]]
-if {[llength $scan_inputs]} {
-  set_multicycle_path -setup 11 -to $scan_inputs
-  set_multicycle_path -hold 10 -to $scan_inputs
-}

@@ -699,6 +699,25 @@ module dtc_tb;
     scan_in <= 17'($urandom());
   end
 
+  // Keep scan_en low in every functional run
+  // The functional constraints leave the scan paths' setup to the shift mode,
+  // which holds only while scan_en stays 0. +bad_scan_en raises it for one
+  // cycle to show the check.
+  initial begin
+    if ($test$plusargs("bad_scan_en")) begin
+      repeat (200) @(posedge clk);
+      #0.1 scan_en = 1'b1;
+      @(posedge clk);
+      #0.1 scan_en = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) begin
+      fail("scan_en", "scan_en is not 0 at a clock edge of a functional run");
+    end
+  end
+
   // Count how long the spine has taken every beat offered
   always @(posedge clk) begin
     if (dt_req_ready !== 1'b1) begin
