@@ -322,3 +322,18 @@ clean-layout:
 doc-picture: $(SLICE)/5_2_route.def
 	@$(call pnr_env,dtc_slice,$(SLICE)) && PICTURE_DEF=$(SLICE)/5_2_route.def PICTURE_PNG=doc/slice_route.png \
 	  PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/doc_picture.log 2>&1
+
+# Every level from its RTL to GDS, then the sign-off command on each and the
+# project's own checks; every step runs, and the target fails if any failed
+SIGNOFF_STEPS := signoff-slice final-top report-final-top signoff-top layout-targets scan-shift-slice \
+  scan-shift-top reset-check-rtl reset-check-slice reset-check-top flat-timing idle-power
+
+.PHONY: signoff signoff-top
+signoff-top: final-top
+	signoff run signoff/dtc.toml -D top_build=$(TOP) --out build/signoff/top
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"

@@ -413,10 +413,12 @@ The top routes signals on M1 to M7, over the slices on M6 and M7 only. Its pins 
 Clocks
 ------
 
-``clk`` enters at the south edge beside the spine. Its tree is a trunk up the spine with a tap
-at each row, and branches east and west to the slices' ``clk`` pins and to the spine's
-registers. The top's tree is balanced to each slice's own insertion delay, read from the slice's
-timing views, so that slice and spine registers see the same mean arrival. Every spine register
+``clk`` enters at the south edge beside the spine. The tree builder grows its tree from that pin
+up the spine, with branches east and west to the slices' ``clk`` pins and to the spine's
+registers. Each slice's ``clk`` pin is a sink that must be reached earlier by the slice's own
+insertion delay, which its routed timing views give (about 320 ps at the slow corner), so that
+slice and spine registers see the same mean arrival. The top's clock report gives both
+arrivals at each corner. Every spine register
 group of 32 bits or more has a clock gate. ``pclk`` serves only the APB slave and its side of the
 crossing, in the south band.
 
@@ -574,6 +576,27 @@ reset state                     no unknown      four-state simulation after rese
 flat timing                     every path      flat timing of both levels
 clock skew and insertion delay  balanced        clock tree report of both levels
 =============================== =============== ===========================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bcd7adf. From there on an RTL change needs a reason from a report,
+a review or a failing test, and its commit names that reason. The outlines that 53% slice
+utilization gives on the frozen RTL are:
+
+=============================== ==================================================
+item                            value
+=============================== ==================================================
+slice outline                   123.984 x 185.76 um (core 22,698 um2)
+slice cells and SRAMs           6,293.2 + 5,617.9 = 11,911.1 um2 after the scan
+                                swap, 52.5% of the core
+die outline                     2 x 123.984 + 80 + 1.08 = 329.048 um wide,
+                                82.08 + 4 x 185.76 + 3 x 6.48 = 844.56 um high
+channels between slices         6.48 um
+=============================== ==================================================
+
+The slice's RTL has not changed since its outline was derived (LINES = 40), and the spine's
+changes since then moved no port of the slice.
 
 Protocol models
 ---------------

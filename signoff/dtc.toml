@@ -47,10 +47,10 @@ to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
 reason = "held while the acknowledge is high; the APB side loads them only once the synchronized acknowledge is seen"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and are stitched, through the slices, after global placement"
+reason = "scan flops replace the plain ones after the floorplan and are stitched, through the slices, after global placement; the stitch rewires the slices' scan inputs, which carry no function while scan_en is 0"
 
 [[allow]]
 what = "latch"
