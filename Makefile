@@ -25,7 +25,7 @@ TOP_RTL ?= $(shell $(PYTHON) flow/design_files.py design.json 2>/dev/null)
 
 .PHONY: all synth-slice place-slice cts-slice grt-slice route-slice report-route-slice abstract-slice eco-slice final-slice views-slice signoff-slice power-sources-slice synth-top place-top report-slice report-top \
         doc-picture lines-trial check-slice check-top picture-slice picture-top early-slice early-top early-top-synth equiv-slice \
-        test-check test-flow-checks ci-flow clean-layout
+        test-check test-flow-checks ci-flow clean-layout doc-picture-top
 
 all: place-slice place-top
 
@@ -317,6 +317,10 @@ ci-flow:
 
 clean-layout:
 	rm -rf $(SLICE) $(TOP) $(STAMPS)
+
+# README picture of the top: its final GDS, 480 pixels wide, committed as doc/top_final.png
+doc-picture-top: $(TOP)/6_final.gds
+	$(PYTHON_EXE) flow/gds_picture.py --gds $(TOP)/6_final.gds --width 480 --out doc/top_final.png
 
 # README picture: the routed slice at 0.25 um a pixel, committed as doc/slice_route.png
 doc-picture: $(SLICE)/5_2_route.def
