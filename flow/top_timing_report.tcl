@@ -25,6 +25,22 @@ set handle [open $report w]
 puts $handle "corner $corner, wires $wires"
 puts $handle [format "setup WNS %.1f ps, TNS %.1f ns" [worst_slack -max] [expr {[total_negative_slack -max] / 1000.0}]]
 puts $handle [format "hold WNS %.1f ps, TNS %.1f ns" [worst_slack -min] [expr {[total_negative_slack -min] / 1000.0}]]
+
+# Report the worst setup path of each port group, in and out
+foreach group {l2_rreq l2_wr l2_rdata dt_req dt_rsp apb} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet "${group}_*" -filter "direction == $direction"]
+    if {![llength $ports]} {
+      continue
+    }
+    if {$direction eq "input"} {
+      set path [find_timing_paths -from $ports -path_delay max]
+    } else {
+      set path [find_timing_paths -to $ports -path_delay max]
+    }
+    puts $handle [format "port %-9s %-6s setup slack %8.1f ps" $group $direction [get_property $path slack]]
+  }
+}
 close $handle
 report_checks -path_delay max -group_path_count 1 -format end >> $report
 report_checks -path_delay min -group_path_count 1 -format end >> $report
@@ -32,4 +48,4 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
 report_failing_paths -format tsv -max_count 2000 -file [file rootname $report].tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts [exec grep -E -A5 "^corner|^setup|^hold|group" $report]
+puts [exec grep -E -A5 "^corner|^setup|^hold|^port|group" $report]
