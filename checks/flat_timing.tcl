@@ -77,7 +77,35 @@ if {$scope eq "flat"} {
 
 # Read the mode's constraints on built trees
 set ::clock_tree_built 1
-read_sdc [require $::env(FLAT_SDC) "SDC"]
+set sdc [require $::env(FLAT_SDC) "SDC"]
+
+# Free scan_en in shift
+# Shift holds scan_en at 1, and so the test enable of every clock gate. An
+# ICG whose test enable is held at 1 passes no rising edge in OpenSTA, so
+# the registers behind it would go untimed. With scan_en free the gates pass
+# the clock, and the functional and scan paths are both timed at the 10 ns
+# shift clock, which covers shift and more.
+if {$mode eq "shift"} {
+  set handle [open $sdc]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set held {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$}
+  set kept [lsearch -all -inline -not -regexp $lines $held]
+  if {[llength $lines] - [llength $kept] != 1} {
+    error "$sdc holds scan_en at 1 in [expr {[llength $lines] - [llength $kept]}] lines, not in one"
+  }
+  # Cut the paths from scan_en
+  # Shift holds scan_en still, so no path starts at it. Left in, its tree
+  # into the APB side would meet the crossing's 909 ps bound from clk.
+  lappend kept "" "set_false_path -from \[get_ports scan_en\]"
+  set sdc $out/${name}_scan_en_free.sdc
+  set handle [open $sdc w]
+  puts $handle [join $kept "\n"]
+  close $handle
+  puts "flat: shift timed with scan_en free from $sdc"
+  figure scan_en free
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Derate the SRAM inside the slices as the slice's own constraints do
@@ -96,7 +124,45 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   error "unread output from report_parasitic_annotation"
 }
 puts [string range $annotation 0 2000]
-figure unannotated [expr {$unannotated + $partial}]
+
+# Judge only the unannotated drivers whose nets have a load
+# A driver of no load has no delay to time, such as an adder output that
+# nothing reads or a buffer that repair left without its load.
+set listed 0
+set loaded 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found \d+ unannotated drivers} $line]} {
+    set section full
+    continue
+  }
+  if {[regexp {Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+    continue
+  }
+  set name [lindex [string trim $line] 0]
+  if {$section eq "" || $name eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    continue
+  }
+  incr listed
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+    incr loaded
+  }
+}
+if {$listed != $unannotated + $partial} {
+  error "report_parasitic_annotation listed $listed drivers of [expr {$unannotated + $partial}]"
+}
+puts "flat: [expr {$listed - $loaded}] unannotated drivers have no load and are not counted"
+figure unannotated $loaded
 
 # Count unconstrained endpoints
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
@@ -106,6 +172,16 @@ if {[regexp {Warning: There (?:is|are) (\d+) unconstrained endpoints?} $unconstr
 } elseif {[string trim $unconstrained] ne ""} {
   puts $unconstrained
   error "unread output from check_setup"
+}
+
+# Leave out the scan enable pins in shift
+# With the paths from scan_en cut, every SE pin of a scan flop or clock gate
+# is an endpoint without a check, where shift would hold it constant.
+if {$mode eq "shift"} {
+  set held [llength [regexp -all -inline -line {^\s*\S+/SE\s*$} $unconstrained]]
+  puts "flat: $held of $count unconstrained endpoints are scan enable pins"
+  figure scan_enable_endpoints $held
+  set count [expr {$count - $held}]
 }
 figure unconstrained $count
 
@@ -118,6 +194,40 @@ with_output_to_variable text {
 }
 set handle [open $report w]
 puts $handle $text
+
+# List the worst paths with the levels that they start and end in
+proc level {pin scope} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return port
+  }
+  if {$scope ne "flat"} {
+    return slice
+  }
+  if {[regexp {^(.*u_slice)/} $name -> slice]} {
+    return $slice
+  }
+  return spine
+}
+
+set listing [open $out/$name.worst w]
+foreach {delay check} {max setup min hold} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 5 -sort_by_slack]
+  set ranked [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]]
+  foreach pair [lrange $ranked 0 4] {
+    lassign $pair slack path
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set from [level $start $scope]
+    set to [level $end $scope]
+    set where [expr {$scope ne "flat" || $from eq $to ? "inside" : "crosses"}]
+    set line [format "%s %8.1f ps  %s -> %s  (%s, %s to %s)" $check $slack [get_full_name $start] \
+      [get_full_name $end] $where $from $to]
+    puts $listing $line
+    puts "flat: worst $line"
+  }
+}
+close $listing
 
 # Split the registers between the spine and the slices
 set slice_clocks {}

@@ -51,7 +51,8 @@ def check_slvt(level, counts, limit):
            "%s: %d of %d cells SLVT (%.1f%%), at most %.0f%%" % (level, counts["SL"], total, share, limit))
 
 
-def check_slice(design, sizes, target, tolerance):
+def slice_area(design, sizes):
+    """Return the core area, the standard cells' and the SRAMs' area, taps, fill and decaps left out."""
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
@@ -70,10 +71,24 @@ def check_slice(design, sizes, target, tolerance):
             cells += width * height
     report(not missing, "cell views", "every slice master has a LEF size" if not missing
            else "no LEF size for %s" % " ".join(sorted(missing)[:5]))
+    return core_area, cells, macros
+
+
+def check_slice(design, sizes, target, tolerance):
+    # Judge the figure that the outline was sized from
+    # That is the netlist after the scan swap, before any placement repair,
+    # so the placed and final figures are printed beside it but not judged.
+    core_area, cells, macros = slice_area(design, sizes)
     percent = 100.0 * (cells + macros) / core_area
     report(abs(percent - target) <= tolerance, "slice utilization",
-           "%.1f%% of the %.0f um2 core (cells %.0f um2, SRAMs %.0f um2), %.0f%% planned within %.1f points"
+           "%.1f%% of the %.0f um2 core (scan-swapped cells %.0f um2, SRAMs %.0f um2), %.0f%% planned within %.1f points"
            % (percent, core_area, cells, macros, target, tolerance))
+
+
+def note_slice(stage, design, sizes):
+    core_area, cells, macros = slice_area(design, sizes)
+    print("NOTE  %-24s %.1f%% of the %.0f um2 core (cells %.0f um2, SRAMs %.0f um2), not judged"
+          % (stage + " utilization", 100.0 * (cells + macros) / core_area, core_area, cells, macros), flush=True)
 
 
 def check_channels(design, sizes, limit):
@@ -99,7 +114,10 @@ def check_channels(design, sizes, limit):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--slice-floorplan-def", help="the synthesized slice, before the scan swap")
+    parser.add_argument("--slice-sizing-def", required=True, help="the slice after the scan swap")
+    parser.add_argument("--slice-placed-def", required=True)
+    parser.add_argument("--slice-def", required=True, help="the final slice")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -112,7 +130,9 @@ def main():
 
     lefs = [os.path.join(args.platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
     lefs += [os.path.join(args.platform, "lef", "fakeram_256x128.lef"), args.slice_lef]
-    missing = [path for path in [args.slice_def, args.top_def] + lefs if not os.path.isfile(path)]
+    defs = [args.slice_sizing_def, args.slice_placed_def, args.slice_def, args.top_def]
+    defs += [args.slice_floorplan_def] if args.slice_floorplan_def else []
+    missing = [path for path in defs + lefs if not os.path.isfile(path)]
     if missing:
         for path in missing:
             print("layout: missing %s" % path)
@@ -122,9 +142,19 @@ def main():
     try:
         print("layout: reading LEF sizes", flush=True)
         sizes, _ = read_lef_sizes(lefs)
+        print("layout: slice utilization is the cells after the scan swap and the SRAMs over the core, "
+              "the figure that the outline was sized from; taps, fill and decaps are left out", flush=True)
+        if args.slice_floorplan_def:
+            print("layout: reading %s" % args.slice_floorplan_def, flush=True)
+            note_slice("synthesized", read_def(args.slice_floorplan_def), sizes)
+        print("layout: reading %s" % args.slice_sizing_def, flush=True)
+        check_slice(read_def(args.slice_sizing_def), sizes, args.utilization_pct, args.utilization_tolerance)
+        print("layout: reading %s" % args.slice_placed_def, flush=True)
+        note_slice("placed", read_def(args.slice_placed_def), sizes)
+
         print("layout: reading %s" % args.slice_def, flush=True)
         slice_design = read_def(args.slice_def)
-        check_slice(slice_design, sizes, args.utilization_pct, args.utilization_tolerance)
+        note_slice("final", slice_design, sizes)
         slice_counts = count_cells(slice_design, {"fakeram_256x128"})
         check_slvt("slice", slice_counts, args.slvt_max_pct)
         del slice_design

@@ -111,21 +111,24 @@ def power(args, test, activity):
     env = dict(os.environ, POWER_CORNER=args.corner, POWER_PLATFORM=args.platform, POWER_SDC=args.sdc,
                POWER_TOP_NETLIST=args.top_netlist, POWER_SLICE_NETLIST=args.slice_netlist,
                POWER_TOP_SPEF=args.top_spef, POWER_SLICE_SPEF=args.slice_spef, POWER_ACTIVITY=activity,
-               POWER_SCOPE=args.scope, POWER_FIGURES=figures)
+               POWER_SCOPE=args.scope, POWER_FIGURES=figures, POWER_MIN_COVERAGE_PCT=str(args.min_coverage_pct))
     command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio.tcl")]
     seconds = run(command, os.path.join(args.out, test + "_power.log"), args.timeout, env)
     found = dict(line.split() for line in open(figures).read().splitlines() if line.strip())
-    for key in ("total_w", "sram_w", "activity_annotated", "activity_pins", "done"):
+    for key in ("activity_annotated", "activity_pins", "done"):
         if key not in found:
             raise CheckError("no %s in %s" % (key, figures))
     found = {key: float(value) for key, value in found.items()}
-    cells = found["total_w"] - found["sram_w"]
     coverage = 100.0 * found["activity_annotated"] / found["activity_pins"]
-    log("%s: standard cells %.3f mW (all %.3f mW, SRAMs %.3f mW), activity on %.1f%% of pins (%.0f s)"
-        % (test, cells * 1e3, found["total_w"] * 1e3, found["sram_w"] * 1e3, coverage, seconds))
     if coverage < args.min_coverage_pct:
         raise CheckError("%s activity covers %.1f%% of pins, under %.0f%%" % (test, coverage, args.min_coverage_pct))
+    for key in ("total_w", "sram_w"):
+        if key not in found:
+            raise CheckError("no %s in %s" % (key, figures))
+    cells = found["total_w"] - found["sram_w"]
+    log("%s: standard cells %.3f mW (all %.3f mW, SRAMs %.3f mW), activity on %.1f%% of pins (%.0f s)"
+        % (test, cells * 1e3, found["total_w"] * 1e3, found["sram_w"] * 1e3, coverage, seconds))
     return cells
 
 

@@ -60,6 +60,18 @@ if {!$pins} {
 }
 puts $figures "activity_annotated $annotated"
 puts $figures "activity_pins $pins"
+flush $figures
+
+# Stop before the power report when the activity is short
+# The report takes minutes on the flat netlists, and its figure would rest
+# on default toggle rates.
+set coverage [expr {100.0 * $annotated / $pins}]
+if {$coverage < $::env(POWER_MIN_COVERAGE_PCT)} {
+  puts [format "power: activity covers %.1f%% of pins, no power reported" $coverage]
+  puts $figures "done 1"
+  close $figures
+  exit 0
+}
 
 # Report the design's power and the SRAMs' share
 # The SRAMs are the only macros below the top, so the Macro group is theirs.

@@ -8,9 +8,9 @@ SIM_GATE_MODELS := $(SIM_CELL_FILES) sim/fakeram_256x128.sv
 SLICE_SIM := $(SIM_CHECKS)/dtc_slice_sim.v
 TOP_SIM := $(SIM_CHECKS)/dtc_sim.v
 
-# The slice from its final database once there is one, else the routed one
+# Each level from its final database once there is one, else the routed one
 SLICE_SIM_DB = $(firstword $(wildcard $(SLICE)/6_final.odb) $(SLICE)/5_2_route.odb)
-TOP_SIM_DB = $(TOP)/3_place.odb
+TOP_SIM_DB = $(firstword $(wildcard $(TOP)/6_final.odb) $(TOP)/5_2_route.odb)
 
 .PHONY: scan-shift-slice scan-shift-top reset-check-rtl reset-check-slice reset-check-top \
         checks-sim checks-sim-cases

@@ -3,20 +3,23 @@
 CHECKS_BUILD := build/checks_sta
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Databases that the checks read: the routed slice, and the routed top once
-# it exists (TOP=build/top_route). Until then the placed top runs with
-# FLAT_TOP_STAGE=3_place FLAT_TOP_PARASITICS=estimated.
-FLAT_SLICE_STAGE ?= 5_2_route
-FLAT_TOP_STAGE ?= 5_2_route
+# Databases that the checks read: the final slice and the final top. An
+# earlier top can be tried with FLAT_TOP_STAGE=3_place
+# FLAT_TOP_PARASITICS=estimated, and its figures then hold for estimated
+# wires only.
+FLAT_SLICE_STAGE ?= 6_final
+FLAT_TOP_STAGE ?= 6_final
 FLAT_TOP_PARASITICS ?= extracted
 FLAT_UNANNOTATED_MAX ?= 10
 POWER_CORNER ?= TT
 POWER_LIMIT_PCT ?= 15
 SLICE_UTILIZATION_PCT ?= 53
-SLICE_UTILIZATION_TOLERANCE ?= 2
+SLICE_UTILIZATION_TOLERANCE ?= 1
 SLICE_CHANNEL_MAX_UM ?= 10
 SLVT_MAX_PCT ?= 32
 CHECK_JOBS ?= 2
+# FLAT_OPTIONS=--reuse keeps the flat sessions that finished on the same inputs
+FLAT_OPTIONS ?=
 
 VIEWS := $(CHECKS_BUILD)/views
 SLICE_NETLIST := $(VIEWS)/dtc_slice_$(FLAT_SLICE_STAGE).v
@@ -57,7 +60,7 @@ flat_timing = $(PYTHON) checks/flat_timing.py --platform $(PLATFORM_DIR) \
   --unannotated-max $(FLAT_UNANNOTATED_MAX) --jobs $(CHECK_JOBS)
 
 flat-timing: flat-views
-	$(flat_timing) --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) --out $(CHECKS_BUILD)/flat
+	$(flat_timing) --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) --out $(CHECKS_BUILD)/flat $(FLAT_OPTIONS)
 
 # Idle and workload power of the standard cells, from a gate-level run of the
 # testbench on both netlists
@@ -72,13 +75,17 @@ idle-power: flat-views
 	$(power_ratio) --out $(CHECKS_BUILD)/power
 
 # Utilization, channels and SLVT share, from the levels' DEFs
+# The slice's utilization is judged after the scan swap, where its outline
+# was sized.
 layout_targets = $(PYTHON) checks/layout_targets.py --platform $(PLATFORM_DIR) \
   --slice-lef $(SLICE)/dtc_slice.lef --utilization-pct $(SLICE_UTILIZATION_PCT) \
   --utilization-tolerance $(SLICE_UTILIZATION_TOLERANCE) --channel-max-um $(SLICE_CHANNEL_MAX_UM) \
   --slvt-max-pct $(SLVT_MAX_PCT)
 
 layout-targets:
-	$(layout_targets) --slice-def $(SLICE)/$(FLAT_SLICE_STAGE).def --top-def $(TOP)/$(FLAT_TOP_STAGE).def
+	$(layout_targets) --slice-floorplan-def $(SLICE)/2_floorplan.def --slice-sizing-def $(SLICE)/2_scan.def \
+	  --slice-placed-def $(SLICE)/3_place.def \
+	  --slice-def $(SLICE)/$(FLAT_SLICE_STAGE).def --top-def $(TOP)/$(FLAT_TOP_STAGE).def
 
 # Each check must fail on its bad inputs
 # $(call expect_fail,NAME,COMMAND,LOG,LINE THAT THE FAILURE PRINTS)
@@ -95,8 +102,12 @@ test-sta-checks: flat-views
 	  --top-spef $(TOP_SPEF) --func-sdc tests/cases/flat_wide_uncertainty.sdc --scopes flat --modes func \
 	  --corners SS --out $(CHECKS_BUILD)/cases/flat_uncertainty,$(CHECKS_BUILD)/cases/flat_uncertainty.log,\
 	  func SS: negative slack)
+	@$(call expect_fail,flat shift with scan_en not held,$(flat_timing) --slice-shift-sdc constraints/dtc_slice.sdc \
+	  --scopes slice --modes shift --corners SS --out $(CHECKS_BUILD)/cases/flat_shift_held,\
+	  $(CHECKS_BUILD)/cases/flat_shift_held.log,holds scan_en at 1 in 0 lines)
 	@$(call expect_fail,idle power without activity,$(power_ratio) --idle-activity tests/cases/power_no_activity.saif \
 	  --workload-activity tests/cases/power_no_activity.saif --out $(CHECKS_BUILD)/cases/power,\
 	  $(CHECKS_BUILD)/cases/power.log,activity covers)
-	@$(call expect_fail,layout targets on a bad layout,$(layout_targets) --slice-def tests/cases/layout_bad_slice.def \
+	@$(call expect_fail,layout targets on a bad layout,$(layout_targets) --slice-sizing-def tests/cases/layout_bad_slice.def \
+	  --slice-placed-def tests/cases/layout_bad_slice.def --slice-def tests/cases/layout_bad_slice.def \
 	  --top-def tests/cases/layout_bad_top.def,$(CHECKS_BUILD)/cases/layout.log,FAIL layout targets: 5 failed)
