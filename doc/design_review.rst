@@ -13,8 +13,10 @@ Findings
 
 A finding is closed when the test or run in its row passes. Testbench runs are named by their
 ``+test`` argument, and layout runs by their section in the run records (``runs/notes-flow.rst``).
-The testbench statuses come from ``signoff run signoff/dtc.toml --only lock,design,bench`` at
-commit a297609 (bench 16 of 16) and from ``make bench`` at commit e187a22 (``LINES`` = 40).
+The testbench statuses come from the whole sign-off runs ``slice_1`` (the slice of commit
+28f899e) and ``top`` (commit 330deed), whose bench passes 16 of 16 on the RTL, and from
+``make bench`` on the frozen RTL. The congestion maps in ``runs/`` are drawn by
+``flow/congestion_map.py`` from each level's global route.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,7 @@ commit a297609 (bench 16 of 16) and from ``make bench`` at commit e187a22 (``LIN
      - The project writes its own simulation model of ``fakeram_256x128``.
      - ``misses`` (overwrites of the same samples with new values) on RTL, and on both netlists
        in sign-off's netlist simulation
-     - passes on RTL; the netlist simulations have not run
+     - passes on RTL and on both netlists of each level (sign-off runs ``slice_1`` and ``top``)
    * - 6
      - With the 4:1 return selection in the south band, the spine carried about 4,700 wires
        between rows 1 and 2 against about 2,900 usable tracks in 60 um.
@@ -77,7 +79,8 @@ commit a297609 (bench 16 of 16) and from ``make bench`` at commit e187a22 (``LIN
      - One trunk each way that takes in or hands out each row's traffic as it passes, about
        1,700 wires at every height, and a spine about 80 um wide.
      - global route of the top with no overflow and its congestion map
-     - open: the top is placed, not routed
+     - closed: no overflow, one gcell edge over the adjusted capacity, map
+       ``runs/top_grt_congestion.png`` (``build/dtc2``, commit 330deed)
    * - 7
      - Two facing SRAMs put 534 wires through one shared 12 um channel, more than its usable M3
        and M5 tracks, before the hold buffers that these pins need.
@@ -86,7 +89,7 @@ commit a297609 (bench 16 of 16) and from ``make bench`` at commit e187a22 (``LIN
        (4 x 28.72 = 114.9 um).
      - global route of the slice with no overflow at the channel mouths and its congestion map
        (record "Slice: clock tree and routes")
-     - closed: no overflow, map ``5_1_grt_congestion.png``
+     - closed: no overflow, map ``runs/slice_grt_congestion.png``
    * - 8
      - At about 2 W/mm2, bumps at a 50 um pitch with one source point each predicted about 3.4%
        drop in the top against its share of 2.0%. The SRAM rows reach about 3 W/mm2.
@@ -94,7 +97,8 @@ commit a297609 (bench 16 of 16) and from ``make bench`` at commit e187a22 (``LIN
      - The drop is split 0.5% to the slice and 2.5% to the top, and each bump is a 16 um pad of
        source points on the M9 straps.
      - drop analysis at the floorplan of both levels, then sign-off's drop check at each level
-     - open: no drop analysis has run
+     - open: slice 0.32% (run ``slice_1``); top VDD within, VSS 2.52% against 2.5% (run
+       ``top``, 300 mW from the workload, less than the plan's 0.5 W at full load)
    * - 9
      - Two-entry buffers at two spine stages for each of four rows made 8,640 return flops, and
        the top came to about 29,000 cells against 18,000. The slice's input queue and tag-stage
@@ -124,7 +128,8 @@ commit a297609 (bench 16 of 16) and from ``make bench`` at commit e187a22 (``LIN
        registered select.
      - ``stalls``, whose L2 model checks exactly 8 beats and one ``last`` a burst under random
        ready, and at least 130 ps of setup slack on the L2 port paths of the routed top
-     - ``stalls`` passes; the routed L2 slack is open
+     - ``stalls`` passes. Open: the routed top (``build/dtc2``) keeps 46.4 to 124.1 ps on the
+       L2 inputs and 136.0 to 287.1 ps on the outputs at SS
    * - 12
      - An APB reset cleared the APB side's copy of a descriptor while the core kept base B. A
        core reset then sent the cleared copy again, and surface 2 filled from and evicted to

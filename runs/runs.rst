@@ -208,6 +208,60 @@ where the stage does not reach them. Area is the cell area without macros and ta
      -
      -
      - 61,393
+   * - top_place_Z (fill pin register, per-row read grants)
+     - 1c1391b
+     - placement
+     - -273.9
+     - -5.4
+     -
+     -
+     -
+     - 60,721
+   * - top_place_Z8 (parallel set, one-hot merges)
+     - bcd7adf
+     - placement
+     - -10.4
+     - -0.05
+     -
+     -
+     -
+     -
+   * - top_route_T (run Q's placement, routed slice views)
+     - 15f29ed
+     - final, extracted
+     - -25.8
+     -
+     - +11.3 (SS), +9.7 (FF)
+     - none
+     - 0
+     -
+   * - slice_final_1 (repair at both corners, fill, views; sign-off run ``slice_1``)
+     - 28f899e
+     - final, sign-off's extraction
+     - +31.5
+     - 0
+     - +16.4 (SS), +3.7 (FF)
+     - none
+     - 0
+     - 43,885 placed with fill
+   * - top_final_dtc (build/dtc)
+     - b5cc1f3
+     - final, extracted
+     - +54.7
+     - 0
+     - +20.7 (SS), +9.8 (FF)
+     - none
+     - 0
+     -
+   * - top_final_dtc2 (build/dtc2, scan setup left to shift, 20 ps hold margin; sign-off run ``top``)
+     - 330deed
+     - final, sign-off's extraction
+     - +54.5
+     - 0
+     - +37.1 (SS), +10.5 (FF)
+     - none; 1 edge over adjusted capacity
+     - 0
+     -
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``.
