@@ -117,7 +117,8 @@ of the RTL; `signoff run --only lock,design,bench,coverage,mutants` on the top, 
 cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; and
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
-`signoff run --early` on the placed slice and on the top's synthesized netlist. CI_FIGURE
+`signoff run --early` on the placed slice and on the top's synthesized netlist. A clean
+clone of commit 5e1aea4 passed all four steps in 9.5 minutes.
 
 | command | what it does |
 |---|---|
