@@ -52,9 +52,8 @@ What is open, each with its figure:
 * **Static drop at the top.** VSS drops 2.52% (17.6 mV) in slice 0, against the top's share of
   2.5%, with each slice counted at the 32.64 mW of its own run; VDD is within. Wider VSS straps
   on M8 and M9 or feed points nearer the south-west slices are the next step.
-* **Flat timing in shift mode** had not finished when this was written; functional mode passes
-  at SS and FF. **The slice's run record** is missing: run `slice_1` was made without
-  `--record`, so the top's `levels` check also fails on it.
+* **The slice's run record** is missing: run `slice_1` was made without `--record`, so the
+  top's `levels` check also fails on it.
 * Mutant survivors, listed as weaknesses of the bench and not fixed in the design. Run `top`:
   the distribution's pending flag held at 0 (a flush starts a cycle earlier, which the
   specification leaves free) and the north return merge's preference bit inverted (it changes
@@ -93,7 +92,7 @@ What is open, each with its figure:
 | clock skew and insertion | balanced | slice 24.9 ps skew, 320 ps insertion at SS; top: slice registers 23.8 ps after the spine's mean (614 ps) at SS, 55.5 ps of skew over both | run `slice_1`; `build/dtc2/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,462 flops) | `make scan-shift-slice`, `make scan-shift-top` on build/dtc2 |
 | reset state | no unknown control output | none unknown, 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` on build/dtc2 |
-| flat timing | every path, both modes, SS and FF | functional: SS +16.4 ps setup, +17.1 ps hold; FF passes; shift not finished | `make flat-timing` on build/dtc2 |
+| flat timing | every path, both modes, SS and FF | passes: setup +16.4 ps (func SS), hold +4.1 ps (func and shift FF), both inside the slices and equal to the slice alone; across the boundary at least +80.6 ps setup and +20.2 ps hold | `make flat-timing` on build/dtc2 and build/dtc_slice |
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | testbench `workload`, `FIGURE hit_latency_cycles` |
 | hit throughput | 1 beat a cycle | 1.000 on seed 1, also to one slice; 0.998 in about 2% of traffic | testbench `workload`; see above |
 | coverage | 90% of lines and branches | 99.8% and 99.3% | sign-off run `top` |
