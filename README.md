@@ -66,6 +66,10 @@ What is open, each with its figure:
   difference at any defined port value, so neither can have a port-level test. The bench's `workload` run also
   draws its traffic from the simulator's seed, so each simulator build runs another stream under
   the same seed.
+* Clean-up: the top's global route, routed repair and clock repair scripts repeat parts of the
+  slice's, and the two-slot storage repeats in `dtc_obuf`, `dtc_merge` and `dtc_pair_merge`.
+  Folding the scripts waits for the slice's next rerun, since their content stamps would rebuild
+  it.
 * Antennas are not judged: the kit's LEF has no antenna rules, and sign-off reports the check
   as not applicable. The SRAMs have no layout in the kit and stand in the GDS as their LEF
   pins, which sign-off's DRC and LVS accept as black boxes.
