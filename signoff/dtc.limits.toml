@@ -69,3 +69,9 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 13
+
+# Die outline at RTL freeze: two columns of four slices at 53% utilization
+# (123.984 x 185.76 um each), the spine, the bands and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 277902

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Slice outline at RTL freeze: 123.984 x 185.76 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23032
