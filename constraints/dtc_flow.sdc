@@ -21,3 +21,11 @@ set_multicycle_path -hold 10 -from [get_ports scan_en]
 # and in shift both clocks are one 10 ns clock, which the shift constraints
 # time.
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+
+# Keep a wider hold margin at the slices' inputs
+# The layout repairs hold to the same margin as the slice. Paths into a
+# slice are timed on its views, which sign-off does not read again, so they
+# are held to 10 ps more.
+foreach slice [get_cells g_slice*] {
+  set_clock_uncertainty -hold 18 [get_pins [get_full_name $slice]/clk]
+}
