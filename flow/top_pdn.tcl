@@ -15,8 +15,10 @@ add_pdn_stripe -grid top -layer M5 -width $::env(STRAP_WIDTH) -spacing 0.072 -pi
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # Straps that run the die's length need 1 um of spacing on M8 and M9.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
+# At a 12.5 um pitch every 16 um bump pad lands on at least one strap of its
+# rail, and a feed point spreads over twice the metal of a 25 um pitch.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -54,28 +54,36 @@ def main():
         if not straps.get(net):
             sys.exit("power sources: no M9 straps of %s in %s" % (net, args.def_file))
 
-    # Lay each rail's bumps on its own grid, VSS half a pitch off VDD both ways
+    # Lay both rails' bumps on the same rows, each VSS bump half a pitch east of its VDD bump
+    # With VSS also half a pitch north, as before, the south-west slice lay farthest from VSS.
     columns = int((args.width - args.pad) // args.pitch)
     rows = int((args.height - args.pad) // args.pitch)
     x0 = (args.width - (columns - 0.5) * args.pitch) / 2
-    y0 = (args.height - (rows - 0.5) * args.pitch) / 2
+    y0 = (args.height - (rows - 1) * args.pitch) / 2
     lines = []
     for offset, net in ((0.0, "VDD"), (0.5, "VSS")):
         points = []
         for column in range(columns):
             target = x0 + (column + offset) * args.pitch
 
-            # Land the pad on the rail's strap nearest its centre
-            x, bottom, top = min(straps[net], key=lambda strap: abs(strap[0] - target))
-            if abs(x - target) > args.pad / 2:
-                sys.exit("power sources: no %s strap under the pad at x = %.2f um" % (net, target))
+            # Centre the pad between the two straps of its rail nearest its place, and land it on both
+            rail = sorted(straps[net])
+            pairs = [(rail[index], rail[index + 1]) for index in range(len(rail) - 1)
+                     if rail[index + 1][0] - rail[index][0] <= args.pad]
+            if not pairs:
+                sys.exit("power sources: no two %s straps fit under one pad" % net)
+            under = min(pairs, key=lambda pair: abs((pair[0][0] + pair[1][0]) / 2 - target))
+            centre_x = (under[0][0] + under[1][0]) / 2
+            if abs(centre_x - target) > args.pitch / 4:
+                sys.exit("power sources: no %s straps under the pad at x = %.2f um" % (net, target))
             for row in range(rows):
-                centre = y0 + (row + offset) * args.pitch
+                centre = y0 + row * args.pitch
                 count = int(args.pad // args.step)
-                for index in range(count + 1):
-                    y = centre - args.pad / 2 + index * args.step
-                    if bottom <= y <= top:
-                        points.append('["M9", %.3f, %.3f]' % (x, y))
+                for x, bottom, top in under:
+                    for index in range(count + 1):
+                        y = centre - args.pad / 2 + index * args.step
+                        if bottom <= y <= top:
+                            points.append('["M9", %.3f, %.3f]' % (x, y))
         print("power sources: %s, %d bumps in %d columns and %d rows, %d points"
               % (net, columns * rows, columns, rows, len(points)))
         lines.append("sources.%s = [%s]" % (net, ", ".join(points)))
