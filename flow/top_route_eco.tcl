@@ -22,10 +22,12 @@ foreach inst [$block getInsts] {
 # changes. Setup repair is bounded, since the scan enable's paths into pclk
 # (the flow constraints' clk to pclk limit) cannot be met by any repair.
 # Hold buffers can take setup slack on paths from the ports, so setup is
-# repaired once more behind them, keeping every buffer.
+# repaired once more behind them, keeping every buffer. Here every end under
+# the margin is padded, not only those under zero, since this is the last
+# repair before sign-off.
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -repair_tns 100 -max_passes 4 -skip_buffer_removal
 
 # Legalize the new and resized cells alone
@@ -44,8 +46,41 @@ foreach inst $held {
 }
 check_placement
 
-# Destroy the wires of every net whose pins were added, resized or moved
+# Remove buffers that the repair left without a load
+# A repair that rebuffers a port can leave the port's old net, still named
+# after the port, on a buffer that drives nothing, and the netlist writer
+# then renames it. The nets into such buffers are routed again.
 set touched [dict create]
+set unloaded 1
+while {$unloaded} {
+  set unloaded 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![string match {BUF*} [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      dict unset touched [$net getName]
+      odb::dbNet_destroy $net
+    }
+    if {$input ne "NULL"} {
+      dict set touched [$input getName] $input
+    }
+    incr unloaded
+  }
+  if {$unloaded} {
+    puts "route eco: $unloaded buffers without a load removed"
+  }
+}
+
+# Destroy the wires of every net whose pins were added, resized or moved
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] [$inst getLocation]]} {
