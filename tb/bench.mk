@@ -2,7 +2,8 @@
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/dtc_tb
-BENCH_TESTS := workload idle misses lines stalls flush core_reset apb_reset format registers protocol random
+BENCH_TESTS := workload throughput_row0 throughput_row1 throughput_row2 throughput_row3 idle misses lines \
+  stalls flush core_reset apb_reset format registers protocol random
 BENCH_SEED := 1
 CLK_PERIOD_NS := 0.909
 BENCH_JOBS ?= 4
@@ -16,7 +17,7 @@ KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 
 BENCH_SOURCES := $(shell cat tb/dtc_tb.f)
 
-.PHONY: bench bench-build bench-files bench-sim model-test
+.PHONY: bench bench-build bench-files bench-sim bench-cases model-test
 
 # Fail when an RTL file is missing from the file list or the kit model is absent
 bench-files:
@@ -46,7 +47,7 @@ define bench_runs
 	  last=$$(grep -v -e '^- ' -e '^ *$$' $(2)/$$t.log | tail -1 || true); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2)/$$t.log; then \
 	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-12s %s %6.2f s\n' $$t $$verdict $$(echo "$$t1 - $$t0" | bc); \
+	  printf '%-16s %s %6.2f s\n' $$t $$verdict $$(echo "$$t1 - $$t0" | bc); \
 	  { grep -h '^FIGURE' $(2)/$$t.log || true; } | sed 's/^/    /'; \
 	  if [ $$verdict = FAIL ]; then { grep -m 5 -e '^ERROR' -e 'Error' -e 'Fatal' $(2)/$$t.log || true; } | sed 's/^/    /'; fi; \
 	done; \
@@ -63,6 +64,29 @@ bench: $(BENCH_BIN)
 bench-sim: bench-files
 	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set"; exit 1; }
 	$(call bench_runs,$(SIM_RUN) -f tb/dtc_tb.f $(KIT_SEQ_MODEL) --top dtc_tb,$(BENCH_DIR)/sim)
+
+# Each monitor of the bench fails on its planted fault, in the four-state simulator
+# $(call bench_case,NAME,PATCH OR NOTHING,PLUS-ARGS,LINE THAT THE FAILURE PRINTS)
+BENCH_CASES := $(BENCH_DIR)/cases
+
+define bench_case
+	@echo "case $(1): expected to fail"
+	@rm -rf $(BENCH_CASES)/$(1) && mkdir -p $(BENCH_CASES)/$(1) && cp -r rtl $(BENCH_CASES)/$(1)/
+	@$(if $(2),patch --quiet -d $(BENCH_CASES)/$(1) -p1 < $(2),true)
+	@sed 's|^rtl/|$(BENCH_CASES)/$(1)/rtl/|' tb/dtc_tb.f > $(BENCH_CASES)/$(1)/files.f
+	@if $(SIM_RUN) -f $(BENCH_CASES)/$(1)/files.f $(KIT_SEQ_MODEL) --top dtc_tb $(3) +period_ns=$(CLK_PERIOD_NS) \
+	  > $(BENCH_CASES)/$(1)/run.log 2>&1; then echo "case $(1): the bench passed a bad input"; exit 1; fi
+	@grep -q -E "$(4)" $(BENCH_CASES)/$(1)/run.log \
+	  || { tail -5 $(BENCH_CASES)/$(1)/run.log; echo "case $(1): failed, but not on the planted fault"; exit 1; }
+	@grep -m 1 -E "$(4)" $(BENCH_CASES)/$(1)/run.log | sed 's/^/    /'
+	@echo "case $(1): failed as expected (log in $(BENCH_CASES)/$(1)/run.log)"
+endef
+
+bench-cases: bench-files
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set"; exit 1; }
+	$(call bench_case,gate_test_enable,tests/cases/bench_gate_test_enable.patch,+test=idle,BENCH FAIL: \[root clock gate\])
+	$(call bench_case,lane2_write,tests/cases/bench_lane2_write.patch,+test=misses,BENCH FAIL: \[SRAM writes\])
+	$(call bench_case,rsp_wait_bound,,+test=workload +rsp_wait_max=1,BENCH FAIL: \[slice response wait\])
 
 # Reference model self-test, and its mapping check seen to fail on a wrong rule
 model-test:

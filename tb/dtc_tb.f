@@ -26,3 +26,4 @@ rtl/dtc_sync.sv
 rtl/dtc_tag.sv
 sim/fakeram_256x128.sv
 tb/dtc_tb.sv
+tb/dtc_probes.sv

@@ -9,6 +9,7 @@ module dtc_tb;
   // Run selection
   string test_name = "random";
   int unsigned seed = 1;
+  int unsigned workload_seed = 1;
   real period_ns = 0.909;
   real clk_high_ns = 0.454;
   real clk_low_ns = 0.455;
@@ -129,6 +130,7 @@ module dtc_tb;
   longint cycle = 0;
   longint ready_since = 0;
   bit checks_on = 1'b0;
+  bit run_ending = 1'b0;
 
   // Register shadow
   logic [31:0] shadow_base [SURFACES];
@@ -403,6 +405,63 @@ module dtc_tb;
     end
     return data;
   endfunction
+
+  // Traffic generator of the workload and throughput runs
+  // These runs draw their traffic from a SplitMix64 generator seeded by +workload_seed, so that
+  // every simulator build and start state runs the same stream. Other runs draw from the
+  // simulator's seed. The draws are class methods because the simulator copies a module's
+  // functions into every caller, and copies at every send made the coverage build too large
+  // for the compiler.
+  class traffic_stream;
+    bit              own = 1'b0;
+    longint unsigned state = 0;
+    logic [31:0]     digest = 32'h811C_9DC5;
+
+    function void start(int unsigned stream_seed);
+      state = {32'h0D7C_5EED, stream_seed};
+      digest = 32'h811C_9DC5;
+      own = 1'b1;
+    endfunction
+
+    function int unsigned next();
+      longint unsigned z;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      z = z ^ (z >> 31);
+      return z[63:32];
+    endfunction
+
+    function int unsigned draw();
+      return own ? next() : $urandom();
+    endfunction
+
+    function int unsigned range(int unsigned high, int unsigned low = 0);
+      if (!own) return $urandom_range(high, low);
+      return low + next() % (high - low + 1);
+    endfunction
+
+    function logic [511:0] data();
+      logic [511:0] words;
+      for (int i = 0; i < 16; i++) begin
+        words[32 * i +: 32] = draw();
+      end
+      return words;
+    endfunction
+
+    // Fold a queued beat into the digest that names the stream
+    function void fold(logic [63:0] header, logic [511:0] words);
+      if (!own) return;
+      for (int i = 0; i < 18; i++) begin
+        logic [31:0] word;
+        word = (i < 2) ? header[32 * i +: 32] : words[32 * (i - 2) +: 32];
+        digest = (digest ^ word) * 32'h0100_0193;
+      end
+    endfunction
+  endclass
+
+  traffic_stream stream = new();
 
   function automatic logic [31:0] full_coverage(int samples);
     return (samples == 3) ? 32'hFFFF_FFFF : ((32'd1 << quad_values(samples)) - 32'd1);
@@ -1275,8 +1334,9 @@ module dtc_tb;
     beat_t beat;
     for (int b = 0; b < beats_of(samples); b++) begin
       beat.header = make_header(op, surface, samples, rate, x, y,
-                                op ? coverage : 32'($urandom()));
-      beat.data = random_data();
+                                op ? coverage : 32'(stream.draw()));
+      beat.data = stream.data();
+      stream.fold(beat.header, beat.data);
       beat.last = (b == beats_of(samples) - 1);
       beat.beat = b;
       beat.window = window;
@@ -1287,10 +1347,10 @@ module dtc_tb;
   // A random coverage that touches at least one lane group
   function automatic logic [31:0] random_coverage(int samples);
     logic [31:0] coverage;
-    case ($urandom_range(3))
+    case (stream.range(3))
       0: coverage = full_coverage(samples);
-      1: coverage = 32'(1) << $urandom_range(quad_values(samples) - 1);
-      default: coverage = $urandom() & full_coverage(samples);
+      1: coverage = 32'(1) << stream.range(quad_values(samples) - 1);
+      default: coverage = stream.draw() & full_coverage(samples);
     endcase
     if (coverage == 0) begin
       coverage = 32'h1;
@@ -1327,9 +1387,12 @@ module dtc_tb;
               coverage, window);
   endtask
 
+  // Draw in separate steps, since simulators evaluate a call's arguments in different orders
   task automatic send_random_quad(bit op, line_t line, int window = 0);
-    send_line_quad(op, line, $urandom_range(tile_width(line.samples) - 1),
-                   $urandom_range(tile_height(line.samples) - 1), window);
+    int qx, qy;
+    qx = stream.range(tile_width(line.samples) - 1);
+    qy = stream.range(tile_height(line.samples) - 1);
+    send_line_quad(op, line, qx, qy, window);
   endtask
 
   // Every quad of a line, once
@@ -1801,9 +1864,11 @@ module dtc_tb;
     line_t mixed [$];
     line_t single [$];
     real mixed_rate, single_rate, rate;
-    int latency, loaded;
+    int latency, loaded, pick;
+    bit write;
     longint reads_before;
     setup(4);
+    stream.start(workload_seed);
     for (int k = 0; k < SLICES; k++) begin
       for (int j = 0; j < 4; j++) begin
         mixed.push_back(make_line(j, (k + j) % 4, (k + 2 * j) % 4, pick_tile(k, j % SETS, 0)));
@@ -1836,11 +1901,16 @@ module dtc_tb;
     note("hit stream: 1,200 beats over every slice, then 600 beats to slice 5");
     reads_before = l2_reads;
     while (send_queue.size() < 1200) begin
-      send_random_quad($urandom_range(3) == 0, mixed[$urandom_range(mixed.size() - 1)], 1);
+      write = stream.range(3) == 0;
+      pick = stream.range(mixed.size() - 1);
+      send_random_quad(write, mixed[pick], 1);
     end
     while (send_queue.size() < 1800) begin
-      send_random_quad($urandom_range(3) == 0, single[$urandom_range(single.size() - 1)], 2);
+      write = stream.range(3) == 0;
+      pick = stream.range(single.size() - 1);
+      send_random_quad(write, single[pick], 2);
     end
+    note($sformatf("stream of workload seed %0d, digest %08h", workload_seed, stream.digest));
     wait_idle("hit stream");
     if (l2_reads != reads_before) begin
       fail("hit stream", $sformatf("%0d line fills during a stream of hits", l2_reads - reads_before));
@@ -1873,6 +1943,86 @@ module dtc_tb;
       fail("latency", $sformatf("read hit latency %0d cycles, more than 13", latency));
     end
     flush_and_check("after the workload");
+  endtask
+
+  // Worst move found for each row: the target slice and the slices of the last beats before it
+  // A search over those beats (tb/phase_search.py) found them on the RTL of commit bcd7adf, where
+  // each loses cycles after the move with no stall before it. Another phase can be tried with
+  // +throughput_slice=K and +phase=DIGITS.
+  function automatic int worst_slice(int row);
+    case (row)
+      0: return 0;
+      1: return 2;
+      2: return 4;
+      default: return 7;
+    endcase
+  endfunction
+
+  function automatic string worst_phase(int row);
+    case (row)
+      0: return "65540064721611716104716167360";
+      1: return "7723765327721363241577167632223222125203772222173";
+      2: return "766676666535";
+      default: return "621020550000352416066";
+    endcase
+  endfunction
+
+  // Read hits over every slice, round robin, then the phase, then a stream to one slice of the row
+  task automatic test_throughput_row(int row);
+    line_t lines [SLICES][$];
+    string phase;
+    int target, span;
+    real lead_rate, rate;
+    setup(4);
+    stream.start(workload_seed);
+    target = worst_slice(row);
+    phase = worst_phase(row);
+    void'($value$plusargs("throughput_slice=%d", target));
+    void'($value$plusargs("phase=%s", phase));
+    if (target / 2 != row) fail("bench", $sformatf("slice %0d is not in row %0d", target, row));
+    foreach (phase[i]) begin
+      if (phase[i] < "0" || phase[i] > "7") fail("bench", $sformatf("phase %s names no slice", phase));
+    end
+
+    // One-beat quads only, so that every beat takes one cycle
+    for (int k = 0; k < SLICES; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        lines[k].push_back(make_line(j, (k + j) % 3, (k + 2 * j) % 4, pick_tile(k, j % SETS, 0)));
+      end
+    end
+    note($sformatf("warming 4 lines in every slice; the stream moves to slice %0d after %s", target,
+                   phase.len() > 0 ? $sformatf("slices %s", phase) : "the round robin"));
+    for (int k = 0; k < SLICES; k++) begin
+      for (int j = 0; j < 4; j++) send_whole_line(1'b0, lines[k][j]);
+    end
+    wait_idle("warm-up");
+
+    for (int i = 0; i < 64; i++) send_random_quad(1'b0, lines[i % SLICES][stream.range(3)], 1);
+    foreach (phase[i]) send_random_quad(1'b0, lines[phase[i] - "0"][stream.range(3)], 1);
+    for (int i = 0; i < 200; i++) send_random_quad(1'b0, lines[target][stream.range(3)], 2);
+    wait_idle("hit stream");
+
+    // Count the stream after the move from the last beat before it, so that a stall at the
+    // move counts too
+    lead_rate = window_rate(1);
+    span = int'(window_last_cycle[2] - window_last_cycle[1]);
+    rate = real'(window_beats[2]) / real'(span);
+    note($sformatf("every slice: %0d beats in %0d cycles, dt_req_ready low in %0d cycles",
+                   window_beats[1], window_last_cycle[1] - window_first_cycle[1] + 1,
+                   window_stalls[1]));
+    note($sformatf("slice %0d: %0d beats in %0d cycles after the move, dt_req_ready low in %0d cycles%s",
+                   target, window_beats[2], span, window_stalls[2],
+                   window_stalls[2] > 0 ? $sformatf(", first at %0.3f ns", window_first_stall[2]) : ""));
+    $display("FIGURE row_hit_beats_per_cycle %0.3f", (lead_rate < rate) ? lead_rate : rate);
+    if (lead_rate < 1.0) begin
+      fail("throughput", $sformatf("hits over every slice sustain %0.3f beats a cycle before the move",
+                                   lead_rate));
+    end
+    if (rate < 1.0) begin
+      fail("throughput", $sformatf("hits to slice %0d of row %0d sustain %0.3f beats a cycle after the move",
+                                   target, row, rate));
+    end
+    flush_and_check("after the move");
   endtask
 
   // Clocks running, no requests
@@ -2152,6 +2302,34 @@ module dtc_tb;
     end
   endtask
 
+  // Flush taken in a stream of write hits to row 3, so that writes fill the request trunk and
+  // the row registers in the cycle of the flush command. The flush checks that every write
+  // accepted before the command reached l2_wr, with its data, before DONE.
+  task automatic flush_behind_dist_write();
+    line_t lines [$];
+    note("flush_behind_dist_write: write hits to slices 6 and 7 at one beat a cycle, FLUSH taken in the stream, six times");
+    flush_and_check("before flush_behind_dist_write");
+    for (int n = 0; n < 4; n++) begin
+      lines.push_back(make_line(n, n % 3, n, pick_tile(6 + n % 2, (n + 1) % SETS, 12)));
+    end
+    for (int round = 0; round < 6; round++) begin
+      foreach (lines[i]) send_random_quad(1'b1, lines[i]);
+      wait_idle("lines of slices 6 and 7 dirty");
+      for (int i = 0; i < 300; i++) begin
+        send_line_quad(1'b1, lines[i % 4], 0, 0, 0, full_coverage(lines[i % 4].samples));
+      end
+      wait_cycles(20 + 3 * round);
+      flush_in_stream = 1'b1;
+      apb_write(REG_FLUSH, 32'h1);
+      wait_flush_done("flush_behind_dist_write");
+      if (flush_in_stream) begin
+        fail("flush_behind_dist_write", "dt_req_ready never fell after the FLUSH write");
+        flush_in_stream = 1'b0;
+      end
+      wait_idle("stream after the flush");
+    end
+  endtask
+
   // Flush while accepted beats wait in the spine behind a slice whose fill is held
   task automatic flush_behind_full_queue();
     line_t measured, blocked, clean;
@@ -2402,6 +2580,7 @@ module dtc_tb;
       wait_idle("stream after the flush");
     end
 
+    flush_behind_dist_write();
     flush_behind_full_queue();
     flush_invalidates();
     flush_and_check("end of flush");
@@ -3182,6 +3361,10 @@ module dtc_tb;
     reset_all();
     case (name)
       "workload": test_workload();
+      "throughput_row0": test_throughput_row(0);
+      "throughput_row1": test_throughput_row(1);
+      "throughput_row2": test_throughput_row(2);
+      "throughput_row3": test_throughput_row(3);
       "idle": test_idle();
       "misses": test_misses();
       "lines": test_lines();
@@ -3200,7 +3383,10 @@ module dtc_tb;
   // ------------------------------------------------------------------
   // Main
 
-  function automatic void finish_run();
+  // Give monitors beside the bench one step to print their figures before the verdict
+  task automatic finish_run();
+    run_ending = 1'b1;
+    #0.001;
     $display("dtc_tb: %0d beats (%0d reads, %0d writes), %0d responses checked, %0d L2 reads, %0d L2 writes, largest read latency %0d",
              beats_accepted, reads_accepted, writes_accepted, responses_checked, l2_reads,
              l2_writes, latency_max);
@@ -3211,7 +3397,7 @@ module dtc_tb;
     end
     $display("BENCH PASS");
     $finish;
-  endfunction
+  endtask
 
   initial begin
     for (int w = 0; w < 3; w++) begin
@@ -3241,8 +3427,9 @@ module dtc_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    $display("dtc_tb: test %s, seed %0d, clk period %0.3f ns, LINES %0d", test_name, seed,
-             period_ns, LINES);
+    void'($value$plusargs("workload_seed=%d", workload_seed));
+    $display("dtc_tb: test %s, seed %0d, workload seed %0d, clk period %0.3f ns, LINES %0d",
+             test_name, seed, workload_seed, period_ns, LINES);
     run_test(test_name);
     finish_run();
   end
