@@ -111,10 +111,11 @@ Credits and the input queue
 
 The address generator holds a credit counter for each slice and issues a request only against a
 credit. The slice pulses ``req_credit`` when an entry leaves its input queue. The credit wires
-are single bits and cross the spine in one registered hop.
+are single bits and cross the spine in one registered hop. A returned credit can be spent in the
+cycle in which that register holds it, one cycle before the counter has counted it.
 
 ==== ===========================================================
-edge step of the credit loop, farthest row
+edge step of the credit loop, rows 2 and 3
 ==== ===========================================================
 1    request issued, counter decremented
 2    request trunk register
@@ -122,14 +123,103 @@ edge step of the credit loop, farthest row
 4    input queue written
 5    entry leaves the queue, ``req_credit`` register set
 6    credit register in the spine
-7    counter incremented
-8    next request issued against the same credit
+7    next request issued against the same credit
 ==== ===========================================================
 
-The loop is 7 cycles. The input queue must hold at least the loop plus one entry, so it has 8
-entries and a hit stream to one slice runs at one beat a cycle. Every stage that is added to the
-request or credit path lengthens the loop by one cycle and the queue by one entry. With both
-spare stages on the request path the queue needs 10 entries.
+The loop is 6 cycles for rows 2 and 3 and 5 cycles for rows 0 and 1, whose requests skip the
+trunk register. A hit stream to one slice keeps a loop's worth of the 8 credits in flight, and
+the others are spare. Every stage that is added to the request or credit path lengthens the loop
+by a cycle and takes a spare credit.
+
+A slice's response queue carries a stream of reads at one beat a cycle with one entry in use.
+Each cycle in which a return merge holds back one of the slice's responses keeps one more entry
+in use, and the tag stage then loses an issue slot unless a write comes next. Every lost slot
+keeps one more request in the input queue, and one more credit away from the counter, for as
+long as the stream lasts. ``dt_req_ready`` falls once a stream has lost more slots than it has
+spare credits.
+
+From its first beat on, every request goes to the stream's slice, so the merges can hold the
+stream back only with responses to requests issued before it. Responses that come back at their
+own latency meet the stream's first responses only where a farther row answers later than the
+stream's row. The row 3 response issued a cycle before the stream meets row 2's first response at
+the middle merge. The row 2 and row 3 responses issued one and two cycles before meet the first
+two responses of rows 0 and 1 at the output buffer. Row 3 answers last and meets none.
+
+===== ====== ======= ======================= =====================================
+row   loop   spare   held cycles, earlier    longest wait at the slice's pins,
+                     responses on time       ``dt_rsp_ready`` at 1
+===== ====== ======= ======================= =====================================
+0, 1  5      3       2                       10 cycles
+2     6      2       1                       9 cycles
+3     6      2       0                       9 cycles
+===== ====== ======= ======================= =====================================
+
+The spare credits cover these holds with a cycle to spare, two for row 3, and that cycle covers
+responses that come back late. Two responses that meet delay one of them, and while the output
+buffer sends a beat in every cycle the delay passes on to every later response. Writes leave free
+cycles in which such a backlog drains, but a stream of reads keeps it. A stream to one slice that
+starts behind a backlog is held for as many cycles as the backlog has beats, and only the other
+slices' credits bound that number. Neither the spare credits nor a larger input queue cover every
+traffic, so the merges are built to leave as little backlog as they can.
+
+Each return merge picks its grant a cycle ahead. It aims first at beats that are sure to be
+there, beats that have waited a cycle and those that the stage above holds. Failing those it
+aims at the slices whose read is due at its entry in the next cycle, counted as a hit from the
+cycle in which the read left its row register (five cycles where the entry is the buffer beside
+the slice, four where the slice feeds the merge itself). Failing those it aims at the slices
+that are busy and still owe a response. A slice stays busy for a few cycles after its last
+response, and a grant aimed at it then could leave the output a cycle without a beat.
+
+No waiting response starves. A source that has waited a cycle is sure, and a merge grants it
+before its pointer passes the source's slot again. With ``dt_rsp_ready`` at 1 the output buffer
+picks in every cycle and reaches a source within the 7 other slots of its schedule, so a beat
+waits at most 9 cycles at its entry. A row 0 or row 1 slice waits only while the buffer beside
+it is full, until that buffer's first beat is taken. The trunk holds every second slot of the
+output buffer, so the middle merge sends a beat, and picks again, at least every second cycle,
+and it reaches a row 2 slice within the 3 other slots of its schedule. The row 3 merge sends at
+least every fourth cycle and grants a waiting slice at its first or second grant.
+
+The testbench's runs were swept over seeds, and in the runs of the testbench of commit 330deed a
+passive probe on the slice pins counted the issue slots lost. The ``workload`` run's stream to
+slice 5 follows a stream over all slices in which a quarter of the beats are writes. The
+``throughput_row0`` to ``throughput_row3`` runs send reads only: a round robin over all slices, a
+fixed sequence of beats chosen to leave a backlog, and a stream to one slice of the row. The
+sequence was also drawn at random.
+
+.. list-table:: Runs with a stream to one slice
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - run and seeds
+     - commit bcd7adf, failing
+     - this design, failing
+     - this design, most issue slots lost
+   * - ``workload`` of the testbench of commit 330deed, ``+verilator+seed`` 1 to 1,000
+     - 17
+     - 0
+     - 2, in 2 seeds
+   * - the same, seeds 1,001 to 5,000
+     - 14 of 1,001 to 1,860
+     - 0
+     - 2, in 8 seeds
+   * - ``workload``, ``+workload_seed`` 1 to 1,000
+     - 19
+     - 0
+     - not counted
+   * - ``throughput_row0`` to ``throughput_row3``, ``+workload_seed`` 1 to 200 each
+     - 800
+     - 0
+     - not counted
+   * - the same runs with 2,000 random sequences and slices
+     - 1,084
+     - 43
+     - not counted
+
+The 43 that still fail lose one cycle each, in rows 0, 1 and 2. The ``workload`` run with reads
+only, a change of the testbench outside the repository, fails on every seed from 1 to 1,000, as
+it does on commit bcd7adf, and on 999 of them with two more input queue entries and 10 credits.
+Its stream over all slices leaves a backlog that no spare credit covers (its slowest read takes
+up to 52 cycles).
 
 Units
 -----
@@ -550,6 +640,10 @@ setup slack kept on every L2 port path in the base, 91 + 40            at least 
 east third of the north band, kept free of logic                       x = 213 to 320 um
 cells the ECO may add or move                                          10% of the top
 ====================================================================== ==============
+
+The 10% is counted against the base's top-level standard cells, without taps, fill, decaps and
+the eight slices. Every such cell that the ECO adds, removes, resizes or moves counts once, and
+the ECO's stage fails when the sum is over 10% of that count.
 
 The L2 port's buffers sit next to its pins, so the ECO moves the pins, re-places those buffers
 in the free east third and re-buffers the nets. The port keeps its latency and protocol, and any

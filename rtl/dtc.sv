@@ -94,6 +94,7 @@ module dtc
   // Slice pins
   logic [SLICES-1:0]       slice_wake;
   logic [SLICES-1:0]       slice_req_valid;
+  logic [SLICES-1:0]       slice_read_issue;
   logic [SLICES-1:0]       slice_req_credit;
   logic [SLICES-1:0]       slice_rsp_valid;
   logic [SLICES-1:0]       slice_rsp_ready;
@@ -204,6 +205,7 @@ module dtc
     .scan_en      (scan_en),
     .rsp_valid    (slice_rsp_valid),
     .slice_idle   (slice_idle),
+    .read_issue   (slice_read_issue),
     .rsp_data     (slice_rsp_data),
     .rsp_tag      (slice_rsp_tag),
     .rsp_ready    (slice_rsp_ready),
@@ -302,6 +304,9 @@ module dtc
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     localparam int ROW = slice / 2;
+
+    // Mark each read as it leaves its row register, for the return merges' hints
+    assign slice_read_issue[slice] = slice_req_valid[slice] & (row_fields[ROW].op == OP_READ);
 
     dtc_slice u_slice (
       .clk            (clk),

@@ -321,8 +321,10 @@ module dtc_addr_gen
 
   // Count credits, one counter a slice
   // Each counter decodes its own take, so that the slice field does not pass the credit mux
+  // A returned credit can be spent in the cycle that its register holds it, a cycle before the
+  // counter shows it. A stream to one slice then keeps one more credit in hand.
   for (genvar index = 0; index < SLICES; index++) begin : g_credit
-    assign credit_available[index] = credit_count[index] != 4'd0;
+    assign credit_available[index] = (credit_count[index] != 4'd0) | credit_return[index];
     assign credit_take[index] = in_valid & (slice == 3'(index)) & credit_available[index];
 
     always_ff @(posedge clk) begin

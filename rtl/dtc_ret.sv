@@ -7,6 +7,7 @@ module dtc_ret
   input  logic                 scan_en,
   input  logic [SLICES-1:0]    rsp_valid,
   input  logic [SLICES-1:0]    slice_idle,
+  input  logic [SLICES-1:0]    read_issue,
   input  logic [511:0]         rsp_data [SLICES],
   input  logic [RTAG_BITS-1:0] rsp_tag [SLICES],
   output logic [SLICES-1:0]    rsp_ready,
@@ -21,6 +22,11 @@ module dtc_ret
   logic [WIDTH-1:0] beat [SLICES];
 
   logic [SLICES-1:0] busy;
+  logic [SLICES-1:0] read_taken;
+  logic [SLICES-1:0] owes_read;
+  logic [SLICES-1:0] owed_hint;
+  logic [SLICES-1:0] due;
+  logic [SLICES-1:0] hint;
 
   logic [WIDTH-1:0] north_source [2];
   logic             north_valid;
@@ -61,6 +67,55 @@ module dtc_ret
     end
   end
 
+  // Count the reads that each slice still owes
+  // A slice stays busy for a few cycles after its last response leaves, and a grant aimed at it
+  // then holds back a slice that is streaming. Each slice is hinted only while the merge has not
+  // yet taken the response to every read issued to it, for rows 0 and 1 from the buffer beside
+  // the slice. Four bits hold the most a slice can owe, 15: its 8 credits, two pipeline stages,
+  // three response queue entries and two buffer entries.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_owed
+    logic [3:0] reads;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reads <= 4'd0;
+      end else begin
+        reads <= reads + 4'(read_issue[slice]) - 4'(read_taken[slice]);
+      end
+    end
+
+    assign owes_read[slice] = reads != 4'd0;
+  end
+
+  assign read_taken[7:4] = rsp_valid[7:4] & rsp_ready[7:4];
+  assign read_taken[3:0] = capture_valid & south_ready[4:1];
+  assign owed_hint = busy & owes_read;
+
+  // Mark the cycle in which each read's response is due as a hit
+  // A hit of row 0 or 1 reaches the buffer beside its slice five cycles after its read leaves the
+  // row register, and one of row 2 or 3 reaches its merge four cycles after. Each mark comes a
+  // cycle earlier still, in the cycle that picks the grant.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_due
+    localparam int DELAY = (slice < 4) ? 4 : 3;
+
+    logic [DELAY-1:0] issued;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issued <= '0;
+      end else begin
+        issued <= {issued[DELAY-2:0], read_issue[slice]};
+      end
+    end
+
+    assign due[slice] = issued[DELAY-1];
+  end
+
+  // Aim each merge at the slices whose hits are due, else at those that owe a read
+  assign hint[3:0] = (|due[3:0]) ? due[3:0] : owed_hint[3:0];
+  assign hint[5:4] = (|due[5:4]) ? due[5:4] : owed_hint[5:4];
+  assign hint[7:6] = (|due[7:6]) ? due[7:6] : owed_hint[7:6];
+
   // Merge row 3 into the trunk
   assign north_source[0] = beat[6];
   assign north_source[1] = beat[7];
@@ -72,7 +127,7 @@ module dtc_ret
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .source_valid   (rsp_valid[7:6]),
-    .source_hint    (busy[7:6]),
+    .source_hint    (hint[7:6]),
     .source_data    (north_source),
     .source_ready   (rsp_ready[7:6]),
     .out_valid      (north_valid),
@@ -85,7 +140,7 @@ module dtc_ret
   assign middle_source[0] = north_data;
   assign middle_source[1] = beat[4];
   assign middle_source[2] = beat[5];
-  assign middle_hint = {busy[5:4], 1'b0};
+  assign middle_hint = {hint[5:4], 1'b0};
 
   dtc_merge #(
     .WIDTH    (WIDTH),
@@ -141,7 +196,7 @@ module dtc_ret
     assign south_source[slice+1] = capture_data[slice];
   end
   assign south_valid = {capture_valid, middle_valid};
-  assign south_hint = {busy[3:0], 1'b0};
+  assign south_hint = {hint[3:0], 1'b0};
 
   dtc_merge #(
     .WIDTH    (WIDTH),
