@@ -25,7 +25,7 @@ TOP_RTL ?= $(shell $(PYTHON) flow/design_files.py design.json 2>/dev/null)
 
 .PHONY: all synth-slice place-slice cts-slice grt-slice route-slice report-route-slice abstract-slice eco-slice final-slice views-slice signoff-slice power-sources-slice synth-top place-top report-slice report-top \
         doc-picture lines-trial check-slice check-top picture-slice picture-top early-slice early-top early-top-synth equiv-slice \
-        test-check test-flow-checks ci-flow clean-layout doc-picture-top
+        test-check test-flow-checks ci-flow clean-layout doc-picture-top doc-picture-top-cells
 
 all: place-slice place-top
 
@@ -230,8 +230,10 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(call stamp,$(dtc_FLOW) flow/t
 $(eval $(call layout_stages,dtc,$(TOP)))
 
 include flow/top.mk
+include flow/eco.mk
 include checks/sim.mk
 include checks/sta.mk
+include flow/handoff.mk
 
 # LINES trial: the slice synthesized on a copy of its RTL for each value
 # Each folder holds the flat netlist and, under units/, the same synthesis
@@ -322,6 +324,14 @@ clean-layout:
 doc-picture-top: $(TOP)/6_final.gds
 	$(PYTHON_EXE) flow/gds_picture.py --gds $(TOP)/6_final.gds --width 480 --out doc/top_final.png
 
+# README picture of the top without fill: the final GDS less its fill and
+# decap cells, the wells and the grid layers M6 to M9, so that the spine's
+# cells and trunks show; committed as doc/top_cells.png
+TOP_PICTURE_HIDDEN := 1 2 3 60 65 70 75 80 85 88 90 97 98 100 235
+doc-picture-top-cells: $(TOP)/6_final.gds
+	$(PYTHON_EXE) flow/gds_picture.py --gds $(TOP)/6_final.gds --width 400 --hide-cell FILLER --hide-cell DECAP \
+	  $(addprefix --hide-layer ,$(TOP_PICTURE_HIDDEN)) --out doc/top_cells.png
+
 # README picture: the routed slice at 0.25 um a pixel, committed as doc/slice_route.png
 doc-picture: $(SLICE)/5_2_route.def
 	@$(call pnr_env,dtc_slice,$(SLICE)) && PICTURE_DEF=$(SLICE)/5_2_route.def PICTURE_PNG=doc/slice_route.png \
@@ -329,8 +339,9 @@ doc-picture: $(SLICE)/5_2_route.def
 
 # Every level from its RTL to GDS, then the sign-off command on each and the
 # project's own checks; every step runs, and the target fails if any failed
-SIGNOFF_STEPS := signoff-slice final-top report-final-top signoff-top layout-targets scan-shift-slice \
-  scan-shift-top reset-check-rtl reset-check-slice reset-check-top flat-timing idle-power
+SIGNOFF_STEPS := signoff-slice final-top report-final-top signoff-top final-eco report-eco signoff-eco \
+  handoff-base handoff-eco layout-targets scan-shift-slice scan-shift-top scan-shift-eco reset-check-rtl \
+  reset-check-slice reset-check-top flat-timing idle-power
 
 .PHONY: signoff signoff-top
 signoff-top: final-top

@@ -12,20 +12,20 @@ TOP_SIM := $(SIM_CHECKS)/dtc_sim.v
 SLICE_SIM_DB = $(firstword $(wildcard $(SLICE)/6_final.odb) $(SLICE)/5_2_route.odb)
 TOP_SIM_DB = $(firstword $(wildcard $(TOP)/6_final.odb) $(TOP)/5_2_route.odb)
 
-.PHONY: scan-shift-slice scan-shift-top reset-check-rtl reset-check-slice reset-check-top \
+.PHONY: scan-shift-slice scan-shift-top scan-shift-eco reset-check-rtl reset-check-slice reset-check-top \
         checks-sim checks-sim-cases
 
 # Write a level's netlist and map it onto the cell models
 # The databases are not rebuilt from here: a missing one fails the check.
-# $(call sim_netlist,LEVEL,BUILD,DATABASE,MACROS)
+# $(call sim_netlist,LEVEL,BUILD,DATABASE,MACROS[,NAME])
 define sim_netlist
 	@test -f $(3) || { echo "$(1): no database $(3)"; echo "netlist: FAIL"; exit 1; }
 	@mkdir -p $(SIM_CHECKS)
-	@$(call pnr_env,$(1),$(2)) INPUT_DB=$(3) SIM_NETLIST=$(SIM_CHECKS)/$(1).v && \
+	@$(call pnr_env,$(1),$(2)) INPUT_DB=$(3) SIM_NETLIST=$(SIM_CHECKS)/$(or $(5),$(1)).v && \
 	  echo "layout: $(1) netlist for simulation from $(3)" && \
-	  { $(PNR_STAGE) checks/scan_netlist.tcl $(SIM_CHECKS)/$(1)_netlist.log $(SIDE_THREADS) \
-	    > $(SIM_CHECKS)/$(1)_netlist.out 2>&1 || { tail -5 $(SIM_CHECKS)/$(1)_netlist.out; exit 1; } }
-	@$(PYTHON) checks/scan_netlist.py --models $(SIM_CELL_MODELS) --macros $(4) --out $@ $(SIM_CHECKS)/$(1).v
+	  { $(PNR_STAGE) checks/scan_netlist.tcl $(SIM_CHECKS)/$(or $(5),$(1))_netlist.log $(SIDE_THREADS) \
+	    > $(SIM_CHECKS)/$(or $(5),$(1))_netlist.out 2>&1 || { tail -5 $(SIM_CHECKS)/$(or $(5),$(1))_netlist.out; exit 1; } }
+	@$(PYTHON) checks/scan_netlist.py --models $(SIM_CELL_MODELS) --macros $(4) --out $@ $(SIM_CHECKS)/$(or $(5),$(1)).v
 endef
 
 $(SLICE_SIM): FORCE
@@ -33,6 +33,12 @@ $(SLICE_SIM): FORCE
 
 $(TOP_SIM): FORCE
 	$(call sim_netlist,dtc,$(TOP),$(TOP_SIM_DB),dtc_slice)
+
+# The late change's top, whose chains are the base's
+ECO_SIM := $(SIM_CHECKS)/dtc_eco_sim.v
+
+$(ECO_SIM): FORCE
+	$(call sim_netlist,dtc,$(ECO),$(ECO)/6_final.odb,dtc_slice,dtc_eco)
 
 # Scan shift through every chain of a level
 SCAN_SHIFT = $(PYTHON) checks/scan_shift.py --sim "$(SIM_CHECK_GATES)" --four-state \
@@ -44,6 +50,10 @@ scan-shift-slice: $(SLICE_SIM)
 scan-shift-top: $(SLICE_SIM) $(TOP_SIM)
 	$(SCAN_SHIFT) --level top --top-chains $(TOP)/scan_chains.txt --out $(SIM_CHECKS)/scan_top \
 	  $(SIM_GATE_MODELS) $(SLICE_SIM) $(TOP_SIM) checks/scan_shift_tb.sv
+
+scan-shift-eco: $(SLICE_SIM) $(ECO_SIM)
+	$(SCAN_SHIFT) --level top --top-chains $(ECO_BASE)/scan_chains.txt --out $(SIM_CHECKS)/scan_eco \
+	  $(SIM_GATE_MODELS) $(SLICE_SIM) $(ECO_SIM) checks/scan_shift_tb.sv
 
 # Control outputs and registers after reset, from X
 RESET_CHECK = $(PYTHON) checks/reset_check.py
