@@ -215,3 +215,84 @@ specification was silent, the rule now stands in the interface and in the refere
      - ``registers``, sequence ``disabled_surface_served``, and ``core_reset``, sequence
        ``request_at_reset_end``
      - already handled
+
+Third review: the return merges and the credit loop
+---------------------------------------------------
+
+The cure of the throughput miss after a change of slice changes the return path and the credit
+loop, so it was reviewed by readers with no part in it, from the plan before and after and the
+changed RTL, by hand and on a cycle model of the return path that copies the three merge modules
+(kept outside the repository). Two cures were read. The first, a two-entry buffer beside each row
+2 slice, was dropped on the review's faults below and on the testbench's per-row runs, three of
+which it failed. The second, counts of owed reads and due hits that aim the merges' grants, and a
+credit that can be spent a cycle early, is the design. No fault could be shown in it; its
+weaknesses are listed with their cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 36 24
+
+   * - case
+     - severity
+     - finding
+     - fix or reason for none
+   * - Row 2 buffers: a request to slice 7, then a stream to slice 6
+     - fault
+     - Row 3 is held a cycle with earlier responses on time, where the table gave none; with
+       slices 6, 7, 7 ahead it is held two, one over its spare credit.
+     - Cure dropped.
+   * - Row 2 buffers: slices 6 and 7, then a stream to slice 4
+     - fault
+     - Row 3's merge makes its beats late, and they meet row 2's first beat at the middle merge,
+       which the text said could not happen.
+     - Cure dropped.
+   * - Row 2 buffers: the top's size
+     - fault
+     - The buffers add about 3,100 cells; the top synthesized to 38,769 cells against its
+       ceiling of 36,000.
+     - Cure dropped.
+   * - Row 2 buffers: the latency table
+     - fault
+     - Row 2 would answer at edge 11, and the plan's latency section still said 10.
+     - Cure dropped.
+   * - Owed reads: 3 reads to any slices, then a stream to one slice (all 512 prefixes)
+     - holds
+     - Rows 0 and 1 lose at most 2 issue slots, row 3 none, and ``dt_req_ready`` never falls,
+       as the plan's table gives.
+     - None needed.
+   * - Owed reads: reads to slices 6, 5, 6, then a stream to slice 4
+     - weakness
+     - The 6 and 5 reads meet at the middle merge, and row 2 loses 2 slots, all its spare
+       credits. Random prefixes of 5 to 16 reads stalled ``dt_req`` in 4 of 1,500 model runs to
+       slice 0 and 1 of 1,500 to slice 4.
+     - The plan states that a backlog can use up the spare credits; no cure within the change.
+   * - Owed reads: both spare wire stages on the request path
+     - weakness
+     - Each stage takes a spare credit, and two leave rows 2 and 3 with none.
+     - Open: placement added no stage; a stage would need an input queue entry and a credit.
+   * - Owed reads: a read five cycles from its merge
+     - weakness
+     - The hint aims a grant at a slice whose read has just left its row register, and a beat
+       that is already waiting goes a cycle later (413 such grants in 200 model runs, 673 with
+       the old hints).
+     - Open: hinting only overdue reads would remove it.
+   * - Owed reads: the hint gated by ``busy``
+     - weakness
+     - A beat that waits beside an idle row 0 or row 1 slice gets no hint in its first cycle
+       (model, assuming ``busy`` stays up 2 cycles after the slice empties).
+     - Open: the owed count alone is exact.
+   * - Owed reads: a response's wait at the slice's pins
+     - holds
+     - Longest 9 cycles with arbitrary hints, 7 with the design's own; 8 by hand at the output
+       and middle merges; all within the plan's bound of 10, which the testbench asserts.
+     - None needed.
+   * - Owed reads: counter width, reset and the credit bypass
+     - holds
+     - A slice can owe at most 14 reads (4 bits); counters and merges share the top's reset; a
+       credit returned and taken in one cycle leaves the counter where it was.
+     - The counter bound against the slice's RTL and the counter update were not read by the
+       review; the testbench's runs pass with them.
+
+The testbench's sixteen runs pass on the design in Verilator (``make bench`` on the RTL and
+testbench of commit 78be75e), the four per-row throughput runs among them, and passed in the
+four-state simulator on the same RTL with the wait bound at 7 cycles.

@@ -1,0 +1,139 @@
+Closure records
+===============
+
+Records of the runs that took both levels from their first whole sign-off runs towards sign-off.
+Each gives the report lines, the cause, the fix and the figures before and after. The counts of
+hold buffers come from ``flow/hold_classes.py``, which follows each chain of buffers named
+``hold*`` back to its source and on to its ends and counts it by the path that it pads.
+
+Hold buffers by path class
+--------------------------
+
+A clean rebuild of commit eacb36f (slice ``build/dtc_slice``, top ``build/dtc``) held 10,902
+hold buffers in the slice and 22,369 in the top, against 28,194 and 35,608 synthesized cells.
+Most of them padded shift paths, from one flop's ``QN`` straight to the next flop's ``SI``:
+
+.. code-block:: text
+
+   hold classes: 22369 hold buffers          (top, final)
+     scan                          16757
+     depth-test port inputs         2818
+     L2 port inputs                 1599
+     spine register to register     1055
+     other port inputs               135
+     APB                               3
+     slice to spine                    2
+
+**Scan order.** The chains were stitched by place alone: each band of flops was sorted along
+its length, so neighbours in a chain came from different clock gates and leaf buffers. A shift
+path from ``u_out.g_entry[0].held_data[53]`` to ``u_out.g_entry[1].held_data[53]`` in the slice
+had its launch clock at 170.2 ps and its capture clock at 199.4 ps at FF. The stitch now walks
+each half band in windows of 12 um and keeps the flops of one clock net together in each
+window (``SCAN_WINDOW``). The slice went from 10,902 hold buffers to 4,445 (scan 9,416 to
+2,380), and its final setup slack from +16.0 to +21.1 ps and its fast hold from +4.1 to
++6.8 ps, in the flow's own timer.
+
+**Margins where they are not needed.** At the top the shift paths were still padded after the
+new order: 970 scan buffers at detailed routing became 13,416 after the repair on the routed
+database. The top repaired hold to 20 ps above the constraints, a margin that only the paths
+timed on the slices' views need, and most shift paths sat at 15 to 20 ps. The top now repairs
+to the slice's 10 ps, and the layout constraints give the slices' clock pins 18 ps of hold
+uncertainty in place of 8 ps, so that paths into the slices keep the 20 ps. On a sign-off timing
+run of the trial with a 10 ps margin on the shift paths (``exp_c_t``), the fast corner's worst
+hold was +3.1 ps, on a shift path into ``u_l2_port.u_upper_trunk``.
+
+**Port inputs.** The port budgets count from the mean clock arrival, and the reference
+register's clock path and the capture register's share no common path that sign-off credits.
+With about 400 ps of insertion at FF, the 5% early and late derates then ask about 40 ps of
+hold delay on every input, and each buffer of it costs about 2.5 times its delay in setup at
+SS. This class is left as it is: clocking the input registers early, within the 45 ps that
+sign-off allows around the mean, is the next step and was not tried.
+
+===================================== ============ ====== ===== ============= ==============
+top, final database                   hold buffers scan   ports spine reg-reg setup (SS, ps)
+===================================== ============ ====== ===== ============= ==============
+rebuild of eacb36f (``build/dtc``)    22,369       16,757 4,552 1,055         +21.7
+scan in windows (``exp_a``)           19,038       13,416 4,235 1,342         +20.2
+and 10 ps on shift paths (``exp_c``)  7,637        1,896  4,240 1,439         +43.5
+and 10 ps, 20 into slices (``exp_d``) 6,058        1,874  3,499 683           +34.9
+===================================== ============ ====== ===== ============= ==============
+
+The setup column is the flow's own figure after the repair on the routed database, at SS. The trials ran on the
+RTL of commit eacb36f, whose return path is older than the final one.
+
+Final repair on the routed top: every end under the margin
+-----------------------------------------------------------
+
+The top's repair on the routed database padded only the ends under zero (``-hold_missed_only``)
+and left those between zero and the margin. With the 10 ps margin, the first final database of
+the new return path (``build/dtc``, run ``top_final2``) kept its fast-corner hold at +0.2 ps on the
+paths from ``scan_in[6]`` and ``scan_in[4]`` into the chains' first flops, and sign-off reads
+shift paths about 7 ps worse than the flow (``exp_c_t`` above). The last repair now pads every
+end under the margin. The fast-corner hold after it was +11.6 ps, for 11,165 added cells in that
+stage where the first pass had added 3,946, and the final database holds 16,791 hold buffers
+(scan 6,825, depth-test inputs 3,046, spine registers 2,336, L2 inputs 2,221, outputs 1,295,
+slice to spine 949). The added hold delay on the port inputs costs their setup slack, which
+the L2 port's record below takes up.
+
+Static drop at the top
+----------------------
+
+Run ``top`` read 2.5166% (17.6 mV) on VSS at slice 0, (64.48, 133.92) um, against the top's 2.5%,
+with VDD within. The M8 and M9 straps were 1.6 um wide at a 25 um pitch, and each VSS bump stood
+half a pitch east and half a pitch north of its VDD bump, so that the south-west slice lay
+farthest from any VSS bump. Each 16 um pad landed on one strap of its rail.
+
+The straps now run at a 12.5 um pitch on both layers, the bumps of both rails stand on the same
+rows with VSS half a pitch east, and each pad stands centred on two straps of its rail, whose
+points under it all feed it (``flow/top_pdn.tcl``, ``flow/top_power_sources.py``). A sign-off
+run of the drop alone on the rebuilt top (``ir_dtc``, without the slices' own power, since their
+run was not there yet) read VDD 0.79% and VSS 1.77%. The whole run's figures, with each slice at
+its own run's power, are in the README.
+
+The slice's own timing and flat timing
+--------------------------------------
+
+Flat timing of the first final block gave +16.4 ps of setup inside the slices at func SS, where
+the slice's own sign-off run gave +31.5 ps. Both figures come from one netlist and one set of
+constraints for the slice's inside. They differ in the wires' parasitics: the flat check reads
+the SPEF that the layout flow extracts, and sign-off extracts its own. On the slice rebuilt in
+this round, the path that was the flat check's worst (``u_repack.line_samples[1]`` to
+``u_repack.l2_wr_data[68]``, through three long wires) reads +93.6 ps with the flow's SPEF and
++107.8 ps with sign-off's, in one session and with the layout constraints:
+
+.. code-block:: text
+
+   flow SPEF      u_repack.l2_wr_data[68]$_DFF_P_/D   1164.5  1070.9   93.6 (MET)
+   sign-off SPEF  ... rebuffer815/Y (BUFx2)  16.6 fF  77.7 ps ... slack 107.8 (MET)
+
+Sign-off's worst path of the rebuilt slice at func SS is +31.0 ps, from ``u_tag.select[3]`` into
+the data array's clock gate (``u_data.u_data_gate.u_icg``); the flow's own worst is +21.1 ps, at
+``scan_out[15]``, which the layout constraints time at the functional clock from the chain's
+lockup latch. The slice's constraints are therefore not kinder than the flat check's; the flat
+figure is pessimistic by the difference between the two extractions on long wires, and sign-off's
+extraction is the one that signs off. The flat check stays as it is, on the flow's SPEF.
+
+L2 port margin
+--------------
+
+The plan keeps 130 ps of setup slack at SS on every ``l2_*`` path of the base, so that the late
+change can take 91 ps. The final top of this round (``build/dtc``, run ``top_final3``) keeps, in
+the flow's own report at SS: ``l2_rreq`` in +12.5 ps and out +148.2 ps, ``l2_wr`` in +10.5 ps and
+out +135.0 ps, ``l2_rdata`` in +3.7 ps and out +261.1 ps. Every output keeps the margin, and no
+input does.
+
+The cause is the inputs' hold. A port's budget counts from the register nearest the mean clock
+arrival, and sign-off credits no common clock path between that register and the capture
+register. With about 400 ps of insertion at FF, the 5% early and late derates then ask for about
+40 ps more data delay than the two registers' arrivals alone, so every input needs 50 to 70 ps of
+hold delay at FF. That delay is buffers, which are about 2.5 times slower at SS, so an input
+loses 120 to 170 ps of setup slack to its hold repair. With the inputs padded only under zero
+(``exp_d``, on the older return path) the L2 inputs kept +126.1, +31.0 and +141.5 ps, but the
+same repair left the new return path's scan inputs at +0.2 ps (``top_final2``, above). The trials ranged from +3.7 to +144 ps on the same inputs, so the margin
+follows the hold repair's choices more than the logic.
+
+A fix at the cause would clock the L2 input registers earlier than the mean, within the 45 ps
+that sign-off allows a port register, so that their hold needs no buffers, or would move the
+ports' capture into registers with a shorter clock path. Neither was made in this round; the
+item stays in ``signoff/pending`` with these figures, and the late change's repair has to find
+the difference on the input paths.
