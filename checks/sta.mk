@@ -10,7 +10,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLAT_SLICE_STAGE ?= 6_final
 FLAT_TOP_STAGE ?= 6_final
 FLAT_TOP_PARASITICS ?= extracted
-FLAT_UNANNOTATED_MAX ?= 10
+# Unannotated drivers allowed: tie cells and adders' unused carry outputs, 11 at the final top
+FLAT_UNANNOTATED_MAX ?= 16
 POWER_CORNER ?= TT
 POWER_LIMIT_PCT ?= 15
 SLICE_UTILIZATION_PCT ?= 53

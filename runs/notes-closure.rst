@@ -69,11 +69,13 @@ and left those between zero and the margin. With the 10 ps margin, the first fin
 the new return path (``build/dtc``, run ``top_final2``) kept its fast-corner hold at +0.2 ps on the
 paths from ``scan_in[6]`` and ``scan_in[4]`` into the chains' first flops, and sign-off reads
 shift paths about 7 ps worse than the flow (``exp_c_t`` above). The last repair now pads every
-end under the margin. The fast-corner hold after it was +11.6 ps, for 11,165 added cells in that
-stage where the first pass had added 3,946, and the final database holds 16,791 hold buffers
-(scan 6,825, depth-test inputs 3,046, spine registers 2,336, L2 inputs 2,221, outputs 1,295,
-slice to spine 949). The added hold delay on the port inputs costs their setup slack, which
-the L2 port's record below takes up.
+end under the margin. On that return path the fast-corner hold after it was +11.6 ps, for 11,165
+added cells in that stage where the first pass had added 3,946. The final top of this round
+(run ``top_final4``, the return path of commit 78be75e) reads +21.8 ps of setup and +10.3 ps of
+fast hold after its repair, and holds 11,977 hold buffers: scan 5,340, depth-test inputs 3,261,
+spine registers 1,701, L2 inputs 1,543, other inputs 126, outputs 4 and APB 2. That is about half
+of the 22,369 of the rebuild of eacb36f. The hold delay on the port inputs costs their setup
+slack, which the L2 port's record below takes up.
 
 Static drop at the top
 ----------------------
@@ -117,10 +119,10 @@ L2 port margin
 --------------
 
 The plan keeps 130 ps of setup slack at SS on every ``l2_*`` path of the base, so that the late
-change can take 91 ps. The final top of this round (``build/dtc``, run ``top_final3``) keeps, in
-the flow's own report at SS: ``l2_rreq`` in +12.5 ps and out +148.2 ps, ``l2_wr`` in +10.5 ps and
-out +135.0 ps, ``l2_rdata`` in +3.7 ps and out +261.1 ps. Every output keeps the margin, and no
-input does.
+change can take 91 ps. The final top of this round (``build/dtc``, run ``top_final4``) keeps, in
+the flow's own report at SS: ``l2_rreq`` in +106.2 ps and out +115.8 ps, ``l2_wr`` in +32.5 ps and
+out +101.7 ps, ``l2_rdata`` in +110.5 ps and out +220.0 ps. Only ``l2_rdata``'s outputs keep the
+130 ps. On the previous return path (run ``top_final3``) the inputs kept only +3.7 to +12.5 ps.
 
 The cause is the inputs' hold. A port's budget counts from the register nearest the mean clock
 arrival, and sign-off credits no common clock path between that register and the capture
