@@ -22,6 +22,48 @@ E3  commit f871f40 with the spine's return path change of the        ``build/dtc
 E3 ran the scripts as they stand. E1 and E2 ran them with three repair rounds, and E3 with five,
 of which the last two found both corners met and passed their input on.
 
+The late change on the final base
+---------------------------------
+
+The late change of record (run ``eco_final``) ran the scripts of commit c89c487 by ``make
+final-eco report-eco picture-eco`` on the base of commit 78be75e (``build/dtc``, run
+``top_final4``) into ``build/dtc_eco``. Its repair met both corners after two rounds, and the
+three later rounds passed their input on.
+
+.. code-block:: text
+
+   ECO cell changes: build/dtc_eco/5_9_l2_repair.def against build/dtc/6_final.def
+   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 71257
+   added 1635 (2.29%), removed 1644 (2.31%), resized 408 (0.57%), moved 4 (0.01%),
+   moved+resized 613 (0.86%), total 4304 (6.04%), limit 7125 (10.00%)
+
+   cells (master, place)   base 1408  eco 1408  only base 0  only eco 0  changed 0
+   sinks (pin, net)        base 17150 eco 17150 only base 0  only eco 0  changed 0
+   nets (wires)            base 1410  eco 1410  only base 0  only eco 0  changed 0
+
+The clock trees are the same cells in the same places with the same sinks and wires. Their
+latency moved by at most 0.8 ps at SS (mean 636.7 to 637.5 ps) and 2.1 ps at FF (latest arrival
+408.7 to 410.8 ps) through the new neighbouring wires.
+
+Worst L2 paths at SS under the late change's 55% budget, from ``l2_paths_base_55.txt`` (the
+base's database) and ``l2_paths.txt`` (the ECO's), setup slack in ps:
+
+========== ========= ================== =========
+group      direction base at 55%        ECO
+========== ========= ================== =========
+l2_rreq    input     +8.1               +29.3
+l2_rreq    output    +49.4              +52.9
+l2_rdata   input     +12.4              +22.6
+l2_rdata   output    +153.6             +118.5
+l2_wr      input     -65.6              +23.0
+l2_wr      output    +35.2              +26.6
+========== ========= ================== =========
+
+The ECO's fast-corner hold on the L2 inputs is +20.1 ps or more, and the flow's worst over the
+whole top +21.3 ps of setup at SS and +5.1 ps of hold at FF. ``runs/eco_north_band.png`` shows the
+north band of the base above that of the ECO. A whole sign-off run of this ECO is recorded in the
+README when it has been made.
+
 Results
 -------
 

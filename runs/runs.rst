@@ -262,6 +262,60 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none; 1 edge over adjusted capacity
      - 0
      -
+   * - slice_final_2 (scan stitched in windows by clock net; records in ``notes-closure.rst``)
+     - c1d0161
+     - final, extracted
+     - +21.1
+     - 0
+     - +13.6 (SS), +6.8 (FF)
+     - none
+     - 0
+     - 28,214 synthesized; 4,445 hold buffers
+   * - top trials ``exp_a`` to ``exp_d`` (scan order, hold margins; on the RTL of eacb36f)
+     - c1d0161 to f871f40
+     - final, extracted
+     - +20.2 to +43.5
+     - 0
+     - +9.7 to +18.3 (FF)
+     - none
+     - 0
+     - 19,038 to 6,058 hold buffers
+   * - top_final2 (row 2 buffers, hold padded under zero only)
+     - f871f40
+     - final, extracted
+     - +35.1
+     - 0
+     - +0.2 (FF)
+     - 2,575 edges over adjusted capacity, up to 119%
+     - 0
+     - 38,769 synthesized
+   * - top_final3 (row 2 buffers, every end under the margin padded; sign-off timing ``f3_t``)
+     - c987d7d
+     - final, sign-off's extraction
+     - +28.4
+     - 0
+     - +6.2 (FF)
+     - as top_final2
+     - 0
+     - 16,791 hold buffers
+   * - top_final4 (owed-read and due-hit hints, early credit)
+     - 78be75e
+     - final, extracted
+     - +21.8
+     - 0
+     - +31.7 (SS), +10.3 (FF)
+     - 9 edges over adjusted capacity, up to 112%
+     - 0
+     - 35,666 synthesized; 11,977 hold buffers
+   * - eco_final (late change on top_final4)
+     - c89c487
+     - final, extracted
+     - +21.3
+     - 0
+     - +28.0 (SS), +5.1 (FF)
+     - none
+     - 0
+     - 4,304 of 71,257 top cells changed (6.04%)
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
-are in ``notes-flow.rst``.
+are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.
