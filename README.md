@@ -8,103 +8,112 @@ the L2 port and the APB registers. Each slice holds a 4-way tag array in flops a
 256 x 128 SRAMs (16 KB), 32 SRAMs in all. At the chosen 40 lines a slice caches 10 KB of its
 16 KB, so the block caches 80 KB.
 
-<img src="doc/top_final.png" alt="The final top: eight slices, each with its four SRAMs along its south edge, around the spine. Drawn from its GDS by make doc-picture-top" width="240"> <img src="doc/slice_route.png" alt="The routed slice: four SRAMs along the south edge, each with its channel, and the spine edge to the east. Drawn by make doc-picture" width="300">
+<img src="doc/top_cells.png" alt="The final top without fill: eight slices around the spine, whose cells and trunks show between them, with the depth-test pins on the south edge and the L2 pins on the north. Drawn from its GDS by make doc-picture-top-cells" width="160">
 
-The interface is specified in [doc/interface.rst](doc/interface.rst), the plan with its
-floorplan, clocking and RTL freeze in [doc/plan.rst](doc/plan.rst), the reviews of the plan in
+The block comes in two revisions. The **base** has the L2 pins on the north edge above the
+spine and an L2 budget of 45% of the period. The **late-change revision** (the ECO) has them in
+the east third of the north edge and a budget of 55%, made by a scripted ECO on the base's final
+top that leaves the slices and the clock tree as they are. The interface is specified in
+[doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking and RTL freeze in
+[doc/plan.rst](doc/plan.rst), the reviews of the plan in
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
-[doc/protocol_models.rst](doc/protocol_models.rst), and the integration notes in
-[doc/integration.rst](doc/integration.rst). The run table is [runs/runs.rst](runs/runs.rst)
-and the run records are in [runs/notes-flow.rst](runs/notes-flow.rst).
+[doc/protocol_models.rst](doc/protocol_models.rst), and the integration notes, with the pin
+maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run table is
+[runs/runs.rst](runs/runs.rst); the run records are in [runs/notes-flow.rst](runs/notes-flow.rst),
+[runs/notes-closure.rst](runs/notes-closure.rst) and [runs/notes-eco.rst](runs/notes-eco.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels go from RTL to GDS under make, and each has had
-a whole sign-off run. Neither run ends in SIGNOFF PASS: both find the same throughput miss in
-the gate-level workload run, listed below and in [signoff/pending](signoff/pending). The RTL is
-frozen at commit bcd7adf (see the plan), and the late L2 change and the hand-off are not built
-yet. The figures below come from the runs and databases named in the tables.
+The design is **not signed off**, and release 1.0 is not made: no clean `make signoff` has yet
+given SIGNOFF PASS at every level and for both revisions. The RTL of record is commit 78be75e,
+whose return path and credit loop cure the throughput miss of the first full pass. Both levels
+and both revisions have been built from it under make, with their hand-off views.
 
-| level | database | setup (SS) | hold (SS / FF) | DRC, LVS | drop | cells | sign-off run |
-|---|---|---|---|---|---|---|---|
-| `dtc_slice` | `build/dtc_slice`, commit 28f899e | +31.5 ps | +16.4 / +3.7 ps | 0, clean | 0.32% | 28,194 synthesized, 43,885 placed with fill | `slice_1`: 26 checks pass, `gatesim` fails one item, no run record |
-| `dtc` | `build/dtc2`, commit 330deed | +54.5 ps | +37.1 / +10.5 ps | 0, clean | VSS 2.52%, over its 2.5% | 35,608 synthesized, 61,060 placed, 82,187 with fill | `top`: 26 checks pass; `gatesim`, `ir` and `levels` fail |
+| level or revision | database | whole sign-off run | result |
+|---|---|---|---|
+| `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`), running | 27 checks passed so far: lock, design, bench, coverage, gatesim, equiv, rtl, structure, crossings, placement, routing, grid, power, ir, drc, lvs, slack, clocks, electrical, sdc, exceptions; mutants still running |
+| `dtc`, base | `build/dtc` of commit 78be75e (run `top_final4`) | `top` (`--record`), running | two earlier attempts on this database ended when the machine ran out of memory, the second after passing lock, design, structure, placement, equiv, lvs, macros, rtl, crossings, bench, grid, slack, corners and coverage |
+| `dtc`, late change | `build/dtc_eco` of commit c89c487 on that base (run `eco_final`) | not made yet | `signoff run --only frozen` passed its five items on an earlier base (`runs/notes-eco.rst`) |
 
-Sign-off figures come from the runs named; `build/signoff/NAME/report.json` holds them all. The
-top's layout inputs are unchanged from commit 330deed to this one.
+Clean CI on commit 62747eb passed all four steps (18.2 minutes on a loaded machine).
 
-What is open, each with its figure:
+## Targets
 
-* **Throughput after a change of slice.** The bench's `workload` run asserts one beat a cycle on
-  a stream to one slice that starts right after a stream over all slices. In about 2% of its
-  random traffic (18 of 1,000 RTL seeds; seed 1 and the all-ones start on the slice's final
-  netlist in run `slice_1`, seed 2 on the top's synthesized netlist in run `top`) that stream
-  loses one cycle, 0.998 beats a cycle. The return merges hold the slice's first responses
-  while they drain the other slices' last ones, its three-entry response queue fills, two
-  credits come back late, and row 2's credit loop leaves only two spare credits. The cure is
-  two more input-queue entries and credits a slice, or merges that pass a newly started slice
-  at once; the first costs about 1,200 flops a slice and moves the outline, so it waits for the
-  next round. The record is "Slice sign-off: the gate-level workload miss".
-* **L2 port margin.** The plan keeps 130 ps of setup slack on the L2 port paths for the late
-  change. At placement every L2 group kept at least 158.9 ps (run Z8), but on the final top at
-  SS the inputs keep 46.4 ps (`l2_wr`), 74.6 ps (`l2_rreq`) and 124.1 ps (`l2_rdata`), after
-  hold buffers on the inputs.
-* **Static drop at the top.** VSS drops 2.52% (17.6 mV) in slice 0, against the top's share of
-  2.5%, with each slice counted at the 32.64 mW of its own run; VDD is within. Wider VSS straps
-  on M8 and M9 or feed points nearer the south-west slices are the next step.
-* **The slice's run record** is missing: run `slice_1` was made without `--record`, so the
-  top's `levels` check also fails on it.
-* Mutant survivors, listed as weaknesses of the bench and not fixed in the design. Run `top`:
-  the distribution's pending flag held at 0 (a flush starts a cycle earlier, which the
-  specification leaves free) and the north return merge's preference bit inverted (it changes
-  only which slice goes first, which is free between slices). Run `slice_1`: the root clock
-  gate's test enable inverted (the gate then stays open, which changes power and no function)
-  and lane 2's write enable held at 1 while no hit issues, which writes a stale word into lane 2
-  of a victim row during its eviction reads; the SRAM returns the old word in that cycle, and
-  the refill rewrites the row before the line is valid again. A lockstep run of the real and
-  both mutated slices through all twelve bench runs (1,492,320 slice-cycles) showed no
-  difference at any defined port value, so neither can have a port-level test. The bench's `workload` run also
-  draws its traffic from the simulator's seed, so each simulator build runs another stream under
-  the same seed.
-* Clean-up: the top's global route, routed repair and clock repair scripts repeat parts of the
-  slice's, and the two-slot storage repeats in `dtc_obuf`, `dtc_merge` and `dtc_pair_merge`.
-  Folding the scripts waits for the slice's next rerun, since their content stamps would rebuild
-  it.
+Figures of the base come from the databases of commit 78be75e (`build/dtc_slice`, `build/dtc`)
+and of the late change from `build/dtc_eco`, built from them by `make final-eco`. Flow figures
+are the layout flow's own timer with its extraction; sign-off figures come from the runs named.
+
+| target | limit | base | late change | where from |
+|---|---|---|---|---|
+| core period, slice | 909 ps | flow +21.1 ps setup at SS, +6.8 ps hold at FF; sign-off run `slice` passes slack | the base's slice | sign-off run `slice` |
+| core period, top | 909 ps | flow +21.8 ps setup at SS, +10.3 ps hold at FF; sign-off's slack check passed in the attempt that ran out of memory | flow +21.3 ps setup at SS, +5.1 ps hold at FF | sign-off run `top`; run `eco_final` |
+| setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
+| depth-test port delay | 40% (364 ps) | flow: inputs +33.4 ps, outputs +110.0 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
+| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | flow: inputs +32.5 to +110.5 ps, outputs +101.7 to +220.0 ps (130 ps not kept) | flow at 55%: inputs +22.6 to +29.3 ps, outputs +26.6 to +118.5 ps | `build/dtc/6_final_timing_SS.txt`, `build/dtc_eco/l2_paths.txt` |
+| ECO size | at most 10% of the top's cells | | 4,304 of 71,257 cells (6.04%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
+| clock tree under the ECO | unchanged | | 1,408 cells, 17,150 sinks and 1,410 nets the same; latency within 2.1 ps | `build/dtc_eco/clock_compare.txt` |
+| slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
+| channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
+| SLVT share | at most 32% of cells | slice 0.6%, top 5.4%, whole block 1.5% | not counted | `make layout-targets` |
+| idle power | at most 15% of full load | not measured on these databases; 14.4% (8.692 mW over 60.487 mW, standard cells, TT) on the top of an earlier round | not measured | `make idle-power`, run on the earlier top `build/dtc` of commit b5cc1f3 |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 0.79%, VSS 1.77% in run `ir_dtc` on the first rebuild of this round, without the slices' own power | not measured | sign-off runs `slice`, `top` |
+| clock skew and insertion | balanced | top at SS: spine registers 613.9 to 651.5 ps (mean 636.8), slice registers 23.5 ps after the spine's mean, 49.1 ps of skew over both | the base's tree, within 2.1 ps | `build/dtc/6_final_clock_SS.txt` |
+| scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
+| reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | not run | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` |
+| flat timing | every path, both modes, SS and FF | not run on these databases; the first final block passed (setup +16.4 ps at func SS, hold +4.1 ps at FF), and its setup figure is the flow's extraction, not sign-off's (`runs/notes-closure.rst`) | not run | `make flat-timing`, run on `build/dtc2` of commit 330deed |
+| hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
+| hit throughput | 1 beat a cycle | 1.000 in `workload` and in the four per-row runs; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
+| hold buffers | as few as the paths need | slice 4,445, top 11,977 | top 11,407 (L2 inputs 812, from the base's 1,543) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
+| coverage | 90% of lines and branches | passes in runs `slice` and `top` (lines and branches at least 90%) | the same RTL | sign-off run `top` |
+| cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis | the base's slice | `build/dtc_slice/synth.log` |
+| cells, top | about 18,000 (ceiling 36,000) | 35,666 at synthesis | the base's netlist | `build/dtc/synth.log` |
+
+Figures of the slice rest on the kit's abstract and typical-only SRAM model, so its SRAM timing
+is an estimate.
+
+## Open items
+
+Each item gives its figure and the run that made it.
+
+* **L2 port margin** (in `signoff/pending`). The plan keeps 130 ps of setup slack at SS on every
+  L2 port path of the base, for the late change's 91 ps. The base (run `top_final4`) keeps
+  `l2_rreq` in +106.2 ps and out +115.8 ps, `l2_wr` in +32.5 ps and out +101.7 ps, `l2_rdata` in
+  +110.5 ps and out +220.0 ps. Each input needs 50 to 70 ps of hold delay at FF, because
+  sign-off credits no common clock path between a port's reference register and its capture
+  register, and that delay costs the inputs 120 to 170 ps at SS. The late change met its 55%
+  budget all the same (`l2_wr` input +23.0 ps after it, -65.6 ps on the base), by taking out
+  the base's hold chains on the moved nets and padding them anew. Clocking the L2 input
+  registers early is the fix at the cause, not yet made. The north band's east third, kept for
+  the late change, holds one repair buffer of the base (`load_slew23246`, `make check-eco-band`).
+* **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
+  sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
+  starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
+  run outside the repository, fails on every seed before and after the cure, since the spare
+  credits cover only responses that come back on time. A hit stream split 2:1 between the two
+  slices of one merge sustains about 0.76 beats a cycle, since each merge gives each slice an
+  equal share. The review of the cure lists further weaknesses (`doc/design_review.rst`).
+* **Mutant survivors.** Sign-off's bench holds twelve runs and no internal monitor, so its
+  mutant check does not see the per-row runs or `tb/dtc_probes.sv`. In `make bench` the probes
+  kill the root clock gate's inverted test enable and lane 2's stuck write enable, which
+  survived before. The distribution's pending flag held at 0 survives every run: a write in the
+  distribution stage always enters its slice's queue before that slice starts its flush walk,
+  so the flush only starts a cycle or two earlier, which the specification leaves free. The
+  north return merge's inverted preference bit changes only which slice goes first, which is
+  also free.
+* **Hold buffers.** The slice holds 4,445 (from 10,902) and the top 11,977 (from 22,369), most of
+  the rest on shift paths and port inputs (`runs/notes-closure.rst`). The port inputs' class
+  has the cause given under the L2 margin. The repeaters on the trunks were not counted against
+  the plan's wire lengths.
+* **Clean-up.** The top's global route, routed repair and clock repair scripts still repeat parts
+  of the slice's, and the two-slot storage still repeats in `dtc_obuf`, `dtc_merge` and
+  `dtc_pair_merge`. Folding the scripts changes the slice's stage inputs, which rebuilds the
+  slice and its sign-off, and was left for the next round.
 * Antennas are not judged: the kit's LEF has no antenna rules, and sign-off reports the check
   as not applicable. The SRAMs have no layout in the kit and stand in the GDS as their LEF
   pins, which sign-off's DRC and LVS accept as black boxes.
 * `LINES` is 40, the legal value nearest 25,000 cells a slice, so the block caches 80 KB in its
-  128 KB of SRAM. The slice comes to 28,194 cells at synthesis and the top to 35,608, above the
+  128 KB of SRAM. The slice comes to 28,214 cells at synthesis and the top to 35,666, above the
   specification's estimates of 25,000 and 18,000 and under the ceilings of 50,000 and 36,000.
-  Layout adds repeaters on the spine's trunks and hold buffers, so the top holds about 61,000
-  cells after placement.
-
-## Targets
-
-| target | limit | measured | where from |
-|---|---|---|---|
-| core period, slice | 909 ps | +31.5 ps setup, +3.7 ps hold at FF | sign-off run `slice_1` |
-| core period, top | 909 ps | placement -23.5 ps (build/dtc2) and -10.4 ps (run Z8), both within -45 ps; final +54.5 ps setup, +10.5 ps hold at FF | `build/dtc2`, sign-off run `top` |
-| setup and hold uncertainty | 27 ps, 8 ps | in every SDC | `constraints/` |
-| depth-test port delay | 40% (364 ps) | final top: inputs +69.9 ps, outputs +263.5 ps | `build/dtc2/6_final_timing_SS.txt` |
-| L2 port delay, base | 45% (409 ps), with 130 ps kept | final top: inputs +46.4 to +124.1 ps, outputs +136.0 to +287.1 ps | `build/dtc2/6_final_timing_SS.txt` |
-| slice utilization | 53% | 52.5% of the core after the scan swap; 58.9% after routing, fill aside | plan, RTL freeze; run `slice_1` |
-| channels between slices | at most 10 um | 6.48 um | `make layout-targets` on build/dtc2 |
-| SLVT share | at most 32% of cells | slice 0.2%, top 7.3%, whole block 1.5% | `make layout-targets` on build/dtc2 |
-| idle power | at most 15% of full load | 14.4% (8.692 mW over 60.487 mW, standard cells, TT) | `make idle-power` on build/dtc, the same RTL as build/dtc2 with 10 ps of hold margin |
-| static IR drop | slice 0.5%, top 2.5% | slice 0.32%; top VDD within, VSS 2.52% (17.6 mV) | sign-off runs `slice_1`, `top` |
-| clock skew and insertion | balanced | slice 24.9 ps skew, 320 ps insertion at SS; top: slice registers 23.8 ps after the spine's mean (614 ps) at SS, 55.5 ps of skew over both | run `slice_1`; `build/dtc2/6_final_clock_SS.txt` |
-| scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,462 flops) | `make scan-shift-slice`, `make scan-shift-top` on build/dtc2 |
-| reset state | no unknown control output | none unknown, 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` on build/dtc2 |
-| flat timing | every path, both modes, SS and FF | passes: setup +16.4 ps (func SS), hold +4.1 ps (func and shift FF), both inside the slices and equal to the slice alone; across the boundary at least +80.6 ps setup and +20.2 ps hold | `make flat-timing` on build/dtc2 and build/dtc_slice |
-| hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | testbench `workload`, `FIGURE hit_latency_cycles` |
-| hit throughput | 1 beat a cycle | 1.000 on seed 1, also to one slice; 0.998 in about 2% of traffic | testbench `workload`; see above |
-| coverage | 90% of lines and branches | 99.8% and 99.3% | sign-off run `top` |
-| cells, slice | about 25,000 (ceiling 50,000) | 28,194 at synthesis | sign-off run `slice_1` |
-| cells, top | about 18,000 (ceiling 36,000) | 35,608 at synthesis | sign-off run `top` |
-
-Figures of the slice rest on the kit's abstract and typical-only SRAM model, so its SRAM timing
-is an estimate.
 
 ## Build and test
 
@@ -121,20 +130,23 @@ cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; 
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist. A clean
-clone of commit 5e1aea4 passed all four steps in 9.5 minutes.
+clone of commit 62747eb passed all four steps in 18.2 minutes, on a machine busy with sign-off
+runs.
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs its twelve runs from random register values |
-| `make bench-sim` | the same runs in the four-state simulator |
+| `make bench` | builds the testbench in Verilator and runs its sixteen runs from random register values: sign-off's twelve and the four per-row throughput runs, with the internal monitors of `tb/dtc_probes.sv` |
+| `make bench-sim` | the same runs in the four-state simulator; `make bench-cases` shows each monitor failing on its planted fault |
 | `make model-test` | the reference model's self-test |
 | `make model` | the Murphi protocol models (not in CI) |
 | `make place-slice`, `make place-top` | synthesis and layout of each level through placement |
 | `make final-slice`, `make views-slice` | the slice to its final database and GDS, and its LEF and Liberty views, one corner a session |
 | `make final-top` | the top from placement to its final database and GDS, with the slice placed eight times |
-| `make signoff-slice`, `make signoff-top` | the sign-off command on each level |
-| `make layout-targets`, `make scan-shift-slice`, `make scan-shift-top`, `make reset-check-rtl`, `make reset-check-slice`, `make reset-check-top`, `make flat-timing`, `make idle-power` | the project's own checks; `make checks-sim-cases` and `make test-sta-checks` show each failing on its bad inputs |
-| `make signoff` | all of the above from a clean checkout: every level to GDS, sign-off and the own checks |
+| `make final-eco`, `make report-eco`, `make picture-eco`, `make check-eco-band` | the late change on the base's final top, its cell changes, clock tree comparison and L2 paths, the north band's picture, and the check that the band's east third is free |
+| `make handoff-base`, `make handoff-eco` | each revision's hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, the slice's abstract and a checked manifest |
+| `make signoff-slice`, `make signoff-top`, `make signoff-eco` | the sign-off command on each level and on the late change |
+| `make layout-targets`, `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-eco`, `make reset-check-rtl`, `make reset-check-slice`, `make reset-check-top`, `make flat-timing`, `make idle-power` | the project's own checks; `make checks-sim-cases` and `make test-sta-checks` show each failing on its bad inputs |
+| `make signoff` | all of the above from a clean checkout: every level and both revisions to GDS, sign-off, the hand-off views and the own checks |
 | `make ci-flow` | the flow part of CI |
 | `make ci` | all of CI |
 
