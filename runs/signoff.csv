@@ -22,3 +22,25 @@ dtc,setup_slack_ns,0.054467
 dtc,synth_cells,35608
 dtc,timed_endpoints,66848
 dtc,wire_length_um,2.36307e+06
+dtc_slice,bench_cycles,5697
+dtc_slice,bench_hit_beats_per_cycle,1
+dtc_slice,bench_hit_latency_cycles,11
+dtc_slice,bench_hit_latency_loaded_cycles,16
+dtc_slice,bench_idle_end_ns,3908.25
+dtc_slice,bench_idle_start_ns,1181.25
+dtc_slice,bench_short_reset_late_writes,0
+dtc_slice,bench_short_reset_longest_access_pclk,8
+dtc_slice,bench_workload_end_ns,3838.25
+dtc_slice,bench_workload_start_ns,2748.36
+dtc_slice,cell_area_um2,7133.27
+dtc_slice,core_area_um2,22697.9
+dtc_slice,die_area_um2,23031.3
+dtc_slice,excepted_endpoints,0
+dtc_slice,exceptions,2
+dtc_slice,hold_slack_ns,0.002553
+dtc_slice,period_ns,0.909
+dtc_slice,power_mw,32.2904
+dtc_slice,setup_slack_ns,0.030955
+dtc_slice,synth_cells,28210
+dtc_slice,timed_endpoints,54098
+dtc_slice,wire_length_um,473810

@@ -31,7 +31,7 @@ and both revisions have been built from it under make, with their hand-off views
 
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
-| `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`), running | 27 checks passed so far: lock, design, bench, coverage, gatesim, equiv, rtl, structure, crossings, placement, routing, grid, power, ir, drc, lvs, slack, clocks, electrical, sdc, exceptions; mutants still running |
+| `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`, from commit 78be75e) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), DRC 0, LVS clean, drop 0.41%, coverage 99.5% of lines and 98.1% of branches, mutants 90% and 100% of control |
 | `dtc`, base | `build/dtc` of commit 78be75e (run `top_final4`) | `top` (`--record`), running | two earlier attempts on this database ended when the machine ran out of memory, the second after passing lock, design, structure, placement, equiv, lvs, macros, rtl, crossings, bench, grid, slack, corners and coverage |
 | `dtc`, late change | `build/dtc_eco` of commit c89c487 on that base (run `eco_final`) | not made yet | `signoff run --only frozen` passed its five items on an earlier base (`runs/notes-eco.rst`) |
 
@@ -45,7 +45,7 @@ are the layout flow's own timer with its extraction; sign-off figures come from 
 
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
-| core period, slice | 909 ps | flow +21.1 ps setup at SS, +6.8 ps hold at FF; sign-off run `slice` passes slack | the base's slice | sign-off run `slice` |
+| core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
 | core period, top | 909 ps | flow +21.8 ps setup at SS, +10.3 ps hold at FF; sign-off's slack check passed in the attempt that ran out of memory | flow +21.3 ps setup at SS, +5.1 ps hold at FF | sign-off run `top`; run `eco_final` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
 | depth-test port delay | 40% (364 ps) | flow: inputs +33.4 ps, outputs +110.0 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
@@ -64,7 +64,7 @@ are the layout flow's own timer with its extraction; sign-off figures come from 
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
 | hit throughput | 1 beat a cycle | 1.000 in `workload` and in the four per-row runs; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
 | hold buffers | as few as the paths need | slice 4,445, top 11,977 | top 11,407 (L2 inputs 812, from the base's 1,543) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
-| coverage | 90% of lines and branches | passes in runs `slice` and `top` (lines and branches at least 90%) | the same RTL | sign-off run `top` |
+| coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches in run `slice`; passes in the top's attempt | the same RTL | sign-off run `top` |
 | cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis | the base's slice | `build/dtc_slice/synth.log` |
 | cells, top | about 18,000 (ceiling 36,000) | 35,666 at synthesis | the base's netlist | `build/dtc/synth.log` |
 
