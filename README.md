@@ -107,7 +107,10 @@ Each item gives its figure and the run that made it.
 * **Clean-up.** The top's global route, routed repair and clock repair scripts still repeat parts
   of the slice's, and the two-slot storage still repeats in `dtc_obuf`, `dtc_merge` and
   `dtc_pair_merge`. Folding the scripts changes the slice's stage inputs, which rebuilds the
-  slice and its sign-off, and was left for the next round.
+  slice and its sign-off, and was left for the next round. The late change's move and repair
+  stages repeat the routed repair's steps for legalizing new cells and routing the touched nets
+  again, and five of the Python scripts each read the DEF with their own parser; one shared
+  Tcl procedure and one DEF reader would serve them.
 * Antennas are not judged: the kit's LEF has no antenna rules, and sign-off reports the check
   as not applicable. The SRAMs have no layout in the kit and stand in the GDS as their LEF
   pins, which sign-off's DRC and LVS accept as black boxes.
