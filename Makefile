@@ -25,7 +25,7 @@ TOP_RTL ?= $(shell $(PYTHON) flow/design_files.py design.json 2>/dev/null)
 
 .PHONY: all synth-slice place-slice cts-slice grt-slice route-slice report-route-slice abstract-slice eco-slice final-slice views-slice signoff-slice power-sources-slice synth-top place-top report-slice report-top \
         doc-picture lines-trial check-slice check-top picture-slice picture-top early-slice early-top early-top-synth equiv-slice \
-        test-check test-flow-checks ci-flow clean-layout doc-picture-top doc-picture-top-cells
+        test-check test-flow-checks ci-flow clean-layout doc-picture-top doc-picture-top-cells drop-maps
 
 all: place-slice place-top
 
@@ -331,6 +331,14 @@ TOP_PICTURE_HIDDEN := 1 2 3 60 65 70 75 80 85 88 90 97 98 100 235
 doc-picture-top-cells: $(TOP)/6_final.gds
 	$(PYTHON_EXE) flow/gds_picture.py --gds $(TOP)/6_final.gds --width 400 --hide-cell FILLER --hide-cell DECAP \
 	  $(addprefix --hide-layer ,$(TOP_PICTURE_HIDDEN)) --out doc/top_cells.png
+
+# Drop maps of the top's rails from the sign-off run top, at 2 um a pixel and
+# full colour at the top's 2.5%; committed as runs/top_drop_VDD.png and VSS
+drop-maps:
+	@for net in VDD VSS; do \
+	  . flow/dtc.cfg && $(PYTHON) flow/drop_map.py --voltages build/signoff/top/ir/$$net.voltage.csv --net $$net \
+	    --limit-pct 2.5 --width $$DIE_WIDTH --height $$DIE_HEIGHT --pixel 2 --out runs/top_drop_$$net.png || exit 1; \
+	done
 
 # README picture: the routed slice at 0.25 um a pixel, committed as doc/slice_route.png
 doc-picture: $(SLICE)/5_2_route.def

@@ -376,12 +376,11 @@ The block's static drop from the pads to its cells is held to 3% of the supply a
      - late-change revision
    * - VDD, top
      - 2.5%, 17.5 mV
-     - 0.79% (5.5 mV) in sign-off run ``ir_dtc``, without the slices' own power; the whole run
-       ``top`` gives the figure with it
+     - 1.87% (13.1 mV) in sign-off run ``top``, with each slice at its own run's 32.29 mW
      - not measured; the grid and bumps are the base's
    * - VSS, top
      - 2.5%, 17.5 mV
-     - 1.77% (12.4 mV), as above
+     - 1.99% (13.9 mV) in sign-off run ``top``
      - not measured; the grid and bumps are the base's
    * - VDD, slice
      - 0.5%, 3.5 mV
@@ -441,9 +440,8 @@ These are open against sign-off, as its pending list holds them, or against this
    * - late-change revision
      - Built by ``make final-eco`` and handed off by ``make handoff-eco``. Its whole sign-off
        run is named in the README when it has been made.
-   * - idle power and the top's drop
-     - The idle-power ratio was not measured on the final netlists, and the top's drop with the
-       slices' own power comes from the whole run ``top``; the README gives both when they
-       exist.
+   * - idle power
+     - The idle-power ratio was not measured on the final netlists. The figure above comes from
+       an earlier top.
    * - antennas
      - Not judged, because the kit's LEF has no antenna rules.

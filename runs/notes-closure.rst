@@ -89,8 +89,15 @@ The straps now run at a 12.5 um pitch on both layers, the bumps of both rails st
 rows with VSS half a pitch east, and each pad stands centred on two straps of its rail, whose
 points under it all feed it (``flow/top_pdn.tcl``, ``flow/top_power_sources.py``). A sign-off
 run of the drop alone on the rebuilt top (``ir_dtc``, without the slices' own power, since their
-run was not there yet) read VDD 0.79% and VSS 1.77%. The whole run's figures, with each slice at
-its own run's power, are in the README.
+run was not there yet) read VDD 0.79% and VSS 1.77%. The whole run ``top`` on the final top,
+with each slice at the 32.29 mW of its own run (298 mW in all), read VDD 1.87% (13.1 mV) and VSS
+1.99% (13.9 mV), against 2.5%.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 3243 s
+         note: static, with ideal supplies: VDD at the 1728 points of power.sources;
+         VSS at the 1728 points of power.sources
 
 The slice's own timing and flat timing
 --------------------------------------
@@ -139,3 +146,8 @@ that sign-off allows a port register, so that their hold needs no buffers, or wo
 ports' capture into registers with a shorter clock path. Neither was made in this round; the
 item stays in ``signoff/pending`` with these figures, and the late change's repair has to find
 the difference on the input paths.
+
+``make drop-maps`` draws each rail's worst drop over the top's own cells at 2 um a pixel, blue for
+none and red at the top's 2.5% (``runs/top_drop_VDD.png``, ``runs/top_drop_VSS.png``). The slices
+are grey, since sign-off takes each as one block and their own drop comes from run ``slice``
+(VDD 0.41%, VSS 0.20%).

@@ -32,8 +32,8 @@ and both revisions have been built from it under make, with their hand-off views
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
 | `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`, from commit 78be75e) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), DRC 0, LVS clean, drop 0.41%, coverage 99.5% of lines and 98.1% of branches, mutants 90% and 100% of control |
-| `dtc`, base | `build/dtc` of commit 78be75e (run `top_final4`) | `top` (`--record`), running | two earlier attempts on this database ended when the machine ran out of memory, the second after passing lock, design, structure, placement, equiv, lvs, macros, rtl, crossings, bench, grid, slack, corners and coverage |
-| `dtc`, late change | `build/dtc_eco` of commit c89c487 on that base (run `eco_final`) | not made yet | `signoff run --only frozen` passed its five items on an earlier base (`runs/notes-eco.rst`) |
+| `dtc`, base | `build/dtc` of commit 78be75e (run `top_final4`) | `top` (`--record`, from commit 78be75e), not ended | 24 checks passed and none failed when this was written: setup +15.6 ps (func SS), hold +6.1 ps (FF), LVS clean, drop VDD 1.87% and VSS 1.99% with each slice at its run's 32.29 mW, gatesim 24 of 24 (the workload at one beat a cycle), bench, coverage, equiv, rtl, crossings, clocks, sdc. DRC had cleared 59 of its 561 windows and was running two at a time, with mutants, levels, goals and record still to come; two earlier attempts on this database ended when the machine ran out of memory |
+| `dtc`, late change | `build/dtc_eco` of commit c89c487 on that base (run `eco_final`) | `eco`, not ended | frozen (ports, logic, clock tree, outline, pin order: no change), equiv, design, structure and placement passed; two attempts were ended to keep memory for the top's run |
 
 Clean CI on commit 62747eb passed all four steps (18.2 minutes on a loaded machine).
 
@@ -46,7 +46,7 @@ are the layout flow's own timer with its extraction; sign-off figures come from 
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
 | core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | flow +21.8 ps setup at SS, +10.3 ps hold at FF; sign-off's slack check passed in the attempt that ran out of memory | flow +21.3 ps setup at SS, +5.1 ps hold at FF | sign-off run `top`; run `eco_final` |
+| core period, top | 909 ps | sign-off +15.6 ps setup at func SS, +6.1 ps hold at FF (flow +21.8 ps and +10.3 ps) | flow +21.3 ps setup at SS, +5.1 ps hold at FF | sign-off run `top`; run `eco_final` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
 | depth-test port delay | 40% (364 ps) | flow: inputs +33.4 ps, outputs +110.0 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
 | L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | flow: inputs +32.5 to +110.5 ps, outputs +101.7 to +220.0 ps (130 ps not kept) | flow at 55%: inputs +22.6 to +29.3 ps, outputs +26.6 to +118.5 ps | `build/dtc/6_final_timing_SS.txt`, `build/dtc_eco/l2_paths.txt` |
@@ -56,7 +56,7 @@ are the layout flow's own timer with its extraction; sign-off figures come from 
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
 | SLVT share | at most 32% of cells | slice 0.6%, top 5.4%, whole block 1.5% | not counted | `make layout-targets` |
 | idle power | at most 15% of full load | not measured on these databases; 14.4% (8.692 mW over 60.487 mW, standard cells, TT) on the top of an earlier round | not measured | `make idle-power`, run on the earlier top `build/dtc` of commit b5cc1f3 |
-| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 0.79%, VSS 1.77% in run `ir_dtc` on the first rebuild of this round, without the slices' own power | not measured | sign-off runs `slice`, `top` |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.87% (13.1 mV), VSS 1.99% (13.9 mV) in run `top`, with the slices' power | not measured; the base's grid and bumps | sign-off runs `slice`, `top` |
 | clock skew and insertion | balanced | top at SS: spine registers 613.9 to 651.5 ps (mean 636.8), slice registers 23.5 ps after the spine's mean, 49.1 ps of skew over both | the base's tree, within 2.1 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | not run | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` |
@@ -64,7 +64,7 @@ are the layout flow's own timer with its extraction; sign-off figures come from 
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
 | hit throughput | 1 beat a cycle | 1.000 in `workload` and in the four per-row runs; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
 | hold buffers | as few as the paths need | slice 4,445, top 11,977 | top 11,407 (L2 inputs 812, from the base's 1,543) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
-| coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches in run `slice`; passes in the top's attempt | the same RTL | sign-off run `top` |
+| coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches in run `slice`; the coverage check passes in run `top` | the same RTL | sign-off run `top` |
 | cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis | the base's slice | `build/dtc_slice/synth.log` |
 | cells, top | about 18,000 (ceiling 36,000) | 35,666 at synthesis | the base's netlist | `build/dtc/synth.log` |
 
