@@ -316,6 +316,24 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - 0
      - 4,304 of 71,257 top cells changed (6.04%)
+   * - sign-off run ``slice`` (slice_final_2, RTL of 78be75e, ``--record``)
+     - 78be75e
+     - SIGNOFF PASS, 28 checks
+     - +31.0
+     - 0
+     - +8.9 (SS), +2.6 (FF)
+     - none
+     - 0
+     - 28,210 synthesized
+   * - sign-off run ``top`` (top_final4, ``--record``; not ended in this round)
+     - 78be75e
+     - 24 checks passed, none failed; DRC, mutants, levels, goals and record still running
+     - +15.6
+     - 0
+     - +27.2 (SS), +6.1 (FF)
+     - none
+     - not ended (62 of 561 windows run)
+     - 35,666 synthesized
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.

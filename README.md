@@ -32,7 +32,7 @@ and both revisions have been built from it under make, with their hand-off views
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
 | `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`, from commit 78be75e) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), DRC 0, LVS clean, drop 0.41%, coverage 99.5% of lines and 98.1% of branches, mutants 90% and 100% of control |
-| `dtc`, base | `build/dtc` of commit 78be75e (run `top_final4`) | `top` (`--record`, from commit 78be75e), not ended | 24 checks passed and none failed when this was written: setup +15.6 ps (func SS), hold +6.1 ps (FF), LVS clean, drop VDD 1.87% and VSS 1.99% with each slice at its run's 32.29 mW, gatesim 24 of 24 (the workload at one beat a cycle), bench, coverage, equiv, rtl, crossings, clocks, sdc. DRC had cleared 59 of its 561 windows and was running two at a time, with mutants, levels, goals and record still to come; two earlier attempts on this database ended when the machine ran out of memory |
+| `dtc`, base | `build/dtc` of commit 78be75e (run `top_final4`) | `top` (`--record`, from commit 78be75e), not ended | 24 checks passed and none failed when this was written: setup +15.6 ps (func SS), hold +6.1 ps (FF), LVS clean, drop VDD 1.87% and VSS 1.99% with each slice at its run's 32.29 mW, gatesim 24 of 24 (the workload at one beat a cycle), bench, coverage, equiv, rtl, crossings, clocks, sdc. DRC had run 62 of its 561 windows, two at a time, with mutants, levels, goals and record still to come; two earlier attempts on this database ended when the machine ran out of memory |
 | `dtc`, late change | `build/dtc_eco` of commit c89c487 on that base (run `eco_final`) | `eco`, not ended | frozen (ports, logic, clock tree, outline, pin order: no change), equiv, design, structure and placement passed; two attempts were ended to keep memory for the top's run |
 
 Clean CI on commit 62747eb passed all four steps (18.2 minutes on a loaded machine).
