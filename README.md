@@ -35,7 +35,7 @@ and both revisions have been built from it under make, with their hand-off views
 | `dtc`, base | `build/dtc` of commit 78be75e (run `top_final4`) | `top` (`--record`, from commit 78be75e), not ended | 24 checks passed and none failed when this was written: setup +15.6 ps (func SS), hold +6.1 ps (FF), LVS clean, drop VDD 1.87% and VSS 1.99% with each slice at its run's 32.29 mW, gatesim 24 of 24 (the workload at one beat a cycle), bench, coverage, equiv, rtl, crossings, clocks, sdc. DRC had run 62 of its 561 windows, two at a time, with mutants, levels, goals and record still to come; two earlier attempts on this database ended when the machine ran out of memory |
 | `dtc`, late change | `build/dtc_eco` of commit c89c487 on that base (run `eco_final`) | `eco`, not ended | frozen (ports, logic, clock tree, outline, pin order: no change), equiv, design, structure and placement passed; two attempts were ended to keep memory for the top's run |
 
-Clean CI on commit 62747eb passed all four steps (18.2 minutes on a loaded machine).
+Clean CI on commit 54ac3ec passed all four steps (22.6 minutes, beside the sign-off runs).
 
 ## Targets
 
@@ -133,7 +133,7 @@ cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; 
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist. A clean
-clone of commit 62747eb passed all four steps in 18.2 minutes, on a machine busy with sign-off
+clone of commit 54ac3ec passed all four steps in 22.6 minutes, on a machine busy with sign-off
 runs.
 
 | command | what it does |
