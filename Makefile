@@ -13,6 +13,9 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
+# Whole sign-off runs write their figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
+
 # Build folders
 SLICE ?= build/dtc_slice
 TOP ?= build/dtc
@@ -209,7 +212,7 @@ power-sources-slice: $(SLICE)/6_final.def
 
 # Slice from its netlist to sign-off
 signoff-slice: views-slice final-slice
-	signoff run signoff/dtc_slice.toml --out build/signoff/slice
+	signoff run signoff/dtc_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/slice
 
 # Top
 dtc_FLOW := flow/setup.tcl flow/common.cfg flow/dtc.cfg \
@@ -353,7 +356,7 @@ SIGNOFF_STEPS := signoff-slice final-top report-final-top signoff-top final-eco 
 
 .PHONY: signoff signoff-top
 signoff-top: final-top
-	signoff run signoff/dtc.toml -D top_build=$(TOP) --out build/signoff/top
+	signoff run signoff/dtc.toml $(SIGNOFF_FLAGS) -D top_build=$(TOP) --out build/signoff/top
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

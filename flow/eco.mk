@@ -138,4 +138,4 @@ power-sources-eco: $(ECO)/6_final.def
 	  --toml signoff/dtc_eco.toml
 
 signoff-eco: final-eco
-	signoff run signoff/dtc_eco.toml -D base_build=$(ECO_BASE) -D eco_build=$(ECO) --out build/signoff/eco
+	signoff run signoff/dtc_eco.toml $(SIGNOFF_FLAGS) -D base_build=$(ECO_BASE) -D eco_build=$(ECO) --out build/signoff/eco
