@@ -29,3 +29,10 @@ set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 foreach slice [get_cells g_slice*] {
   set_clock_uncertainty -hold 18 [get_pins [get_full_name $slice]/clk]
 }
+
+# Keep the late change's margin on the L2 port
+# The plan keeps 130 ps of setup slack at SS on every l2_* path, so that the
+# late change can take 91 ps of it. Layout times these paths at 409 + 130 ps,
+# so that neither repair spends that margin: hold delay then goes onto short
+# branches, and setup repair works on the paths under it.
+budget_ports {l2_rreq_* l2_rdata_* l2_wr_*} $core 539
