@@ -36,3 +36,14 @@ foreach slice [get_cells g_slice*] {
 # so that neither repair spends that margin: hold delay then goes onto short
 # branches, and setup repair works on the paths under it.
 budget_ports {l2_rreq_* l2_rdata_* l2_wr_*} $core 539
+
+# Hold the core clock's scan inputs 15 ps early in layout
+# Sign-off's reference register for the core clock's ports arrived 14 ps
+# later at FF than the layout's (trial exp_l2: scan_in[4] met hold by 7.6 ps
+# in layout and missed by 4.4 ps in sign-off). Their setup is timed only in
+# shift, at 10 ns, so the extra hold delay costs no margin.
+set core_scan_inputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_inputs scan_in[$chain]
+}
+set_input_delay {*}$core -min -15 [get_ports $core_scan_inputs]
