@@ -279,7 +279,7 @@ The GPU floorplan moves the L2 crossbar stop east. The late-change revision foll
 ``l2_`` pins move from above the spine to the east third of the north edge (x = 213 to 320 um),
 and the L2 budget goes from 45% to 55%. It is made by an ECO on the base revision's routed
 database, which re-places only the L2 port's buffers and re-buffers their nets in the north
-band's east third, kept free for it but for one repair buffer of the base. The ECO adds or moves at most 10% of the top's cells. The
+band's east third, kept free for it. The ECO adds or moves at most 10% of the top's cells. The
 slices, the clock tree and the L2 port's latency and protocol stay as they are, so both
 revisions share the slice's abstract, the scan chains and the power feed.
 

@@ -126,26 +126,63 @@ L2 port margin
 --------------
 
 The plan keeps 130 ps of setup slack at SS on every ``l2_*`` path of the base, so that the late
-change can take 91 ps. The final top of this round (``build/dtc``, run ``top_final4``) keeps, in
-the flow's own report at SS: ``l2_rreq`` in +106.2 ps and out +115.8 ps, ``l2_wr`` in +32.5 ps and
-out +101.7 ps, ``l2_rdata`` in +110.5 ps and out +220.0 ps. Only ``l2_rdata``'s outputs keep the
-130 ps. On the previous return path (run ``top_final3``) the inputs kept only +3.7 to +12.5 ps.
+change can take 91 ps. The final top of commit 78be75e (run ``top_final4``) kept, in the flow's
+own report at SS: ``l2_rreq`` in +106.2 ps and out +115.8 ps, ``l2_wr`` in +32.5 ps and out
++101.7 ps, ``l2_rdata`` in +110.5 ps and out +220.0 ps. Only ``l2_rdata``'s outputs kept the
+130 ps.
 
-The cause is the inputs' hold. A port's budget counts from the register nearest the mean clock
-arrival, and sign-off credits no common clock path between that register and the capture
-register. With about 400 ps of insertion at FF, the 5% early and late derates then ask for about
-40 ps more data delay than the two registers' arrivals alone, so every input needs 50 to 70 ps of
-hold delay at FF. That delay is buffers, which are about 2.5 times slower at SS, so an input
-loses 120 to 170 ps of setup slack to its hold repair. With the inputs padded only under zero
-(``exp_d``, on the older return path) the L2 inputs kept +126.1, +31.0 and +141.5 ps, but the
-same repair left the new return path's scan inputs at +0.2 ps (``top_final2``, above). The trials ranged from +3.7 to +144 ps on the same inputs, so the margin
-follows the hold repair's choices more than the logic.
+**Cause.** The margin was spent by the repair on the routed top. After the clock tree the same
+top kept ``l2_wr`` in at +130.3 ps (``build/dtc/4_cts_timing_SS.txt`` of that run); the last
+repair pads every end under the hold margin, and the L2 inputs need hold delay at FF, since a
+port's budget counts from the register nearest the mean clock arrival and sign-off credits no
+common clock path between that register and the capture register. On ``l2_wr_ready`` that
+repair put three buffers on the port's net ahead of all its branches, 102 ps at SS, and the path
+into ``u_l2_port.u_wr_buffer.read_select[0]`` ended at +32.5 ps:
 
-A fix at the cause would clock the L2 input registers earlier than the mean, within the 45 ps
-that sign-off allows a port register, so that their hold needs no buffers, or would move the
-ports' capture into registers with a shorter clock path. Neither was made in this round; the
-item stays in ``signoff/pending`` with these figures, and the late change's repair has to find
-the difference on the input paths.
+.. code-block:: text
+
+   409.0 1069.0 v input external delay
+    32.7 1105.6 v input21871/Y (BUFx2_ASAP7_75t_L)
+    34.5 1140.1 v hold36090/Y (BUFx2_ASAP7_75t_R)
+    28.2 1168.3 v hold36091/Y (BUFx2_ASAP7_75t_R)
+    39.2 1207.4 v hold37503/Y (BUFx4_ASAP7_75t_R)
+    ...
+         1404.8   data arrival time          32.5 slack (MET)
+
+The layout constraints timed the L2 port at the base's 409 ps, so no step knew that the plan
+wants 130 ps more: hold repair may spend any setup slack above zero.
+
+**Fix.** The layout constraints (``constraints/dtc_flow.sdc``) now time the L2 port at
+409 + 130 = 539 ps, inputs and outputs. Synthesis and setup repair then work on the paths under
+the margin, and hold repair, which keeps setup slack above zero, must put its delay on the short
+branches. Sign-off keeps the specification's 409 ps. The first trial (``exp_l2``, commit
+76183c0) kept every L2 path at 139 ps or more, but a shift input, ``scan_in[4]``, met hold by
+7.6 ps in the flow and missed it by 4.4 ps in a sign-off timing run (``--only slack``), since
+sign-off's reference register for the core clock's ports arrives about 14 ps later at FF than
+the flow's. The scan inputs of the core clock are therefore held 15 ps early in layout; their
+setup is timed only in shift, at 10 ns. That trial (``exp_l2b``, commit ce43cce) passed
+sign-off's slack and electrical checks (setup +27.1 ps, hold +3.5 ps), and ``make`` rebuilt the
+same database in ``build/dtc`` (run ``top_final5``).
+
+================== =========================== ===========================
+L2 path at SS       ``top_final4`` (flow report) ``top_final5`` (409 ps, extracted)
+================== =========================== ===========================
+``l2_rreq`` in      +106.2 ps                   +159.1 ps
+``l2_rreq`` out     +115.8 ps                   +244.2 ps
+``l2_wr`` in        +32.5 ps                    +150.6 ps
+``l2_wr`` out       +101.7 ps                   +229.1 ps
+``l2_rdata`` in     +110.5 ps                   +150.7 ps
+``l2_rdata`` out    +220.0 ps                   +288.4 ps
+================== =========================== ===========================
+
+The ``top_final5`` figures are ``build/dtc_eco/l2_paths_base.txt``, the base's final database
+under ``constraints/dtc.sdc`` at SS with the layout's extraction; the flow's own report of the
+same database, under the layout constraints at 539 ps, reads the L2 inputs at +12.1 to +20.6 ps,
+that is +142.1 ps or more against 409 ps (``build/dtc/6_final_timing_SS.txt``). The cost fell
+elsewhere: the flow's worst setup at SS went from +21.8 to +12.1 ps (an L2 input at 539 ps; the
+depth-test inputs read +13.5 ps), its fast hold from +13.5 to +10.6 ps, and the hold buffers from 11,977 to 11,449 (L2 inputs 1,543 to 1,356, spine register to register
+1,701 to 1,902). ``make check-eco-band`` now finds no cell with logic in the north band's east
+third, which the late change needs free; the base of ``top_final4`` had one repair buffer there.
 
 ``make drop-maps`` draws each rail's worst drop over the top's own cells at 2 um a pixel, blue for
 none and red at the top's 2.5% (``runs/top_drop_VDD.png``, ``runs/top_drop_VSS.png``). The slices

@@ -25,44 +25,47 @@ of which the last two found both corners met and passed their input on.
 The late change on the final base
 ---------------------------------
 
-The late change of record (run ``eco_final``) ran the scripts of commit c89c487 by ``make
-final-eco report-eco picture-eco`` on the base of commit 78be75e (``build/dtc``, run
-``top_final4``) into ``build/dtc_eco``. Its repair met both corners after two rounds, and the
-three later rounds passed their input on.
+The late change of record (run ``eco_final2``) ran the scripts by ``make final-eco report-eco
+picture-eco`` on the base of commit ce43cce (``build/dtc``, run ``top_final5``), whose layout
+constraints keep the plan's 130 ps on the L2 port, into ``build/dtc_eco``. An earlier late change
+of record (run ``eco_final``, on the base of run ``top_final4``, commit 78be75e) changed 4,304
+of 71,257 cells (6.04%) and ended with +22.6 ps or more on the L2 paths at 55%.
 
 .. code-block:: text
 
    ECO cell changes: build/dtc_eco/5_9_l2_repair.def against build/dtc/6_final.def
-   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 71257
-   added 1635 (2.29%), removed 1644 (2.31%), resized 408 (0.57%), moved 4 (0.01%),
-   moved+resized 613 (0.86%), total 4304 (6.04%), limit 7125 (10.00%)
+   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 70464
+   added 1348 (1.91%), removed 1354 (1.92%), resized 72 (0.10%), moved 16 (0.02%),
+   moved+resized 586 (0.83%), total 3376 (4.79%), limit 7046 (10.00%)
 
-   cells (master, place)   base 1408  eco 1408  only base 0  only eco 0  changed 0
+   cells (master, place)   base 1040  eco 1040  only base 0  only eco 0  changed 0
    sinks (pin, net)        base 17150 eco 17150 only base 0  only eco 0  changed 0
-   nets (wires)            base 1410  eco 1410  only base 0  only eco 0  changed 0
+   nets (wires)            base 1042  eco 1042  only base 0  only eco 0  changed 0
 
 The clock trees are the same cells in the same places with the same sinks and wires. Their
-latency moved by at most 0.8 ps at SS (mean 636.7 to 637.5 ps) and 2.1 ps at FF (latest arrival
-408.7 to 410.8 ps) through the new neighbouring wires.
+latency moved by at most 0.1 ps (the ``clk`` mean at SS and at FF, ``clock_compare.txt``).
 
-Worst L2 paths at SS under the late change's 55% budget, from ``l2_paths_base_55.txt`` (the
-base's database) and ``l2_paths.txt`` (the ECO's), setup slack in ps:
+Worst L2 paths at SS, from ``l2_paths_base.txt`` (the base at its own 45%),
+``l2_paths_base_55.txt`` (the base under the late change's 55%, before any ECO) and
+``l2_paths.txt`` (the ECO at 55%), setup slack in ps:
 
-========== ========= ================== =========
-group      direction base at 55%        ECO
-========== ========= ================== =========
-l2_rreq    input     +8.1               +29.3
-l2_rreq    output    +49.4              +52.9
-l2_rdata   input     +12.4              +22.6
-l2_rdata   output    +153.6             +118.5
-l2_wr      input     -65.6              +23.0
-l2_wr      output    +35.2              +26.6
-========== ========= ================== =========
+========== ========= ============= ============= =========
+group      direction base at 45%   base at 55%   ECO
+========== ========= ============= ============= =========
+l2_rreq    input     +159.1        +68.1         +33.3
+l2_rreq    output    +244.2        +153.2        +22.2
+l2_rdata   input     +150.7        +59.7         +19.9
+l2_rdata   output    +288.4        +197.4        +34.6
+l2_wr      input     +150.6        +59.6         +44.4
+l2_wr      output    +229.1        +138.1        +17.5
+========== ========= ============= ============= =========
 
-The ECO's fast-corner hold on the L2 inputs is +20.1 ps or more, and the flow's worst over the
-whole top +21.3 ps of setup at SS and +5.1 ps of hold at FF. ``runs/eco_north_band.png`` shows the
-north band of the base above that of the ECO. A whole sign-off run of this ECO is recorded in the
-README when it has been made.
+With the margin kept, the base already meets the 55% budget with its pins where they are; the
+ECO then spends about 40 to 170 ps of it on the pins' 100 um move east and ends at +17.5 ps or
+more. Its fast-corner hold on the L2 ports is +23.8 ps or more, and the flow's worst over the
+whole top +17.5 ps of setup at SS and +8.8 ps of hold at FF (``build/dtc_eco/6_final.log``).
+``runs/eco_north_band.png`` shows the north band of the base above that of the ECO; ``make
+check-eco-band`` finds no cell with logic in the base's room.
 
 Results
 -------

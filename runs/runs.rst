@@ -316,6 +316,42 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - 0
      - 4,304 of 71,257 top cells changed (6.04%)
+   * - exp_l2 (L2 port timed at 539 ps in layout; sign-off ``--only slack,electrical``)
+     - 76183c0
+     - final, extracted; sign-off timing
+     - +9.4 at 539 ps (sign-off +19.1)
+     - 0
+     - +7.6 (FF); sign-off -4.4 (FF) at ``scan_in[4]``
+     - 9 edges over adjusted capacity, up to 106%
+     - 0
+     - L2 paths +139 ps or more at 409 ps
+   * - exp_l2b (and the core clock's scan inputs held 15 ps early; sign-off ``--only slack,electrical``)
+     - ce43cce
+     - final, extracted; sign-off timing
+     - +12.1 at 539 ps (sign-off +27.1)
+     - 0
+     - +19.4 (SS), +10.6 (FF); sign-off +3.5 (FF)
+     - 6 edges over adjusted capacity, up to 106%
+     - 0
+     - the same database as top_final5
+   * - top_final5 (``make final-top`` of exp_l2b's constraints)
+     - ce43cce
+     - final, extracted
+     - +12.1 (an L2 input at 539 ps; +142.1 at 409 ps)
+     - 0
+     - +19.4 (SS), +10.6 (FF)
+     - 6 edges over adjusted capacity, up to 106%
+     - 0
+     - 35,833 synthesized; 11,449 hold buffers; L2 paths +150.6 ps or more at 409 ps
+   * - eco_final2 (late change on top_final5)
+     - ce43cce
+     - final, extracted
+     - +17.5
+     - 0
+     - +19.4 (SS), +8.8 (FF)
+     - none
+     - 0
+     - 3,376 of 70,464 top cells changed (4.79%); L2 paths +17.5 ps or more at 500 ps
    * - sign-off run ``slice`` (slice_final_2, RTL of 78be75e, ``--record``)
      - 78be75e
      - SIGNOFF PASS, 28 checks
