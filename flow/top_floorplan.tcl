@@ -59,6 +59,60 @@ create_blockage -region [list [expr {$width * 2 / 3}] $north $width $height] -so
 # Place the pins: depth-test and APB south, L2 north above the spine
 source $build/top_pins.tcl
 
+# Keep the top row under the L2 pins free of cells
+# The grid's stacks from M2 to M5 stop short of the north edge under the L2
+# pins, so the top row's VSS rail there is fed only along its length over
+# about 75 um. With the port's input buffers on it, sign-off read 2.751% of
+# drop on VSS there (run top, against 2.5%). The top row is cut from half a
+# strap pitch west of the first L2 pin to half a pitch east of the last, so
+# that no cell, tap or fill stands on that stretch of rail.
+set l2_low {}
+set l2_high {}
+foreach bterm [$block getBTerms] {
+  if {![string match l2_* [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {$l2_low eq "" || [$box xMin] < $l2_low} { set l2_low [$box xMin] }
+    if {$l2_high eq "" || [$box xMax] > $l2_high} { set l2_high [$box xMax] }
+  }
+}
+if {$l2_low eq ""} {
+  error "floorplan: no l2_ pins placed"
+}
+set strap_half [expr {round($::env(STRAP_PITCH) / 2.0 * $dbu)}]
+set cut_low [expr {$l2_low - $strap_half}]
+set cut_high [expr {$l2_high + $strap_half}]
+set top_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] == [$core yMax]} {
+    lappend top_rows $row
+  }
+}
+if {[llength $top_rows] != 1} {
+  error "floorplan: expected one top row, found [llength $top_rows]"
+}
+set row [lindex $top_rows 0]
+lassign [$row getOrigin] row_x row_y
+set site [$row getSite]
+set step [$row getSpacing]
+set count [$row getSiteCount]
+set orient [$row getOrient]
+set direction [$row getDirection]
+set name [$row getName]
+set west_count [expr {($cut_low - $row_x) / $step}]
+set east_first [expr {($cut_high - $row_x + $step - 1) / $step}]
+if {$west_count < 1 || $east_first >= $count} {
+  error "floorplan: the L2 pins' cut leaves no top row on one side"
+}
+odb::dbRow_destroy $row
+odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient $direction $west_count $step
+odb::dbRow_create $block ${name}_east $site [expr {$row_x + $east_first * $step}] $row_y $orient $direction \
+  [expr {$count - $east_first}] $step
+puts [format "floorplan: top row cut from %.3f to %.3f um under the L2 pins" \
+  [expr {($row_x + $west_count * $step) / $dbu}] [expr {($row_x + $east_first * $step) / $dbu}]]
+
 # Place taps and end caps
 # Rows in the gaps between slices are dropped: the gaps carry no logic.
 tapcell -distance $::env(TAP_DISTANCE) \
