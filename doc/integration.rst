@@ -376,11 +376,11 @@ The block's static drop from the pads to its cells is held to 3% of the supply a
      - late-change revision
    * - VDD, top
      - 2.5%, 17.5 mV
-     - 1.87% (13.1 mV) in sign-off run ``top``, with each slice at its own run's 32.29 mW
+     - 1.86% (13.05 mV) in sign-off run ``top`` on ``top_final6``, with each slice at its own run's 32.29 mW
      - not measured; the grid and bumps are the base's
    * - VSS, top
      - 2.5%, 17.5 mV
-     - 1.99% (13.9 mV) in sign-off run ``top``
+     - 1.70% (11.89 mV) in sign-off run ``top`` on ``top_final6`` (2.751% on ``top_final5``, before the top row under the L2 pins was cut)
      - not measured; the grid and bumps are the base's
    * - VDD, slice
      - 0.5%, 3.5 mV
@@ -397,7 +397,7 @@ testbench's ``idle`` and ``workload`` runs at TT:
 ======================== ============================================
 item                     base revision
 ======================== ============================================
-idle over full load      not measured on the final netlists; 14.4% on an earlier top (commit b5cc1f3)
+idle over full load      not measured in full on the final netlists (idle 9.030 mW of standard-cell power at TT on ``top_final5``); 14.4% on an earlier top (commit b5cc1f3)
 ======================== ============================================
 
 Software after reset
@@ -429,19 +429,23 @@ These are open against sign-off, as its pending list holds them, or against this
    * - item
      - state
    * - L2 port margin
-     - The plan keeps 130 ps of setup slack on the L2 port paths for the late change. The base
-       of commit 78be75e keeps, at SS in the flow's report, ``l2_rreq`` in 106.2 ps and out
-       115.8 ps, ``l2_wr`` in 32.5 ps and out 101.7 ps, ``l2_rdata`` in 110.5 ps and out
-       220.0 ps. Each input carries 50 to 70 ps of hold delay at FF. The late-change revision
-       meets its 55% budget (worst L2 path +22.6 ps at SS in the flow's report).
+     - The plan keeps 130 ps of setup slack at SS on the L2 port paths for the late change. The
+       base's final top keeps ``l2_rreq`` in 140.3 ps and out 142.4 ps, ``l2_wr`` in 137.7 ps and
+       out 135.3 ps, ``l2_rdata`` in 135.4 ps and out 239.0 ps against 409 ps in the path report
+       under the functional constraints (``build/dtc_eco/l2_paths_base.txt``); the layout's own
+       port summary reads the inputs at 125.4 ps or more. The late-change revision meets its 55%
+       budget with +11.6 ps or more on every L2 path.
    * - north band's east third
-     - It holds one repair buffer of the base (``load_slew23246``). The late change placed its
-       port buffers around it.
+     - Free of cells with logic in the base (``make check-eco-band``), as the late change needs.
+   * - static drop at the top
+     - Closed. Run ``top`` on ``top_final5`` read 2.751% on VSS at the top row's rail under the L2 pins, which the grid feeds only along its length there; the floorplan now cuts that stretch of the top row, and run ``top`` on ``top_final6`` reads VSS 1.70% and VDD 1.86%.
    * - late-change revision
-     - Built by ``make final-eco`` and handed off by ``make handoff-eco``. Its whole sign-off
-       run is named in the README when it has been made.
+     - Built by ``make final-eco`` (run ``eco_final3``) and handed off by ``make handoff-eco``. It
+       has no whole sign-off run on this base: the run on the previous base's late change passed
+       design, structure, placement, equiv, frozen (no change to ports, logic, clock tree,
+       outline or pin order), parasitics, slack and corners, and was ended once that base's drop
+       failed.
    * - idle power
-     - The idle-power ratio was not measured on the final netlists. The figure above comes from
-       an earlier top.
+     - The ratio was not measured in full on the final netlists. The figure above comes from an earlier top.
    * - antennas
      - Not judged, because the kit's LEF has no antenna rules.

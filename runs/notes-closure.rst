@@ -99,6 +99,42 @@ with each slice at the 32.29 mW of its own run (298 mW in all), read VDD 1.87% (
          note: static, with ideal supplies: VDD at the 1728 points of power.sources;
          VSS at the 1728 points of power.sources
 
+Static drop at the top, under the L2 pins
+-----------------------------------------
+
+The whole run ``top`` on ``top_final5`` (commit 1da8eb7, the layout of commit ce43cce) passed 28
+checks and failed one:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 3056 s
+         fail drop/VSS: 2.751 % (at most 2.5), 19.3 mV at input21908 (154.926, 844.02)
+   SIGNOFF FAIL dtc (not signed off): 28 passed; failed: ir
+
+The worst 65 points over 17.5 mV all lie on the top row's VSS rail (y = 844.02 um, the core's
+north edge) between x = 140 and 165 um, where the L2 port's input buffers stand. In the
+extracted grid (``ir/VSS.current.csv``) that rail has its stacks from M2 up to the straps every
+5.4 um along the die, except between x = 131.2 and 206.8 um, under the L2 pins, where the M5
+straps stop short of the edge; the rails of every other row have their stacks there. Over that
+75 um the rail is fed only along its own length. The base of ``top_final4`` had the same gap
+and passed at 1.99%; the new constraints that keep the L2 margin made setup repair size the
+port's input buffers up (``input21908`` is ``BUFx3_ASAP7_75t_SL``; the top's SLVT share went
+from 5.4% to 9.2%), so the rail carries more current.
+
+The floorplan (``flow/top_floorplan.tcl``) now cuts the top row from half a strap pitch west of
+the first L2 pin to half a pitch east of the last (x = 123.876 to 205.200 um), so that no cell,
+tap or fill stands on that stretch of rail; the buffers go one row down, whose rails have their
+stacks. A first try with a hard placement blockage over that stretch stopped the placement check
+(``DPL-0033``), since the taps that stand in the row are fixed under it. The whole run ``top`` on
+the rebuilt top (``top_final6``, commit 63f9efb) then read, with each slice at its run's
+32.29 mW:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2980 s
+   drop map: runs/top_drop_VDD.png, 387634 points, worst 13.05 mV (1.86%)
+   drop map: runs/top_drop_VSS.png, 387634 points, worst 11.89 mV (1.70%)
+
 The slice's own timing and flat timing
 --------------------------------------
 
@@ -164,27 +200,36 @@ setup is timed only in shift, at 10 ns. That trial (``exp_l2b``, commit ce43cce)
 sign-off's slack and electrical checks (setup +27.1 ps, hold +3.5 ps), and ``make`` rebuilt the
 same database in ``build/dtc`` (run ``top_final5``).
 
-================== =========================== ===========================
-L2 path at SS       ``top_final4`` (flow report) ``top_final5`` (409 ps, extracted)
-================== =========================== ===========================
-``l2_rreq`` in      +106.2 ps                   +159.1 ps
-``l2_rreq`` out     +115.8 ps                   +244.2 ps
-``l2_wr`` in        +32.5 ps                    +150.6 ps
-``l2_wr`` out       +101.7 ps                   +229.1 ps
-``l2_rdata`` in     +110.5 ps                   +150.7 ps
-``l2_rdata`` out    +220.0 ps                   +288.4 ps
-================== =========================== ===========================
+================== ============================ ============================ ============================
+L2 path at SS       ``top_final4`` (flow report) ``top_final5`` (409 ps)      ``top_final6`` (409 ps)
+================== ============================ ============================ ============================
+``l2_rreq`` in      +106.2 ps                    +159.1 ps                    +140.3 ps
+``l2_rreq`` out     +115.8 ps                    +244.2 ps                    +142.4 ps
+``l2_wr`` in        +32.5 ps                     +150.6 ps                    +137.7 ps
+``l2_wr`` out       +101.7 ps                    +229.1 ps                    +135.3 ps
+``l2_rdata`` in     +110.5 ps                    +150.7 ps                    +135.4 ps
+``l2_rdata`` out    +220.0 ps                    +288.4 ps                    +239.0 ps
+================== ============================ ============================ ============================
 
-The ``top_final5`` figures are ``build/dtc_eco/l2_paths_base.txt``, the base's final database
-under ``constraints/dtc.sdc`` at SS with the layout's extraction; the flow's own report of the
-same database, under the layout constraints at 539 ps, reads the L2 inputs at +12.1 to +20.6 ps,
-that is +142.1 ps or more against 409 ps (``build/dtc/6_final_timing_SS.txt``). The cost fell
-elsewhere: the flow's worst setup at SS went from +21.8 to +12.1 ps (an L2 input at 539 ps; the
-depth-test inputs read +13.5 ps), its fast hold from +13.5 to +10.6 ps, and the hold buffers from 11,977 to 11,449 (L2 inputs 1,543 to 1,356, spine register to register
-1,701 to 1,902). ``make check-eco-band`` now finds no cell with logic in the north band's east
-third, which the late change needs free; the base of ``top_final4`` had one repair buffer there.
+The ``top_final5`` and ``top_final6`` figures are ``build/dtc_eco/l2_paths_base.txt`` of runs
+``eco_final2`` and ``eco_final3``: the base's final database under ``constraints/dtc.sdc`` at SS
+with the layout's extraction. The flow's own port summary of each database, under the layout
+constraints at 539 ps, reads a few ps less: on ``top_final5`` the L2 inputs at +12.1 to +20.6 ps,
+that is +142.1 ps or more against 409 ps; on ``top_final6`` at -4.6 to +0.3 ps, that is +125.4 ps
+or more (``build/dtc/6_final_timing_SS.txt``), under the plan's 130 ps by that summary while the
+path report keeps 135.3 ps. The cost fell elsewhere. On ``top_final5`` the flow's worst setup at
+SS went from +21.8 to +12.1 ps (an L2 input at 539 ps; the depth-test inputs +13.5 ps), its fast
+hold from +13.5 to +10.6 ps, and the hold buffers from 11,977 to 11,449 (L2 inputs 1,543 to 1,356,
+spine register to register 1,701 to 1,902). ``top_final6``, placed anew around the cut row, holds
+13,576 (spine register to register 3,382, L2 inputs 1,781, scan 5,068, depth-test inputs 2,767),
+and its flow reads +5.3 ps of setup at SS and +10.3 ps of fast hold (``build/dtc/6_final.log``).
+``make check-eco-band`` finds no cell with logic in the north band's east third, which the late
+change needs free; the base of ``top_final4`` had one repair buffer there.
 
 ``make drop-maps`` draws each rail's worst drop over the top's own cells at 2 um a pixel, blue for
-none and red at the top's 2.5% (``runs/top_drop_VDD.png``, ``runs/top_drop_VSS.png``). The slices
-are grey, since sign-off takes each as one block and their own drop comes from run ``slice``
+none and red at the top's 2.5% (``runs/top_drop_VDD.png``, ``runs/top_drop_VSS.png``). The maps
+in the repository come from the whole run ``top`` on ``top_final6``: VDD peaks at 13.05 mV (1.86%)
+and VSS at 11.89 mV (1.70%). On ``top_final5`` the VSS map showed the stretch of the top row under
+the L2 pins in red (19.26 mV, 2.75%).
+The slices are grey, since sign-off takes each as one block and their own drop comes from run ``slice``
 (VDD 0.41%, VSS 0.20%).

@@ -25,25 +25,27 @@ of which the last two found both corners met and passed their input on.
 The late change on the final base
 ---------------------------------
 
-The late change of record (run ``eco_final2``) ran the scripts by ``make final-eco report-eco
-picture-eco`` on the base of commit ce43cce (``build/dtc``, run ``top_final5``), whose layout
-constraints keep the plan's 130 ps on the L2 port, into ``build/dtc_eco``. An earlier late change
-of record (run ``eco_final``, on the base of run ``top_final4``, commit 78be75e) changed 4,304
-of 71,257 cells (6.04%) and ended with +22.6 ps or more on the L2 paths at 55%.
+The late change of record (run ``eco_final3``) ran the scripts by ``make final-eco report-eco
+picture-eco`` on the base of commit 63f9efb (``build/dtc``, run ``top_final6``), whose layout
+constraints keep the plan's 130 ps on the L2 port and whose top row is cut under the L2 pins,
+into ``build/dtc_eco``. Two earlier late changes of record: ``eco_final`` on ``top_final4``
+(commit 78be75e) changed 4,304 of 71,257 cells (6.04%) and ended at +22.6 ps or more on the L2
+paths at 55%; ``eco_final2`` on ``top_final5`` (commit ce43cce) changed 3,376 of 70,464 cells
+(4.79%) and ended at +17.5 ps or more.
 
 .. code-block:: text
 
    ECO cell changes: build/dtc_eco/5_9_l2_repair.def against build/dtc/6_final.def
-   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 70464
-   added 1348 (1.91%), removed 1354 (1.92%), resized 72 (0.10%), moved 16 (0.02%),
-   moved+resized 586 (0.83%), total 3376 (4.79%), limit 7046 (10.00%)
+   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 72526
+   added 1706 (2.35%), removed 2075 (2.86%), resized 328 (0.45%), moved 40 (0.06%),
+   moved+resized 632 (0.87%), total 4781 (6.59%), limit 7252 (10.00%)
 
-   cells (master, place)   base 1040  eco 1040  only base 0  only eco 0  changed 0
+   cells (master, place)   base 894   eco 894   only base 0  only eco 0  changed 0
    sinks (pin, net)        base 17150 eco 17150 only base 0  only eco 0  changed 0
-   nets (wires)            base 1042  eco 1042  only base 0  only eco 0  changed 0
+   nets (wires)            base 896   eco 896   only base 0  only eco 0  changed 0
 
 The clock trees are the same cells in the same places with the same sinks and wires. Their
-latency moved by at most 0.1 ps (the ``clk`` mean at SS and at FF, ``clock_compare.txt``).
+latency moved by at most 0.6 ps (the ``clk`` mean at SS, 643.9 to 644.5 ps; ``clock_compare.txt``).
 
 Worst L2 paths at SS, from ``l2_paths_base.txt`` (the base at its own 45%),
 ``l2_paths_base_55.txt`` (the base under the late change's 55%, before any ECO) and
@@ -52,18 +54,18 @@ Worst L2 paths at SS, from ``l2_paths_base.txt`` (the base at its own 45%),
 ========== ========= ============= ============= =========
 group      direction base at 45%   base at 55%   ECO
 ========== ========= ============= ============= =========
-l2_rreq    input     +159.1        +68.1         +33.3
-l2_rreq    output    +244.2        +153.2        +22.2
-l2_rdata   input     +150.7        +59.7         +19.9
-l2_rdata   output    +288.4        +197.4        +34.6
-l2_wr      input     +150.6        +59.6         +44.4
-l2_wr      output    +229.1        +138.1        +17.5
+l2_rreq    input     +140.3        +49.3         +51.3
+l2_rreq    output    +142.4        +51.4         +32.4
+l2_rdata   input     +135.4        +44.4         +11.6
+l2_rdata   output    +239.0        +148.0        +116.8
+l2_wr      input     +137.7        +46.7         +18.6
+l2_wr      output    +135.3        +44.3         +12.0
 ========== ========= ============= ============= =========
 
 With the margin kept, the base already meets the 55% budget with its pins where they are; the
-ECO then spends about 40 to 170 ps of it on the pins' 100 um move east and ends at +17.5 ps or
-more. Its fast-corner hold on the L2 ports is +23.8 ps or more, and the flow's worst over the
-whole top +17.5 ps of setup at SS and +8.8 ps of hold at FF (``build/dtc_eco/6_final.log``).
+ECO then spends up to 33 ps of it on the pins' 107 um move east and ends at +11.6 ps or more.
+Its fast-corner hold on the L2 ports is +25.5 ps or more, and the flow's worst over the whole
+top +11.6 ps of setup at SS and +10.3 ps of hold at FF (``build/dtc_eco/6_final.log``).
 ``runs/eco_north_band.png`` shows the north band of the base above that of the ECO; ``make
 check-eco-band`` finds no cell with logic in the base's room.
 
@@ -265,13 +267,9 @@ first.
 What was not run
 ----------------
 
-* No whole sign-off run of the ECO revision was made, and ``make signoff-eco`` has not been run.
-  The late change has no rows in ``signoff/pending``.
-* Of sign-off's checks, only the timing group (E1 in part, E2 in full, E3 in part), frozen (E3),
-  placement and grid (E3) were run. Routing, macros, DRC, LVS, equivalence, the RTL match,
-  structure, crossings, gate-level simulation, power and IR drop were not.
-* The scan chains were not simulated on the ECO. The ECO adds and moves no flop and keeps the
-  chains' connections, but the chain walk was not run again.
-* Sign-off's margins on the L2 paths are thin in E3 (11.2 ps of setup, 7.5 ps of hold), and the
-  repair needed all three of its working rounds there, after a first round that ended 55.2 ps
-  short of setup. A base with less slack on the L2 inputs may need more rounds than five.
+* No whole sign-off run of the ECO revision has ended. The run on ``eco_final2`` passed design,
+  structure, placement, equiv, frozen (five items, no change), parasitics, slack and corners,
+  and was ended once its base's drop check failed, since the late change must then be rebuilt
+  on the mended base. ``eco_final3`` has had no sign-off run.
+* The scan chains of ``eco_final3`` shift in ``make scan-shift-eco``; the reset check was not
+  run on the ECO's netlist.

@@ -352,6 +352,24 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - 0
      - 3,376 of 70,464 top cells changed (4.79%); L2 paths +17.5 ps or more at 500 ps
+   * - top_final6 (the top row cut under the L2 pins)
+     - 63f9efb
+     - final, extracted
+     - +5.3 (flow's corners; L2 inputs +125.4 at 409 ps in the port summary, +135.3 or more in the path report)
+     - 0
+     - +32.0 (SS), +10.3 (FF)
+     - 12 edges over adjusted capacity, up to 107%
+     - 0
+     - 35,833 synthesized; 13,576 hold buffers
+   * - eco_final3 (late change on top_final6)
+     - 63f9efb
+     - final, extracted
+     - +11.6
+     - 0
+     - +32.0 (SS), +10.3 (FF)
+     - none
+     - 0
+     - 4,781 of 72,526 top cells changed (6.59%); L2 paths +11.6 ps or more at 500 ps
    * - sign-off run ``slice`` (slice_final_2, RTL of 78be75e, ``--record``)
      - 78be75e
      - SIGNOFF PASS, 28 checks
@@ -370,6 +388,24 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - not ended (62 of 561 windows run)
      - 35,666 synthesized
+   * - sign-off run ``top`` (top_final5, ``--record``)
+     - 1da8eb7
+     - SIGNOFF FAIL: 28 checks passed, ir failed (VSS 2.751%)
+     - +27.1
+     - 0
+     - +3.5 (FF)
+     - none
+     - 0 (561 windows)
+     - 35,825 synthesized
+   * - sign-off run ``top`` (top_final6, ``--record``; not ended when this was written)
+     - 63f9efb
+     - 25 checks passed, none failed; DRC, routing, levels, goals and record still running
+     - +8.4
+     - 0
+     - +31.2 (SS), +8.5 (FF)
+     - none
+     - running (173 of 561 windows)
+     - 35,833 synthesized
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.

@@ -26,47 +26,48 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 
 The design is **not signed off**, and release 1.0 is not made: no clean `make signoff` has yet
 given SIGNOFF PASS at every level and for both revisions. The RTL of record is commit 78be75e,
-whose return path and credit loop cure the throughput miss of the first full pass. Both levels
-and both revisions have been built from it under make, with their hand-off views.
+whose return path and credit loop cure the throughput miss of the first full pass. The slice's
+database is unchanged since that commit; the top's layout constraints and floorplan changed
+after it (L2 margin, scan inputs' hold, the top row under the L2 pins).
 
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
 | `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`, from commit 78be75e) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), DRC 0, LVS clean, drop 0.41%, coverage 99.5% of lines and 98.1% of branches, mutants 90% and 100% of control |
-| `dtc`, base | `build/dtc` of commit 78be75e (run `top_final4`) | `top` (`--record`, from commit 78be75e), not ended | 24 checks passed and none failed when this was written: setup +15.6 ps (func SS), hold +6.1 ps (FF), LVS clean, drop VDD 1.87% and VSS 1.99% with each slice at its run's 32.29 mW, gatesim 24 of 24 (the workload at one beat a cycle), bench, coverage, equiv, rtl, crossings, clocks, sdc. DRC had run 62 of its 561 windows, two at a time, with mutants, levels, goals and record still to come; two earlier attempts on this database ended when the machine ran out of memory |
-| `dtc`, late change | `build/dtc_eco` of commit c89c487 on that base (run `eco_final`) | `eco`, not ended | frozen (ports, logic, clock tree, outline, pin order: no change), equiv, design, structure and placement passed; two attempts were ended to keep memory for the top's run |
-
-Clean CI on commit 54ac3ec passed all four steps (22.6 minutes, beside the sign-off runs).
+| `dtc`, base | `build/dtc` of commit ce43cce (run `top_final5`) | `top` (`--record`, from commit 1da8eb7) | **SIGNOFF FAIL**, 28 checks passed and `ir` failed: VSS 2.751% against 2.5% on the top row's rail under the L2 pins (VDD 1.86%). Setup +27.1 ps (func SS), hold +3.5 ps (FF), DRC 0 on 561 windows, LVS clean, gatesim 24 of 24, mutants, levels and goals passed |
+| `dtc`, base with the top row cut | `build/dtc` of commit 63f9efb (run `top_final6`) | `top` (`--record`, from commit 63f9efb), not ended when this was written | 25 checks passed and none failed when this was written: setup +8.4 ps (func SS, `dt_req_valid` into the depth-test skid's clock gate), hold +8.5 ps (FF), drop VDD 1.86% and VSS 1.70%, LVS clean, gatesim 24 of 24, mutants, power, equiv, rtl, coverage, clocks, sdc, exceptions, constrained. DRC was running (173 of 561 windows), with routing, levels, goals and record to come |
+| `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | none on this base | built by make with its hand-off; the whole run `eco` on the previous late change (`eco_final2` on `top_final5`) passed design, structure, placement, equiv, frozen (ports, logic, clock tree, outline, pin order: no change), parasitics, slack and corners, and was ended once that base's drop failed |
 
 ## Targets
 
-Figures of the base come from the databases of commit 78be75e (`build/dtc_slice`, `build/dtc`)
-and of the late change from `build/dtc_eco`, built from them by `make final-eco`. Flow figures
-are the layout flow's own timer with its extraction; sign-off figures come from the runs named.
+Figures of the base come from the slice of commit 78be75e (`build/dtc_slice`, unchanged since)
+and the top of commit 63f9efb (`build/dtc`, run `top_final6`), and those of the late change from
+`build/dtc_eco` (run `eco_final3`), built from them by `make final-eco`. Flow figures are the
+layout flow's own timer with its extraction; sign-off figures come from the runs named.
 
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
 | core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | sign-off +15.6 ps setup at func SS, +6.1 ps hold at FF (flow +21.8 ps and +10.3 ps) | flow +21.3 ps setup at SS, +5.1 ps hold at FF | sign-off run `top`; run `eco_final` |
+| core period, top | 909 ps | sign-off +8.4 ps setup at func SS, +8.5 ps hold at FF (flow +5.3 ps and +10.3 ps) | flow +11.6 ps setup at SS, +10.3 ps hold at FF | sign-off +8.4 ps setup at func SS, +8.5 ps hold at FF (flow +5.3 ps and +10.3 ps)SRC; run `eco_final3` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
-| depth-test port delay | 40% (364 ps) | flow: inputs +33.4 ps, outputs +110.0 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
-| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | flow: inputs +32.5 to +110.5 ps, outputs +101.7 to +220.0 ps (130 ps not kept) | flow at 55%: inputs +22.6 to +29.3 ps, outputs +26.6 to +118.5 ps | `build/dtc/6_final_timing_SS.txt`, `build/dtc_eco/l2_paths.txt` |
-| ECO size | at most 10% of the top's cells | | 4,304 of 71,257 cells (6.04%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
-| clock tree under the ECO | unchanged | | 1,408 cells, 17,150 sinks and 1,410 nets the same; latency within 2.1 ps | `build/dtc_eco/clock_compare.txt` |
+| depth-test port delay | 40% (364 ps) | flow: inputs +7.9 ps, outputs +92.8 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
+| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | flow at 409 ps: inputs +135.4 to +140.3 ps, outputs +135.3 to +239.0 ps (130 ps kept in the path report; the flow's port summary reads the inputs at +125.4 ps or more) | flow at 500 ps: inputs +11.6 to +51.3 ps, outputs +12.0 to +116.8 ps | `build/dtc_eco/l2_paths_base.txt`, `build/dtc_eco/l2_paths.txt` (run `eco_final3`), `build/dtc/6_final_timing_SS.txt` |
+| ECO size | at most 10% of the top's cells | | 4,781 of 72,526 cells (6.59%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
+| clock tree under the ECO | unchanged | | 894 cells, 17,150 sinks and 896 nets the same; latency within 0.6 ps | `build/dtc_eco/clock_compare.txt` |
 | slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
-| SLVT share | at most 32% of cells | slice 0.6%, top 5.4%, whole block 1.5% | not counted | `make layout-targets` |
-| idle power | at most 15% of full load | not measured on these databases; 14.4% (8.692 mW over 60.487 mW, standard cells, TT) on the top of an earlier round | not measured | `make idle-power`, run on the earlier top `build/dtc` of commit b5cc1f3 |
-| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.87% (13.1 mV), VSS 1.99% (13.9 mV) in run `top`, with the slices' power | not measured; the base's grid and bumps | sign-off runs `slice`, `top` |
-| clock skew and insertion | balanced | top at SS: spine registers 613.9 to 651.5 ps (mean 636.8), slice registers 23.5 ps after the spine's mean, 49.1 ps of skew over both | the base's tree, within 2.1 ps | `build/dtc/6_final_clock_SS.txt` |
+| SLVT share | at most 32% of cells | slice 0.6%, top 7.0%, whole block 1.8% | not counted | `make layout-targets` |
+| idle power | at most 15% of full load | not measured in full on these databases: on `top_final5` the idle run read 9.030 mW of standard-cell power at TT, and the workload's measurement was ended when the machine ran out of memory; the measurement on `top_final6` was running when this was written | not measured | `make idle-power`; 14.4% (8.692 mW over 60.487 mW, standard cells, TT) on the earlier top of commit b5cc1f3 |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.89 mV) in run `top` on `top_final6`, with the slices' power (VSS 2.751% on `top_final5`, before the top row under the L2 pins was cut) | not measured; the base's grid and bumps | sign-off runs `slice`, `top` |
+| clock skew and insertion | balanced | top at SS: spine registers 620.6 to 657.7 ps (mean 644.1), slice registers 6.7 ps after the spine's mean, 37.1 ps of skew over both | the base's tree, within 0.6 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | not run | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` |
-| flat timing | every path, both modes, SS and FF | not run on these databases; the first final block passed (setup +16.4 ps at func SS, hold +4.1 ps at FF), and its setup figure is the flow's extraction, not sign-off's (`runs/notes-closure.rst`) | not run | `make flat-timing`, run on `build/dtc2` of commit 330deed |
+| flat timing | every path, both modes, SS and FF | not run on these databases: a run beside the top's sign-off run was ended when the machine ran out of memory. The first final block passed (setup +16.4 ps at func SS, hold +4.1 ps at FF), and its setup figure is the flow's extraction, not sign-off's (`runs/notes-closure.rst`) | not run | `make flat-timing`, run on `build/dtc2` of commit 330deed |
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
 | hit throughput | 1 beat a cycle | 1.000 in `workload` and in the four per-row runs; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
-| hold buffers | as few as the paths need | slice 4,445, top 11,977 | top 11,407 (L2 inputs 812, from the base's 1,543) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
+| hold buffers | as few as the paths need | slice 4,445, top 13,576 | top 12,783 (L2 inputs 687, from the base's 1,781) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
 | coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches in run `slice`; the coverage check passes in run `top` | the same RTL | sign-off run `top` |
 | cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis | the base's slice | `build/dtc_slice/synth.log` |
-| cells, top | about 18,000 (ceiling 36,000) | 35,666 at synthesis | the base's netlist | `build/dtc/synth.log` |
+| cells, top | about 18,000 (ceiling 36,000) | 35,833 at synthesis | the base's netlist | `build/dtc/synth.log` |
 
 Figures of the slice rest on the kit's abstract and typical-only SRAM model, so its SRAM timing
 is an estimate.
@@ -75,16 +76,6 @@ is an estimate.
 
 Each item gives its figure and the run that made it.
 
-* **L2 port margin** (in `signoff/pending`). The plan keeps 130 ps of setup slack at SS on every
-  L2 port path of the base, for the late change's 91 ps. The base (run `top_final4`) keeps
-  `l2_rreq` in +106.2 ps and out +115.8 ps, `l2_wr` in +32.5 ps and out +101.7 ps, `l2_rdata` in
-  +110.5 ps and out +220.0 ps. Each input needs 50 to 70 ps of hold delay at FF, because
-  sign-off credits no common clock path between a port's reference register and its capture
-  register, and that delay costs the inputs 120 to 170 ps at SS. The late change met its 55%
-  budget all the same (`l2_wr` input +23.0 ps after it, -65.6 ps on the base), by taking out
-  the base's hold chains on the moved nets and padding them anew. Clocking the L2 input
-  registers early is the fix at the cause, not yet made. The north band's east third, kept for
-  the late change, holds one repair buffer of the base (`load_slew23246`, `make check-eco-band`).
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
   sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
   starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
@@ -99,11 +90,21 @@ Each item gives its figure and the run that made it.
   distribution stage always enters its slice's queue before that slice starts its flush walk,
   so the flush only starts a cycle or two earlier, which the specification leaves free. The
   north return merge's inverted preference bit changes only which slice goes first, which is
-  also free.
-* **Hold buffers.** The slice holds 4,445 (from 10,902) and the top 11,977 (from 22,369), most of
-  the rest on shift paths and port inputs (`runs/notes-closure.rst`). The port inputs' class
-  has the cause given under the L2 margin. The repeaters on the trunks were not counted against
-  the plan's wire lengths.
+  also free. Three survivors of sign-off's mutant check lie in the return path's hints (run
+  `top`): row 3's hint stuck to the due hits (`rtl/dtc_ret.sv:117`), slice 4's due mark held
+  clear (`rtl/dtc_ret.sv:105`) and the middle merge's inverted spare search
+  (`rtl/dtc_merge.sv:154`). A probe of each in `make bench`, on a scratch copy, killed the
+  third by `throughput_row1` (0.990 beats a cycle), which sign-off's bench does not hold; the
+  first changed the cycle counts of every run (`throughput_row0` 3,100 to 3,133 cycles) and the
+  second none, and no run failed on either. Both still want a test: a bound on the cycle count
+  of the per-row runs, and a directed stream that needs slice 4's due mark.
+* **Hold buffers.** The slice holds 4,445 (from 10,902) and the top 13,576 (from 22,369; 11,449
+  on `top_final5` before the top row was cut and the top placed anew), most of the rest on shift
+  paths, the spine's register-to-register paths (3,382) and port inputs
+  (`runs/notes-closure.rst`). Each port input carries hold delay, since sign-off credits no
+  common clock path between a port's reference register and its capture register; clocking the
+  input registers early, which would take it away, was not tried. The repeaters on the trunks
+  were not counted against the plan's wire lengths.
 * **Clean-up.** The top's global route, routed repair and clock repair scripts still repeat parts
   of the slice's, and the two-slot storage still repeats in `dtc_obuf`, `dtc_merge` and
   `dtc_pair_merge`. Folding the scripts changes the slice's stage inputs, which rebuilds the
@@ -132,9 +133,10 @@ of the RTL; `signoff run --only lock,design,bench,coverage,mutants` on the top, 
 cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; and
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
-`signoff run --early` on the placed slice and on the top's synthesized netlist. A clean
-clone of commit 54ac3ec passed all four steps in 22.6 minutes, on a machine busy with sign-off
-runs.
+`signoff run --early` on the placed slice and on the top's synthesized netlist. `.ci/run`
+gives make a Python that has pytest, installing it if none has. A clean clone of commit 1da8eb7
+passed all four steps in 20.3 minutes, with a Python without pytest first on PATH, beside a
+whole sign-off run.
 
 | command | what it does |
 |---|---|
