@@ -24,17 +24,19 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made: no clean `make signoff` has yet
-given SIGNOFF PASS at every level and for both revisions. The RTL of record is commit 78be75e,
-whose return path and credit loop cure the throughput miss of the first full pass. The slice's
-database is unchanged since that commit; the top's layout constraints and floorplan changed
-after it (L2 margin, scan inputs' hold, the top row under the L2 pins).
+The block is **not signed off** as a production block, and release 1.0 is not made: both
+levels of the base revision pass sign-off (runs `slice` and `top`), but the late-change revision
+has no whole sign-off run on the final base, and no clean `make signoff` has yet run every level
+and both revisions. The RTL of record is commit 78be75e, whose return path and credit loop cure
+the throughput miss of the first full pass. The slice's database is unchanged since that commit;
+the top's layout constraints and floorplan changed after it (L2 margin, scan inputs' hold, the
+top row under the L2 pins).
 
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
 | `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`, from commit 78be75e) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), DRC 0, LVS clean, drop 0.41%, coverage 99.5% of lines and 98.1% of branches, mutants 90% and 100% of control |
-| `dtc`, base | `build/dtc` of commit ce43cce (run `top_final5`) | `top` (`--record`, from commit 1da8eb7) | **SIGNOFF FAIL**, 28 checks passed and `ir` failed: VSS 2.751% against 2.5% on the top row's rail under the L2 pins (VDD 1.86%). Setup +27.1 ps (func SS), hold +3.5 ps (FF), DRC 0 on 561 windows, LVS clean, gatesim 24 of 24, mutants, levels and goals passed |
-| `dtc`, base with the top row cut | `build/dtc` of commit 63f9efb (run `top_final6`) | `top` (`--record`, from commit 63f9efb), not ended when this was written | 25 checks passed and none failed when this was written: setup +8.4 ps (func SS, `dt_req_valid` into the depth-test skid's clock gate), hold +8.5 ps (FF), drop VDD 1.86% and VSS 1.70%, LVS clean, gatesim 24 of 24, mutants, power, equiv, rtl, coverage, clocks, sdc, exceptions, constrained. DRC was running (173 of 561 windows), with routing, levels, goals and record to come |
+| `dtc`, base | `build/dtc` of commit ce43cce (run `top_final5`) | `top` (`--record`, from commit 1da8eb7) | **SIGNOFF FAIL**, 28 checks passed and `ir` failed: VSS 2.751% against 2.5% on the top row's rail under the L2 pins (VDD 1.86%). Setup +27.1 ps (func SS), hold +3.5 ps (FF), DRC passed on 561 windows, LVS clean, gatesim 24 of 24, mutants, levels and goals passed |
+| `dtc`, base with the top row cut | `build/dtc` of commit 63f9efb (run `top_final6`) | `top` (`--record`, from commit 63f9efb) | **SIGNOFF PASS**, 29 checks passed: setup +8.4 ps (func SS, `dt_req_valid` into the depth-test skid's clock gate), hold +8.5 ps (FF), DRC passed on 561 of the die's 2,805 windows (434,802 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70% with each slice at its run's 32.29 mW, gatesim 24 of 24 (the workload at one beat a cycle), mutants, equiv, rtl, coverage, clocks, sdc, routing, levels and goals |
 | `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | none on this base | built by make with its hand-off; the whole run `eco` on the previous late change (`eco_final2` on `top_final5`) passed design, structure, placement, equiv, frozen (ports, logic, clock tree, outline, pin order: no change), parasitics, slack and corners, and was ended once that base's drop failed |
 
 ## Targets
