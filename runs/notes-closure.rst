@@ -134,6 +134,7 @@ the rebuilt top (``top_final6``, commit 63f9efb) then read, with each slice at i
    PASS  ir           2 of 2 items passed, 2980 s
    drop map: runs/top_drop_VDD.png, 387634 points, worst 13.05 mV (1.86%)
    drop map: runs/top_drop_VSS.png, 387634 points, worst 11.89 mV (1.70%)
+   SIGNOFF PASS dtc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The slice's own timing and flat timing
 --------------------------------------
