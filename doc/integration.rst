@@ -397,7 +397,7 @@ testbench's ``idle`` and ``workload`` runs at TT:
 ======================== ============================================
 item                     base revision
 ======================== ============================================
-idle over full load      not measured in full on the final netlists (idle 9.030 mW of standard-cell power at TT on ``top_final5``); 14.4% on an earlier top (commit b5cc1f3)
+idle over full load      not measured in full on the final netlists (idle 9.684 mW of standard-cell power at TT on ``top_final6``); 14.4% on an earlier top (commit b5cc1f3)
 ======================== ============================================
 
 Software after reset

@@ -58,7 +58,7 @@ layout flow's own timer with its extraction; sign-off figures come from the runs
 | slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
 | SLVT share | at most 32% of cells | slice 0.6%, top 7.0%, whole block 1.8% | not counted | `make layout-targets` |
-| idle power | at most 15% of full load | not measured in full on these databases: on `top_final5` the idle run read 9.030 mW of standard-cell power at TT, and the workload's measurement was ended when the machine ran out of memory; the measurement on `top_final6` was running when this was written | not measured | `make idle-power`; 14.4% (8.692 mW over 60.487 mW, standard cells, TT) on the earlier top of commit b5cc1f3 |
+| idle power | at most 15% of full load | not measured in full on these databases: on `top_final6` the idle run reads 9.684 mW of standard-cell power at TT (`make idle-power`), and the workload's figure was still being computed at this commit, so no ratio is stated. Against the earlier top's full load of 60.487 mW that idle figure would be 16.0%, over the target, so the target is at risk | not measured | `make idle-power`; 14.4% (8.692 mW over 60.487 mW, standard cells, TT) on the earlier top of commit b5cc1f3 |
 | static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.89 mV) in run `top` on `top_final6`, with the slices' power (VSS 2.751% on `top_final5`, before the top row under the L2 pins was cut) | not measured; the base's grid and bumps | sign-off runs `slice`, `top` |
 | clock skew and insertion | balanced | top at SS: spine registers 620.6 to 657.7 ps (mean 644.1), slice registers 6.7 ps after the spine's mean, 37.1 ps of skew over both | the base's tree, within 0.6 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
