@@ -78,6 +78,13 @@ is an estimate.
 
 Each item gives its figure and the run that made it.
 
+* **Late change's sign-off.** The late change on the final base (`eco_final3`) is built and
+  handed off by make, but has no whole sign-off run; the run on the previous late change was
+  ended once its base's drop failed. Release 1.0 waits for it and for one clean `make signoff`.
+* **Idle power and flat timing on the final databases.** The idle run on `top_final6` reads
+  9.684 mW of standard-cell power at TT, more than the 8.692 mW of an earlier top whose ratio
+  was 14.4%; the workload's figure, and so the ratio, was not ready at this commit. Flat timing
+  was not rerun on the final databases.
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
   sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
   starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
