@@ -397,7 +397,7 @@ testbench's ``idle`` and ``workload`` runs at TT:
 ======================== ============================================
 item                     base revision
 ======================== ============================================
-idle over full load      not measured in full on the final netlists (idle 9.684 mW of standard-cell power at TT on ``top_final6``); 14.4% on an earlier top (commit b5cc1f3)
+idle over full load      15.8% (idle 9.684 mW over full load 61.144 mW, standard cells, TT, ``top_final6``), over the 15% target
 ======================== ============================================
 
 Software after reset
@@ -446,6 +446,6 @@ These are open against sign-off, as its pending list holds them, or against this
        outline or pin order), parasitics, slack and corners, and was ended once that base's drop
        failed.
    * - idle power
-     - The ratio was not measured in full on the final netlists. The figure above comes from an earlier top.
+     - Open: 15.8% on the final base against 15% (``make idle-power`` fails).
    * - antennas
      - Not judged, because the kit's LEF has no antenna rules.

@@ -58,7 +58,7 @@ layout flow's own timer with its extraction; sign-off figures come from the runs
 | slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
 | SLVT share | at most 32% of cells | slice 0.6%, top 7.0%, whole block 1.8% | not counted | `make layout-targets` |
-| idle power | at most 15% of full load | not measured in full on these databases: on `top_final6` the idle run reads 9.684 mW of standard-cell power at TT (`make idle-power`), and the workload's figure was still being computed at this commit, so no ratio is stated. Against the earlier top's full load of 60.487 mW that idle figure would be 16.0%, over the target, so the target is at risk | not measured | `make idle-power`; 14.4% (8.692 mW over 60.487 mW, standard cells, TT) on the earlier top of commit b5cc1f3 |
+| idle power | at most 15% of full load | **15.8%, over the target**: idle 9.684 mW over full load 61.144 mW of standard-cell power at TT on `top_final6` (`make idle-power` fails) | not measured | `make idle-power`; 14.4% (8.692 mW over 60.487 mW) on the earlier top of commit b5cc1f3 |
 | static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.89 mV) in run `top` on `top_final6`, with the slices' power (VSS 2.751% on `top_final5`, before the top row under the L2 pins was cut) | not measured; the base's grid and bumps | sign-off runs `slice`, `top` |
 | clock skew and insertion | balanced | top at SS: spine registers 620.6 to 657.7 ps (mean 644.1), slice registers 6.7 ps after the spine's mean, 37.1 ps of skew over both | the base's tree, within 0.6 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
@@ -81,10 +81,11 @@ Each item gives its figure and the run that made it.
 * **Late change's sign-off.** The late change on the final base (`eco_final3`) is built and
   handed off by make, but has no whole sign-off run; the run on the previous late change was
   ended once its base's drop failed. Release 1.0 waits for it and for one clean `make signoff`.
-* **Idle power and flat timing on the final databases.** The idle run on `top_final6` reads
-  9.684 mW of standard-cell power at TT, more than the 8.692 mW of an earlier top whose ratio
-  was 14.4%; the workload's figure, and so the ratio, was not ready at this commit. Flat timing
-  was not rerun on the final databases.
+* **Idle power and flat timing on the final databases.** `make idle-power` fails on `top_final6`:
+  idle 9.684 mW over full load 61.144 mW of standard-cell power at TT, 15.8% against 15% (an
+  earlier top read 8.692 mW and 14.4%). The final top holds more hold buffers (13,576) and more
+  SLVT cells (7.0%) than that top; which share of the idle power they take was not measured.
+  Flat timing was not rerun on the final databases.
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
   sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
   starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
