@@ -19,6 +19,16 @@ report_worst_slack -min
 # pads only the ends that miss its margin: padding every end near it took
 # about 9,600 more buffers over the stages.
 repair_timing -setup -repair_tns 50 -max_passes 4
+
+# Pad hold with delay cells where setup has room, then with buffers
+# Port inputs toggle in every cycle, idle too, and their hold delay took a
+# third of the idle power as BUFx2 chains. A delay cell gives the same delay
+# for about half the energy, but in coarser steps, so it is used only where
+# setup keeps HOLD_CELL_SETUP_MARGIN. Buffers pad the rest.
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_CELL_SETUP_MARGIN) -hold_missed_only
+set_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
 # Legalize

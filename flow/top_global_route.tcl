@@ -22,6 +22,11 @@ report_worst_slack -min
 # Setup and hold repair are bounded as after the tree.
 global_route -start_incremental
 repair_timing -setup -repair_tns 50 -max_passes 4
+# Pad hold with delay cells where setup has room, then with buffers
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_CELL_SETUP_MARGIN) -hold_missed_only
+set_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 detailed_placement
 check_placement

@@ -27,6 +27,11 @@ foreach inst [$block getInsts] {
 # repair before sign-off.
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 4
+# Pad hold with delay cells where setup has room, then with buffers
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_CELL_SETUP_MARGIN)
+set_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -repair_tns 100 -max_passes 4 -skip_buffer_removal
 
