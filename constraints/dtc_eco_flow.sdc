@@ -6,11 +6,14 @@ source constraints/dtc_flow.sdc
 # L2 port: 55% of the core period
 budget_ports {l2_rreq_* l2_rdata_* l2_wr_*} $core 500
 
-# Hold the L2 inputs 15 ps early in layout
-# The pins' long wires read faster at the fast corner in sign-off's
-# extraction than in the layout's, and sign-off places the capture clock of
-# the fill pin register later against the mean arrival: in run E1
-# these inputs met hold by 10 ps in layout and missed by 5 ps in sign-off.
-# The layout therefore takes their minimum delay as -15 ps, so that hold
-# repair pads them that much further; sign-off keeps the budget's 0.
-set_input_delay {*}$core -min -15 [get_ports {l2_rreq_* l2_rdata_* l2_wr_*} -filter "direction == input"]
+# Time the L2 inputs 13 ps late and hold them 10 ps early in layout
+# Sign-off reads the port's reference register from one corner at a time and
+# from its own extraction, and the layout from both corners at once. On the
+# pins' long wires the two differ: in run eco_final3 the layout met setup at
+# SS by 11.6 ps where sign-off missed by 1.1 ps, and its 15 ps of extra hold
+# left these inputs 17.6 ps or more of hold at FF in sign-off. The layout
+# therefore times their setup against 513 ps and their hold against -10 ps;
+# sign-off keeps the budget's 500 and 0.
+set l2_inputs [get_ports {l2_rreq_* l2_rdata_* l2_wr_*} -filter "direction == input"]
+set_input_delay {*}$core -max 513 $l2_inputs
+set_input_delay {*}$core -min -10 $l2_inputs
