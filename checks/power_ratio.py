@@ -112,6 +112,8 @@ def power(args, test, activity):
                POWER_TOP_NETLIST=args.top_netlist, POWER_SLICE_NETLIST=args.slice_netlist,
                POWER_TOP_SPEF=args.top_spef, POWER_SLICE_SPEF=args.slice_spef, POWER_ACTIVITY=activity,
                POWER_SCOPE=args.scope, POWER_FIGURES=figures, POWER_MIN_COVERAGE_PCT=str(args.min_coverage_pct))
+    if args.instances:
+        env["POWER_INSTANCES"] = os.path.join(args.out, test + "_instances.txt")
     command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio.tcl")]
     seconds = run(command, os.path.join(args.out, test + "_power.log"), args.timeout, env)
@@ -151,6 +153,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--idle-activity", help="VCD or SAIF of the idle window, in place of a run")
     parser.add_argument("--workload-activity", help="VCD or SAIF of the workload window, in place of a run")
+    parser.add_argument("--instances", action="store_true", help="also write each instance's power")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

@@ -85,6 +85,12 @@ set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *]
 if {[llength $srams] != 32} {
   error "found [llength $srams] SRAMs, not 32"
 }
+# Write each instance's power when asked
+if {[info exists ::env(POWER_INSTANCES)]} {
+  sta::redirect_file_begin $::env(POWER_INSTANCES)
+  report_power -instances [get_cells -hierarchical *] -digits 8
+  sta::redirect_file_end
+}
 puts $figures "total_w $total"
 puts $figures "sram_w $sram"
 puts $figures "done 1"

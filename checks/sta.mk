@@ -28,7 +28,7 @@ SLICE_SPEF := $(VIEWS)/dtc_slice_$(FLAT_SLICE_STAGE).spef
 TOP_NETLIST := $(VIEWS)/dtc_$(FLAT_TOP_STAGE).v
 TOP_SPEF := $(VIEWS)/dtc_$(FLAT_TOP_STAGE).spef
 
-.PHONY: flat-views flat-timing idle-power layout-targets test-sta-checks
+.PHONY: flat-views flat-timing idle-power idle-breakdown layout-targets test-sta-checks
 
 # Netlist and parasitics of each level, written by the layout tool
 # The views are rewritten when the database, the script or the kind of
@@ -74,6 +74,17 @@ power_ratio = $(PYTHON) checks/power_ratio.py --platform $(PLATFORM_DIR) --corne
 
 idle-power: flat-views
 	$(power_ratio) --out $(CHECKS_BUILD)/power
+
+# The same, with each window's power by cell class and the hold buffers by
+# what drives them; the classes are written even when the ratio fails
+idle-breakdown: flat-views
+	rm -f $(CHECKS_BUILD)/power/idle_instances.txt $(CHECKS_BUILD)/power/workload_instances.txt
+	-$(power_ratio) --instances --out $(CHECKS_BUILD)/power
+	@for test in idle workload; do \
+	  $(PYTHON) checks/power_classes.py --instances $(CHECKS_BUILD)/power/$${test}_instances.txt \
+	    --top-netlist $(TOP_NETLIST) > $(CHECKS_BUILD)/power/$${test}_classes.txt; \
+	  status=$$?; cat $(CHECKS_BUILD)/power/$${test}_classes.txt; [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Utilization, channels and SLVT share, from the levels' DEFs
 # The slice's utilization is judged after the scan swap, where its outline
