@@ -179,6 +179,16 @@ output buffer, so the middle merge sends a beat, and picks again, at least every
 and it reaches a row 2 slice within the 3 other slots of its schedule. The row 3 merge sends at
 least every fourth cycle and grants a waiting slice at its first or second grant.
 
+The testbench's ``return_grants`` run checks the two steps below the sure beats, each with a
+fill that the L2 model holds back. Slice 6 answers the seven hits queued behind its fill while
+no read of row 3 is due. It is then the only slice of its merge that owes a response and takes
+every grant, so the seven leave in seven cycles. A stream of hits to slice 4 runs while slice 5
+owes the read of its held fill. Slice 4's hits are due and go first, so the stream keeps one
+beat a cycle. Every other run passes with row 3's owed step or slice 4's due mark taken out.
+Sign-off's bench is held to twelve runs, so its ``misses`` run ends with the same checks, and
+its ``lines`` run ends with the row 1 stream of ``throughput_row1``, which alone sees the middle
+merge's spare search.
+
 The testbench's runs were swept over seeds, and in the runs of the testbench of commit 330deed a
 passive probe on the slice pins counted the issue slots lost. The ``workload`` run's stream to
 slice 5 follows a stream over all slices in which a quarter of the beats are writes. The
@@ -659,7 +669,9 @@ scripts and the testbench measure the rest. No target has been measured yet.
 target                          limit           measured by
 =============================== =============== ===========================================
 hit latency                     13 cycles       testbench, ``FIGURE hit_latency_cycles``
-sustained hits                  1 beat a cycle  testbench, ``FIGURE hit_beats_per_cycle``
+sustained hits                  1 beat a cycle  testbench, ``FIGURE hit_beats_per_cycle``,
+                                                ``owed_hits_beats_per_cycle`` and
+                                                ``due_hits_beats_per_cycle``
 slice utilization               53%             floorplan check
 channels between slices         10 um           floorplan check
 SLVT share                      32% of cells    netlist count

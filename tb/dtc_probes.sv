@@ -42,11 +42,15 @@ module dtc_slice_probe
   endfunction
 
   // Judge nothing before the slice's reset has acted, since the registers start random
+  // A reset synchronizer that starts random can hold rst_n low for a cycle or two before the
+  // testbench's reset, so only a reset held for eight cycles counts.
   bit reset_seen = 1'b0;
   bit active;
+  int reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) reset_seen <= 1'b1;
+    reset_cycles <= (rst_n === 1'b0) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 8) reset_seen <= 1'b1;
   end
 
   assign active = reset_seen && rst_n === 1'b1;

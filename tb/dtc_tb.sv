@@ -207,6 +207,9 @@ module dtc_tb;
   longint window_beats [3];
   realtime window_first_time [3];
   realtime window_last_time [3];
+  longint window_responses [3];
+  longint window_first_response [3];
+  longint window_last_response [3];
   int     window_latency_max [3];
   string  window_latency_worst [3];
   longint window_stalls [3];
@@ -698,6 +701,11 @@ module dtc_tb;
     responses_checked++;
     if (latency > latency_max) begin
       latency_max = latency;
+    end
+    if (entry.window > 0) begin
+      if (window_responses[entry.window] == 0) window_first_response[entry.window] = cycle;
+      window_responses[entry.window]++;
+      window_last_response[entry.window] = cycle;
     end
     if (entry.window > 0 && latency > window_latency_max[entry.window]) begin
       window_latency_max[entry.window] = latency;
@@ -1759,6 +1767,24 @@ module dtc_tb;
   // ------------------------------------------------------------------
   // Figures
 
+  // Start the measurement windows afresh
+  function automatic void clear_windows();
+    for (int w = 0; w < 3; w++) begin
+      window_beats[w] = 0;
+      window_first_cycle[w] = 0;
+      window_last_cycle[w] = 0;
+      window_latency_max[w] = 0;
+      window_latency_worst[w] = "none";
+      window_stalls[w] = 0;
+      window_first_stall[w] = 0.0;
+      window_first_time[w] = 0.0;
+      window_last_time[w] = 0.0;
+      window_responses[w] = 0;
+      window_first_response[w] = 0;
+      window_last_response[w] = 0;
+    end
+  endfunction
+
   function automatic real window_rate(int window);
     longint span;
     span = window_last_cycle[window] - window_first_cycle[window] + 1;
@@ -1974,6 +2000,7 @@ module dtc_tb;
     int target, span;
     real lead_rate, rate;
     setup(4);
+    clear_windows();
     stream.start(workload_seed);
     target = worst_slice(row);
     phase = worst_phase(row);
@@ -2023,6 +2050,97 @@ module dtc_tb;
                                    target, row, rate));
     end
     flush_and_check("after the move");
+  endtask
+
+  // Wait until a slice's line read has reached L2, which then holds the fill while told to
+  task automatic wait_fill_taken(int slice);
+    for (int i = 0; i < 200 && !pending_valid[slice]; i++) @(posedge clk);
+    if (!pending_valid[slice]) begin
+      fail("bench", $sformatf("slice %0d sent no line read within 200 cycles", slice));
+    end
+  endtask
+
+  // Grants of the return merges to a slice that owes reads and to a slice whose hits are due
+  // Slice 6 sends the hits queued behind its held fill while no read of row 3 is due, so every
+  // grant of the row 3 merge goes to slice 6, the one slice that owes, and the hits leave at one
+  // beat a cycle. Slice 5 owes a read whose fill is held while hits stream to slice 4, whose
+  // hits are due and go first, so the stream keeps one beat a cycle.
+  task automatic return_grants();
+    line_t warm, cold, near;
+    line_t lines [$];
+    longint span, stream_span;
+    real burst_rate, stream_rate, response_rate;
+    clear_windows();
+
+    // Hits of row 3 behind a held fill
+    warm = make_line(0, 2, 0, pick_tile(6, 1, 0));
+    cold = make_line(1, 2, 0, pick_tile(6, 3, 0));
+    note("warming a line of slice 6");
+    send_whole_line(1'b0, warm);
+    wait_idle("slice 6 warm-up");
+
+    note("slice 6: a miss with its fill held, then 7 read hits behind it");
+    rdata_hold[6] = 1'b1;
+    send_line_quad(1'b0, cold, 0, 0);
+    for (int i = 0; i < 7; i++) send_random_quad(1'b0, warm, 1);
+    wait_fill_taken(6);
+    wait_cycles(40);
+    if (send_queue.size() > 0 || presenting || window_beats[1] != 7 || window_responses[1] != 0) begin
+      fail("bench", $sformatf("slice 6 took %0d of 7 hits and answered %0d before its fill",
+                              window_beats[1], window_responses[1]));
+    end
+    rdata_hold[6] = 1'b0;
+    wait_idle("slice 6 hits after the fill");
+    span = window_last_response[1] - window_first_response[1] + 1;
+    burst_rate = real'(window_responses[1]) / real'(span);
+    note($sformatf("slice 6: %0d hits answered in %0d cycles after the fill", window_responses[1], span));
+
+    // Stream to slice 4 beside a held fill of slice 5
+    near = make_line(1, 2, 0, pick_tile(5, 3, 0));
+    for (int j = 0; j < 4; j++) begin
+      lines.push_back(make_line(j, (4 + j) % 3, (4 + 2 * j) % 4, pick_tile(4, j % SETS, 0)));
+    end
+    note("warming 4 lines of slice 4");
+    foreach (lines[j]) send_whole_line(1'b0, lines[j]);
+    wait_idle("slice 4 warm-up");
+
+    note("slice 5: a miss with its fill held; 200 read hits to slice 4 meanwhile");
+    rdata_hold[5] = 1'b1;
+    send_line_quad(1'b0, near, 0, 0);
+    wait_fill_taken(5);
+    for (int i = 0; i < 200; i++) send_random_quad(1'b0, lines[stream.range(3)], 2);
+    for (int i = 0; i < 4000 && (send_queue.size() > 0 || presenting || expected[4].size() > 0); i++) begin
+      @(posedge clk);
+    end
+    if (send_queue.size() > 0 || expected[4].size() > 0 || !pending_valid[5] || expected[5].size() != 1) begin
+      fail("bench", $sformatf("slice 4 stream unfinished (%0d beats unsent, %0d reads open) or slice 5 no longer waiting",
+                              send_queue.size(), expected[4].size()));
+    end
+    rdata_hold[5] = 1'b0;
+    wait_idle("slice 4 stream");
+    stream_rate = window_rate(2);
+    stream_span = window_last_response[2] - window_first_response[2] + 1;
+    response_rate = real'(window_responses[2]) / real'(stream_span);
+    note($sformatf("slice 4: %0d beats in %0d cycles, dt_req_ready low in %0d cycles; %0d responses in %0d cycles",
+                   window_beats[2], window_last_cycle[2] - window_first_cycle[2] + 1, window_stalls[2],
+                   window_responses[2], stream_span));
+
+    $display("FIGURE owed_hits_beats_per_cycle %0.3f", burst_rate);
+    $display("FIGURE due_hits_beats_per_cycle %0.3f", (stream_rate < response_rate) ? stream_rate : response_rate);
+    if (burst_rate < 1.0) begin
+      fail("return grants", $sformatf("slice 6 answered the 7 hits behind its fill in %0d cycles, not 7",
+                                      span));
+    end
+    if (stream_rate < 1.0 || response_rate < 1.0) begin
+      fail("return grants", $sformatf("hits to slice 4 beside slice 5's held fill sustain %0.3f beats a cycle at dt_req and %0.3f at dt_rsp",
+                                      stream_rate, response_rate));
+    end
+    flush_and_check("after the return grants");
+  endtask
+
+  task automatic test_return_grants();
+    setup(4);
+    return_grants();
   endtask
 
   // Clocks running, no requests
@@ -2146,6 +2264,9 @@ module dtc_tb;
     end
     wait_idle("8x quads");
     flush_and_check("end of misses");
+
+    // Run the return merges' grant checks in sign-off's bench too
+    return_grants();
   endtask
 
   // Four quads of a line that between them reach every row
@@ -2241,6 +2362,9 @@ module dtc_tb;
     end
     flush_and_check("last sets flushed");
     expect_l2("last sets flushed", 4 * SLICES, 4 * SLICES);
+
+    // Run row 1's throughput measurement in sign-off's bench too
+    test_throughput_row(1);
   endtask
 
   // Random readies, held low for long stretches
@@ -3365,6 +3489,7 @@ module dtc_tb;
       "throughput_row1": test_throughput_row(1);
       "throughput_row2": test_throughput_row(2);
       "throughput_row3": test_throughput_row(3);
+      "return_grants": test_return_grants();
       "idle": test_idle();
       "misses": test_misses();
       "lines": test_lines();
@@ -3400,17 +3525,7 @@ module dtc_tb;
   endtask
 
   initial begin
-    for (int w = 0; w < 3; w++) begin
-      window_beats[w] = 0;
-      window_first_cycle[w] = 0;
-      window_last_cycle[w] = 0;
-      window_latency_max[w] = 0;
-      window_latency_worst[w] = "none";
-      window_stalls[w] = 0;
-      window_first_stall[w] = 0.0;
-      window_first_time[w] = 0.0;
-      window_last_time[w] = 0.0;
-    end
+    clear_windows();
     for (int k = 0; k < SLICES; k++) begin
       pending_valid[k] = 1'b0;
       pending_addr[k] = '0;
