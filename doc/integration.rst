@@ -397,7 +397,7 @@ testbench's ``idle`` and ``workload`` runs at TT:
 ======================== ============================================
 item                     base revision
 ======================== ============================================
-idle over full load      15.8% (idle 9.684 mW over full load 61.144 mW, standard cells, TT, ``top_final6``), over the 15% target
+idle over full load      13.0% (idle 7.651 mW over full load 58.825 mW, standard cells, TT, ``top_final7``, ``make idle-power``)
 ======================== ============================================
 
 Software after reset
@@ -429,23 +429,23 @@ These are open against sign-off, as its pending list holds them, or against this
    * - item
      - state
    * - L2 port margin
-     - The plan keeps 130 ps of setup slack at SS on the L2 port paths for the late change. The
-       base's final top keeps ``l2_rreq`` in 140.3 ps and out 142.4 ps, ``l2_wr`` in 137.7 ps and
-       out 135.3 ps, ``l2_rdata`` in 135.4 ps and out 239.0 ps against 409 ps in the path report
-       under the functional constraints (``build/dtc_eco/l2_paths_base.txt``); the layout's own
-       port summary reads the inputs at 125.4 ps or more. The late-change revision meets its 55%
-       budget with +11.6 ps or more on every L2 path.
+     - Open by 2.9 ps. The plan keeps 130 ps of setup slack at SS on the L2 port paths for the
+       late change. Sign-off reads the base's L2 read-data inputs at +127.1 ps against 409 ps
+       (run ``top`` on ``top_final7``). The layout's path report under the functional
+       constraints reads ``l2_rreq`` in 132.9 ps and out 140.5 ps, ``l2_wr`` in 154.4 ps and out
+       132.7 ps, ``l2_rdata`` in 132.3 ps and out 244.3 ps (``build/dtc_eco/l2_paths_base.txt``),
+       since it picks the ports' reference register from both corners at once and reads its own
+       extraction. The late-change revision meets its 55% budget in sign-off's slack check
+       (+11.5 ps at func SS on ``eco_final4``).
    * - north band's east third
      - Free of cells with logic in the base (``make check-eco-band``), as the late change needs.
    * - static drop at the top
      - Closed. Run ``top`` on ``top_final5`` read 2.751% on VSS at the top row's rail under the L2 pins, which the grid feeds only along its length there; the floorplan now cuts that stretch of the top row, and run ``top`` on ``top_final6`` reads VSS 1.70% and VDD 1.86%.
    * - late-change revision
-     - Built by ``make final-eco`` (run ``eco_final3``) and handed off by ``make handoff-eco``. It
-       has no whole sign-off run on this base: the run on the previous base's late change passed
-       design, structure, placement, equiv, frozen (no change to ports, logic, clock tree,
-       outline or pin order), parasitics, slack and corners, and was ended once that base's drop
-       failed.
+     - Built by ``make final-eco`` (run ``eco_final4``) and handed off by ``make handoff-eco``.
+       Its sign-off slack check passes (+11.5 ps setup at func SS, +10.1 ps hold at FF); its whole sign-off run has not ended.
    * - idle power
-     - Open: 15.8% on the final base against 15% (``make idle-power`` fails).
+     - Closed: 13.0% on ``top_final7`` (15.8% on ``top_final6``); the top's hold repair now pads
+       with the kit's delay cells where setup has room.
    * - antennas
      - Not judged, because the kit's LEF has no antenna rules.

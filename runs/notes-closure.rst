@@ -136,6 +136,82 @@ the rebuilt top (``top_final6``, commit 63f9efb) then read, with each slice at i
    drop map: runs/top_drop_VSS.png, 387634 points, worst 11.89 mV (1.70%)
    SIGNOFF PASS dtc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Idle power
+----------
+
+``make idle-power`` on ``top_final6`` failed: idle 9.684 mW over full load 61.144 mW of
+standard-cell power at TT, 15.8% against 15% (an earlier top read 14.4%). The testbench's
+``idle`` run keeps the clocks running and sends no request for 3,000 cycles, and, as the
+interface allows, drives random values on the depth-test request bus and the L2 read-data bus
+while their valids are low. ``make idle-breakdown`` splits the same windows by cell class
+(``checks/power_classes.py`` on the check's own per-instance report):
+
+.. code-block:: text
+
+   power classes: top cells by class (the slices whole)            top_final6, idle window
+     class                          cells    int mW switch mW   leak mW  total mW
+     slices, SRAMs included             8     0.053     0.010     4.505     4.569
+     hold buffers                   13576     2.270     0.640     0.007     2.918
+     clock tree                       842     1.307     1.204     0.005     2.515
+     flops and latches              17142     1.806     0.000     0.049     1.855
+     input buffers                    880     0.297     0.442     0.003     0.742
+     repair buffers                 20546     0.112     0.452     0.109     0.673
+     logic                          18568     0.143     0.357     0.022     0.521
+   power classes: hold buffers by what drives their chain
+     dt_req inputs                   2846     0.980     0.288     0.000     1.268
+     l2_rdata inputs                 1772     0.727     0.185     0.006     0.917
+     AO32x1 outputs                  1207     0.417     0.129     0.000     0.546
+
+The slices' 4.569 mW is almost all the SRAMs' leakage (4.125 mW), which the ratio leaves out.
+
+**Cause.** Hold buffers took 2.9 mW of the 9.7 mW, and 2.9 mW of that on chains fed by the two
+idle buses: the port inputs themselves and the depth-test skid's input multiplexers
+(``AO32``). Each port input needs about 40 to 70 ps of hold delay at FF, since its budget counts
+from the register nearest the mean clock arrival and sign-off credits no common clock path
+between that register and the capture register. The repair built that delay from BUFx2 and
+BUFx4 cells, 14 to 20 ps each at FF, and every one of them toggles with the bus.
+
+**Fix.** The kit's delay cells (``HB1xp67`` to ``HB4xp67``) give the same delay for about half
+the energy and input capacitance of a BUFx2, but in coarser steps and with the same loss of
+setup at SS for each ps of hold at FF. The platform bars them with every other ``xp`` cell. Each
+hold repair of the top (after the tree, on the global routes and on the routed database) now
+frees them, pads every end that keeps 25 ps of setup with them (``HOLD_CELL_SETUP_MARGIN``), bars
+them again and pads the rest with buffers. The slice is unchanged. A first trial that let the
+delay cells pad every end left the L2 read-data inputs at +129.4 ps against 409 ps in the path
+report (under the plan's 130 ps) and the flow's setup at SS at -3.6 ps; with the setup margin
+(commit 6e266cb, run ``top_final7``) the flow keeps +2.3 ps at SS and +10.9 ps of fast hold.
+
+======================================= ================ ================
+top, final database                      ``top_final6``   ``top_final7``
+======================================= ================ ================
+hold buffers                             13,576           11,531
+of them delay cells                      0                10,773
+depth-test port inputs                   2,767            1,607
+L2 port inputs                           1,781            879
+scan                                     5,068            5,414
+spine register to register               3,382            3,282
+top cells (taps, fill and slices aside)  72,526           70,482
+flow setup at SS, fast hold              +5.3 ps, +10.3   +2.3 ps, +10.9
+idle hold-buffer power (TT)              2.918 mW         0.855 mW
+idle, standard cells (TT)                9.684 mW         7.651 mW
+full load, standard cells (TT)           61.144 mW        58.825 mW
+idle over full load (TT)                 15.8%            13.0%
+======================================= ================ ================
+
+``make idle-power`` passes on ``top_final7`` (the run ``make idle-breakdown`` of commit a4dae0a,
+which writes the same figures):
+
+.. code-block:: text
+
+   power: idle: standard cells 7.651 mW (all 11.776 mW, SRAMs 4.125 mW), activity on 100.0% of pins
+   power: workload: standard cells 58.825 mW (all 106.008 mW, SRAMs 47.182 mW), activity on 100.0% of pins
+   power: idle 7.651 mW / workload 58.825 mW = 13.0% (at most 15%, corner TT, standard cells)
+   PASS idle power ratio 13.0%
+
+What remains of the idle power is the top's clock tree (2.515 mW), the clock pins of the spine's
+17,142 flops and latches (1.853 mW) and the port inputs' buffers and hold delay (1.6 mW). The delay cells cost the top's setup
+2 to 3 ps at SS in the flow, and the L2 inputs' margin (see L2 port margin).
+
 The slice's own timing and flat timing
 --------------------------------------
 

@@ -25,47 +25,49 @@ of which the last two found both corners met and passed their input on.
 The late change on the final base
 ---------------------------------
 
-The late change of record (run ``eco_final3``) ran the scripts by ``make final-eco report-eco
-picture-eco`` on the base of commit 63f9efb (``build/dtc``, run ``top_final6``), whose layout
-constraints keep the plan's 130 ps on the L2 port and whose top row is cut under the L2 pins,
-into ``build/dtc_eco``. Two earlier late changes of record: ``eco_final`` on ``top_final4``
-(commit 78be75e) changed 4,304 of 71,257 cells (6.04%) and ended at +22.6 ps or more on the L2
-paths at 55%; ``eco_final2`` on ``top_final5`` (commit ce43cce) changed 3,376 of 70,464 cells
-(4.79%) and ended at +17.5 ps or more.
+The late change of record (run ``eco_final4``) ran the scripts by ``make final-eco report-eco
+picture-eco`` on the base of commit 6e266cb (``build/dtc``, run ``top_final7``), whose hold repair
+pads with delay cells where setup has room, into ``build/dtc_eco``, with the layout constraints
+of commit 0db6138. Earlier late changes of record: ``eco_final`` on ``top_final4`` (commit
+78be75e) changed 4,304 of 71,257 cells (6.04%); ``eco_final2`` on ``top_final5`` (commit ce43cce)
+3,376 of 70,464 (4.79%); ``eco_final3`` on ``top_final6`` (commit 63f9efb) 4,781 of 72,526
+(6.59%), and its whole sign-off run failed slack (see Sign-off timing).
 
 .. code-block:: text
 
    ECO cell changes: build/dtc_eco/5_9_l2_repair.def against build/dtc/6_final.def
-   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 72526
-   added 1706 (2.35%), removed 2075 (2.86%), resized 328 (0.45%), moved 40 (0.06%),
-   moved+resized 632 (0.87%), total 4781 (6.59%), limit 7252 (10.00%)
+   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 70482
+   added 733 (1.04%), removed 149 (0.21%), resized 846 (1.20%), moved 51 (0.07%),
+   moved+resized 789 (1.12%), total 2568 (3.64%), limit 7048 (10.00%)
 
    cells (master, place)   base 894   eco 894   only base 0  only eco 0  changed 0
    sinks (pin, net)        base 17150 eco 17150 only base 0  only eco 0  changed 0
    nets (wires)            base 896   eco 896   only base 0  only eco 0  changed 0
 
 The clock trees are the same cells in the same places with the same sinks and wires. Their
-latency moved by at most 0.6 ps (the ``clk`` mean at SS, 643.9 to 644.5 ps; ``clock_compare.txt``).
+latency moved by at most 2.9 ps (the ``clk`` mean at SS, 644.5 to 647.4 ps; ``clock_compare.txt``),
+from the extraction of the same clock wires beside the ECO's new wires.
 
 Worst L2 paths at SS, from ``l2_paths_base.txt`` (the base at its own 45%),
 ``l2_paths_base_55.txt`` (the base under the late change's 55%, before any ECO) and
-``l2_paths.txt`` (the ECO at 55%), setup slack in ps:
+``l2_paths.txt`` (the ECO at 55%), setup slack in ps under the functional constraints with the
+layout's extraction:
 
 ========== ========= ============= ============= =========
 group      direction base at 45%   base at 55%   ECO
 ========== ========= ============= ============= =========
-l2_rreq    input     +140.3        +49.3         +51.3
-l2_rreq    output    +142.4        +51.4         +32.4
-l2_rdata   input     +135.4        +44.4         +11.6
-l2_rdata   output    +239.0        +148.0        +116.8
-l2_wr      input     +137.7        +46.7         +18.6
-l2_wr      output    +135.3        +44.3         +12.0
+l2_rreq    input     +132.9        +41.9         +37.0
+l2_rreq    output    +140.5        +49.5         +42.0
+l2_rdata   input     +132.3        +41.3         +19.4
+l2_rdata   output    +244.3        +153.3        +92.9
+l2_wr      input     +154.4        +63.4         +33.7
+l2_wr      output    +132.7        +41.7         +13.3
 ========== ========= ============= ============= =========
 
-With the margin kept, the base already meets the 55% budget with its pins where they are; the
-ECO then spends up to 33 ps of it on the pins' 107 um move east and ends at +11.6 ps or more.
-Its fast-corner hold on the L2 ports is +25.5 ps or more, and the flow's worst over the whole
-top +11.6 ps of setup at SS and +10.3 ps of hold at FF (``build/dtc_eco/6_final.log``).
+The base already meets the 55% budget with its pins where they are; the ECO spends up to 28 ps
+of it on the pins' move east and ends at +13.3 ps or more. Its fast-corner hold on the L2 ports
+is +21.3 ps or more, and the flow's worst over the whole top +6.4 ps of setup at SS (the L2
+inputs timed at 513 ps) and +10.9 ps of hold at FF (``build/dtc_eco/6_final.log``).
 ``runs/eco_north_band.png`` shows the north band of the base above that of the ECO; ``make
 check-eco-band`` finds no cell with logic in the base's room.
 
@@ -244,6 +246,27 @@ the machine running out of memory before clocks, sdc, constrained and exceptions
 Of the layout group, placement (4 items) and grid (7) passed on E3 and antenna is not
 applicable, since the kit has no antenna rules. Routing and macros were ended the same way.
 ``make final-eco`` wrote E3's GDS (1,079 cells), which no check has read.
+
+The whole run ``eco`` on ``eco_final3`` passed 19 checks (lock, size, design, structure,
+placement, equiv, crossings, frozen, bench, grid, coverage, rtl, gatesim, parasitics, electrical,
+corners, macros, power and lvs) and failed slack by 1.1 ps on one L2 read-data input:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001055 ns (at least 0), l2_rdata_data[124] to u_l2_port.pin_rdata_data[124]$_DFF_P_/D;
+     1 of 23959 endpoints miss, by 0.001055 ns in all
+
+The layout had read the L2 inputs at +11.6 ps or more. Sign-off reads the port's reference
+register at SS from that corner alone, ``u_ret.u_north.g_slot[1].data[94]`` with its launch
+clock at 701.2 ps, and from its own extraction; the layout picks the register nearest the mean
+at both corners at once. The same gap shows in the base: ``top_final6``'s L2 inputs read
++135.4 ps in the layout's path report and +129.3 ps in sign-off's (run ``top``). At FF the 15 ps
+of extra hold that the late change's layout constraints asked left these inputs +17.6 ps or more
+in sign-off. The run was stopped once the base was to be rebuilt for idle power, before DRC.
+
+The late change's layout constraints (commit 0db6138) now time the L2 inputs at 513 ps for setup
+and -10 ps for hold. On ``eco_final4``, ``signoff run --only parasitics,slack,corners`` passed:
+setup +11.5 ps at func SS and hold +10.1 ps at FF.
 
 Which limit binds
 -----------------

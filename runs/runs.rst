@@ -370,6 +370,25 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - 0
      - 4,781 of 72,526 top cells changed (6.59%); L2 paths +11.6 ps or more at 500 ps
+   * - top_final7 (hold padded with delay cells where setup keeps 25 ps)
+     - 6e266cb
+     - final, extracted
+     - +2.3 (flow's corners; L2 inputs +132.3 at 409 ps in the path report)
+     - 0
+     - +30.8 (SS), +10.9 (FF)
+     - none
+     - 0
+     - 35,833 synthesized; 11,531 hold buffers, 10,773 of them delay cells; idle power 13.0%
+   * - eco_final4 (late change on top_final7, L2 inputs at 513 ps and -10 ps in layout)
+     - 0db6138
+     - final, extracted
+     - +6.4
+     - 0
+     - +30.2 (SS), +10.9 (FF)
+     - none
+     - 0
+     - 2,568 of 70,482 top cells changed (3.64%); L2 paths +13.3 ps or more at 500 ps; sign-off
+       ``--only parasitics,slack,corners``: setup +11.5, hold +10.1
    * - sign-off run ``slice`` (slice_final_2, RTL of 78be75e, ``--record``)
      - 78be75e
      - SIGNOFF PASS, 28 checks
@@ -406,6 +425,33 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - passed on 561 of 2,805 windows
      - 35,833 synthesized
+   * - sign-off run ``eco`` (eco_final3, stopped)
+     - 39c0d07
+     - SIGNOFF FAIL on slack (-1.1 at func SS, an L2 read-data input); 19 checks passed, stopped before DRC
+     - -1.1
+     -
+     - +10.3 (FF, flow)
+     - none
+     - not run
+     - 4,781 of 72,526 top cells changed
+   * - sign-off run ``top`` (top_final7, ``--record``)
+     - 6e266cb
+     - SIGNOFF PASS, 29 checks
+     - +8.0
+     - 0
+     - +30.2 (SS), +8.9 (FF)
+     - none
+     - passed on 561 of 2,805 windows
+     - 35,833 synthesized
+   * - sign-off run ``eco`` (eco_final4, ``--record``)
+     - 0c2733e
+     - not ended
+     - +11.5 (``--only`` run)
+     -
+     - +10.1 (FF, ``--only`` run)
+     - none
+     - not ended
+     - 2,568 of 70,482 top cells changed
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.

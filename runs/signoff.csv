@@ -9,19 +9,19 @@ dtc,bench_short_reset_late_writes,0
 dtc,bench_short_reset_longest_access_pclk,8
 dtc,bench_workload_end_ns,3838.25
 dtc,bench_workload_start_ns,2748.36
-dtc,cell_area_um2,11930.5
+dtc,cell_area_um2,11560.1
 dtc,core_area_um2,276613
 dtc,die_area_um2,277901
 dtc,excepted_endpoints,19946
 dtc,exceptions,13
-dtc,hold_slack_ns,0.008534
+dtc,hold_slack_ns,0.008906
 dtc,max_delays_ns,2.727
 dtc,period_ns,0.909
-dtc,power_mw,297.37
-dtc,setup_slack_ns,0.008362
+dtc,power_mw,295.07
+dtc,setup_slack_ns,0.007964
 dtc,synth_cells,35825
 dtc,timed_endpoints,67028
-dtc,wire_length_um,2.35308e+06
+dtc,wire_length_um,2.34882e+06
 dtc_slice,bench_cycles,5697
 dtc_slice,bench_hit_beats_per_cycle,1
 dtc_slice,bench_hit_latency_cycles,11

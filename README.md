@@ -24,49 +24,50 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 
 ## Status
 
-The block is **not signed off** as a production block, and release 1.0 is not made: both
-levels of the base revision pass sign-off (runs `slice` and `top`), but the late-change revision
-has no whole sign-off run on the final base, and no clean `make signoff` has yet run every level
-and both revisions. The RTL of record is commit 78be75e, whose return path and credit loop cure
-the throughput miss of the first full pass. The slice's database is unchanged since that commit;
-the top's layout constraints and floorplan changed after it (L2 margin, scan inputs' hold, the
-top row under the L2 pins).
+The block is **not signed off** as a production block, and release 1.0 is not made.
+Both levels of the base revision pass sign-off on their final databases (runs `slice` and `top`, the top on `top_final7`), and the project's own checks pass on them except flat timing, which has not been run on them. The late change's whole run on its final database (`eco_final4`) has not ended. No clean `make signoff` has yet run every level and both revisions in one
+go. The RTL of record is commit 78be75e, whose return path and credit loop cure the
+throughput miss of the first full pass. The slice's database is unchanged since that commit;
+the top's layout constraints, floorplan and hold repair changed after it (L2 margin, scan
+inputs' hold, the top row under the L2 pins, delay cells for hold), and the testbench gained
+checks of the return merges' grants (commit 0c2733e).
 
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
 | `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`, from commit 78be75e) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), DRC 0, LVS clean, drop 0.41%, coverage 99.5% of lines and 98.1% of branches, mutants 90% and 100% of control |
-| `dtc`, base | `build/dtc` of commit ce43cce (run `top_final5`) | `top` (`--record`, from commit 1da8eb7) | **SIGNOFF FAIL**, 28 checks passed and `ir` failed: VSS 2.751% against 2.5% on the top row's rail under the L2 pins (VDD 1.86%). Setup +27.1 ps (func SS), hold +3.5 ps (FF), DRC passed on 561 windows, LVS clean, gatesim 24 of 24, mutants, levels and goals passed |
-| `dtc`, base with the top row cut | `build/dtc` of commit 63f9efb (run `top_final6`) | `top` (`--record`, from commit 63f9efb) | **SIGNOFF PASS**, 29 checks passed: setup +8.4 ps (func SS, `dt_req_valid` into the depth-test skid's clock gate), hold +8.5 ps (FF), DRC passed on 561 of the die's 2,805 windows (434,802 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70% with each slice at its run's 32.29 mW, gatesim 24 of 24 (the workload at one beat a cycle), mutants, equiv, rtl, coverage, clocks, sdc, routing, levels and goals |
-| `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | none on this base | built by make with its hand-off; the whole run `eco` on the previous late change (`eco_final2` on `top_final5`) passed design, structure, placement, equiv, frozen (ports, logic, clock tree, outline, pin order: no change), parasitics, slack and corners, and was ended once that base's drop failed |
+| `dtc`, base | `build/dtc` of commit 63f9efb (run `top_final6`) | `top` (`--record`, from commit 63f9efb) | **SIGNOFF PASS**, 29 checks passed: setup +8.4 ps (func SS), hold +8.5 ps (FF), drop VDD 1.86% and VSS 1.70%. Superseded: its idle power read 15.8% |
+| `dtc`, base with delay cells for hold | `build/dtc` of commit 6e266cb (run `top_final7`) | `top` (`--record`, from commit 6e266cb) | **SIGNOFF PASS**, 29 checks passed: setup +8.0 ps (func SS, inside the L2 port's line address), hold +8.9 ps (FF, an L2 read-data input), DRC passed on 561 of the die's 2,805 windows (433,904 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70% with each slice at its run's 32.29 mW, gatesim 24 of 24, mutants, equiv, rtl, coverage, clocks, sdc, routing, levels and goals |
+| `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | `eco` (not recorded) | **SIGNOFF FAIL** on slack alone: setup -1.1 ps at func SS on the L2 read-data input `l2_rdata_data[124]`; 19 checks had passed when the run was stopped before DRC, since the base was to be rebuilt |
+| `dtc`, late change | `build/dtc_eco` on `top_final7` (run `eco_final4`, commit 0db6138) | `eco` (`--record`, from commit 0c2733e) | not ended: the run was started beside the base's and had passed, among others, lock, size, design, structure, placement, equiv, crossings, frozen, bench, macros, corners, lvs and power when these figures were written |
 
 ## Targets
 
 Figures of the base come from the slice of commit 78be75e (`build/dtc_slice`, unchanged since)
-and the top of commit 63f9efb (`build/dtc`, run `top_final6`), and those of the late change from
-`build/dtc_eco` (run `eco_final3`), built from them by `make final-eco`. Flow figures are the
+and the top of commit 6e266cb (`build/dtc`, run `top_final7`), and those of the late change from
+`build/dtc_eco` (run `eco_final4`, commit 0db6138), built from them by `make final-eco`. Flow figures are the
 layout flow's own timer with its extraction; sign-off figures come from the runs named.
 
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
 | core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | sign-off +8.4 ps setup at func SS, +8.5 ps hold at FF (flow +5.3 ps and +10.3 ps) | flow +11.6 ps setup at SS, +10.3 ps hold at FF | sign-off +8.4 ps setup at func SS, +8.5 ps hold at FF (flow +5.3 ps and +10.3 ps)SRC; run `eco_final3` |
+| core period, top | 909 ps | sign-off +8.0 ps setup at func SS, +8.9 ps hold at FF (flow +2.3 ps and +10.9 ps) | sign-off +11.5 ps setup at func SS, +10.1 ps hold at FF (`--only parasitics,slack,corners` on `eco_final4`) (flow +6.4 ps setup at SS with the L2 inputs at 513 ps, +10.9 ps hold at FF) | sign-off runs `top` and `eco`; `build/dtc/6_final.log`, `build/dtc_eco/6_final.log` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
-| depth-test port delay | 40% (364 ps) | flow: inputs +7.9 ps, outputs +92.8 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
-| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | flow at 409 ps: inputs +135.4 to +140.3 ps, outputs +135.3 to +239.0 ps (130 ps kept in the path report; the flow's port summary reads the inputs at +125.4 ps or more) | flow at 500 ps: inputs +11.6 to +51.3 ps, outputs +12.0 to +116.8 ps | `build/dtc_eco/l2_paths_base.txt`, `build/dtc_eco/l2_paths.txt` (run `eco_final3`), `build/dtc/6_final_timing_SS.txt` |
-| ECO size | at most 10% of the top's cells | | 4,781 of 72,526 cells (6.59%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
-| clock tree under the ECO | unchanged | | 894 cells, 17,150 sinks and 896 nets the same; latency within 0.6 ps | `build/dtc_eco/clock_compare.txt` |
+| depth-test port delay | 40% (364 ps) | flow: inputs +20.1 ps, outputs +90.0 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
+| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +127.1 ps or more, under the plan's 130 ps (layout's path report: inputs +132.3 ps, outputs +132.7 ps or more) | sign-off at 500 ps: the slack check passes with +11.5 ps or more; layout's path report: inputs +19.4 ps, outputs +13.3 ps or more | sign-off runs `top` and `eco`; `build/dtc_eco/l2_paths_base.txt`, `build/dtc_eco/l2_paths.txt` |
+| ECO size | at most 10% of the top's cells | | 2,568 of 70,482 cells (3.64%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
+| clock tree under the ECO | unchanged | | 894 cells, 17,150 sinks and 896 nets the same; latency within 2.9 ps | `build/dtc_eco/clock_compare.txt` |
 | slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
-| SLVT share | at most 32% of cells | slice 0.6%, top 7.0%, whole block 1.8% | not counted | `make layout-targets` |
-| idle power | at most 15% of full load | **15.8%, over the target**: idle 9.684 mW over full load 61.144 mW of standard-cell power at TT on `top_final6` (`make idle-power` fails) | not measured | `make idle-power`; 14.4% (8.692 mW over 60.487 mW) on the earlier top of commit b5cc1f3 |
-| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.89 mV) in run `top` on `top_final6`, with the slices' power (VSS 2.751% on `top_final5`, before the top row under the L2 pins was cut) | not measured; the base's grid and bumps | sign-off runs `slice`, `top` |
-| clock skew and insertion | balanced | top at SS: spine registers 620.6 to 657.7 ps (mean 644.1), slice registers 6.7 ps after the spine's mean, 37.1 ps of skew over both | the base's tree, within 0.6 ps | `build/dtc/6_final_clock_SS.txt` |
+| SLVT share | at most 32% of cells | slice 0.6%, top 6.6%, whole block 1.7% | not counted | `make layout-targets` |
+| idle power | at most 15% of full load | 13.0%: idle 7.651 mW over full load 58.825 mW of standard-cell power at TT on `top_final7` (15.8% on `top_final6`, before the hold repair used delay cells) | not measured; the late change touches only the L2 port's cells | `make idle-power`, `make idle-breakdown` (commit a4dae0a) |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final7`, with the slices' power | not measured in a finished run; the base's grid and bumps | sign-off runs `slice`, `top`, `eco` |
+| clock skew and insertion | balanced | top at SS: spine registers 622.2 to 657.6 ps (mean 644.7), slice registers 7.8 ps after the spine's mean, 35.5 ps of skew over both | the base's tree, within 2.9 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | not run | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` |
-| flat timing | every path, both modes, SS and FF | not run on these databases: a run beside the top's sign-off run was ended when the machine ran out of memory. The first final block passed (setup +16.4 ps at func SS, hold +4.1 ps at FF), and its setup figure is the flow's extraction, not sign-off's (`runs/notes-closure.rst`) | not run | `make flat-timing`, run on `build/dtc2` of commit 330deed |
+| flat timing | every path, both modes, SS and FF | not run on these databases: a run beside the sign-off runs was stopped to keep the machine's memory for them. The first final block passed (setup +16.4 ps at func SS, hold +4.1 ps at FF), and its setup figure is the flow's extraction, not sign-off's (`runs/notes-closure.rst`) | not run | `make flat-timing` |
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
-| hit throughput | 1 beat a cycle | 1.000 in `workload` and in the four per-row runs; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
-| hold buffers | as few as the paths need | slice 4,445, top 13,576 | top 12,783 (L2 inputs 687, from the base's 1,781) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
+| hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs and `return_grants`; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
+| hold buffers | as few as the paths need | slice 4,445, top 11,531 (10,773 of them delay cells; 13,576 buffers on `top_final6`) | top 11,509 (L2 inputs 425, from the base's 879) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
 | coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches in run `slice`; the coverage check passes in run `top` | the same RTL | sign-off run `top` |
 | cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis | the base's slice | `build/dtc_slice/synth.log` |
 | cells, top | about 18,000 (ceiling 36,000) | 35,833 at synthesis | the base's netlist | `build/dtc/synth.log` |
@@ -78,14 +79,18 @@ is an estimate.
 
 Each item gives its figure and the run that made it.
 
-* **Late change's sign-off.** The late change on the final base (`eco_final3`) is built and
-  handed off by make, but has no whole sign-off run; the run on the previous late change was
-  ended once its base's drop failed. Release 1.0 waits for it and for one clean `make signoff`.
-* **Idle power and flat timing on the final databases.** `make idle-power` fails on `top_final6`:
-  idle 9.684 mW over full load 61.144 mW of standard-cell power at TT, 15.8% against 15% (an
-  earlier top read 8.692 mW and 14.4%). The final top holds more hold buffers (13,576) and more
-  SLVT cells (7.0%) than that top; which share of the idle power they take was not measured.
-  Flat timing was not rerun on the final databases.
+* **Late change's sign-off.** The late change on the final base (`eco_final4`) is built and handed off by make and passes sign-off's slack check (`--only parasitics,slack,corners`), but its whole run has not ended. The whole run on `eco_final3` failed slack by 1.1 ps at an L2 input, which the late change's layout constraints now allow for (`runs/notes-eco.rst`). Release 1.0 waits for a clean `make signoff`
+  that runs every level and both revisions in one go.
+* **L2 margin of the base in sign-off's terms.** The plan keeps 130 ps of setup at SS on every
+  L2 path of the base for the late change. Sign-off reads the L2 read-data inputs of
+  `top_final7` at +127.1 ps (run `top`; +129.3 ps on `top_final6`), while the layout's path
+  report reads +132.3 ps. Sign-off picks the ports' reference register at each corner alone and
+  from its own extraction, the layout from both corners at once, and on the long pin wires the two
+  differ by 5 to 13 ps. The late change's layout constraints now allow for that gap and its
+  sign-off slack passes (+11.5 ps at func SS on `eco_final4`, `--only parasitics,slack,corners`),
+  but the base's layout constraints do not yet: timing the base's L2 inputs about 10 ps later in
+  layout, which needs a new top, was not tried.
+* **Flat timing on the final databases.** `make flat-timing` was not run on `top_final7` and its slices: it takes about 7 GB for each job, and a run beside the sign-off runs was stopped to keep the machine's memory for them.
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
   sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
   starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
@@ -100,18 +105,20 @@ Each item gives its figure and the run that made it.
   distribution stage always enters its slice's queue before that slice starts its flush walk,
   so the flush only starts a cycle or two earlier, which the specification leaves free. The
   north return merge's inverted preference bit changes only which slice goes first, which is
-  also free. Three survivors of sign-off's mutant check lie in the return path's hints (run
-  `top`): row 3's hint stuck to the due hits (`rtl/dtc_ret.sv:117`), slice 4's due mark held
-  clear (`rtl/dtc_ret.sv:105`) and the middle merge's inverted spare search
-  (`rtl/dtc_merge.sv:154`). A probe of each in `make bench`, on a scratch copy, killed the
-  third by `throughput_row1` (0.990 beats a cycle), which sign-off's bench does not hold; the
-  first changed the cycle counts of every run (`throughput_row0` 3,100 to 3,133 cycles) and the
-  second none, and no run failed on either. Both still want a test: a bound on the cycle count
-  of the per-row runs, and a directed stream that needs slice 4's due mark.
-* **Hold buffers.** The slice holds 4,445 (from 10,902) and the top 13,576 (from 22,369; 11,449
-  on `top_final5` before the top row was cut and the top placed anew), most of the rest on shift
-  paths, the spine's register-to-register paths (3,382) and port inputs
-  (`runs/notes-closure.rst`). Each port input carries hold delay, since sign-off credits no
+  also free. Of the three survivors in the return path's hints, row 3's hint stuck to the due
+  hits (`rtl/dtc_ret.sv:117`) and slice 4's due mark held clear (`rtl/dtc_ret.sv:105`) are now
+  killed by the return merges' grant checks (`return_grants` in `make bench`, and the end of
+  sign-off's `misses` run): sign-off's mutant check (`--only lock,design,bench,mutants` on the
+  testbench of commit 0c2733e) lists both as caught by `test=misses`. The middle merge's
+  inverted spare search (`rtl/dtc_merge.sv:154`) is killed by `throughput_row1` in `make bench`
+  (0.990 beats a cycle) but survives sign-off's bench: the row 1 stream appended to its `lines`
+  run starts with the return merges' pointers where `lines` left them, and the stream's order
+  was chosen against their reset state.
+* **Hold buffers.** The slice holds 4,445 (from 10,902) and the top 11,531 (from 22,369; 13,576
+  on `top_final6`), most of them on shift paths (5,414), the spine's register-to-register paths
+  (3,282) and port inputs (`runs/notes-closure.rst`). The top's hold repair now pads with the
+  kit's delay cells where setup keeps 25 ps, so 10,773 of them are delay cells, which took the
+  idle power from 15.8% to 13.0%. Each port input carries hold delay, since sign-off credits no
   common clock path between a port's reference register and its capture register; clocking the
   input registers early, which would take it away, was not tried. The repeaters on the trunks
   were not counted against the plan's wire lengths.
