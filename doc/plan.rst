@@ -186,8 +186,7 @@ every grant, so the seven leave in seven cycles. A stream of hits to slice 4 run
 owes the read of its held fill. Slice 4's hits are due and go first, so the stream keeps one
 beat a cycle. Every other run passes with row 3's owed step or slice 4's due mark taken out.
 Sign-off's bench is held to twelve runs, so its ``misses`` run ends with the same checks, and
-its ``lines`` run ends with the row 1 stream of ``throughput_row1``, which alone sees the middle
-merge's spare search.
+its ``lines`` run ends with the row 1 stream of ``throughput_row1``.
 
 The testbench's runs were swept over seeds, and in the runs of the testbench of commit 330deed a
 passive probe on the slice pins counted the issue slots lost. The ``workload`` run's stream to

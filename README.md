@@ -110,10 +110,11 @@ Each item gives its figure and the run that made it.
   killed by the return merges' grant checks (`return_grants` in `make bench`, and the end of
   sign-off's `misses` run): sign-off's mutant check (`--only lock,design,bench,mutants` on the
   testbench of commit 0c2733e) lists both as caught by `test=misses`. The middle merge's
-  inverted spare search (`rtl/dtc_merge.sv:154`) is killed by `throughput_row1` in `make bench`
-  (0.990 beats a cycle) but survives sign-off's bench: the row 1 stream appended to its `lines`
-  run starts with the return merges' pointers where `lines` left them, and the stream's order
-  was chosen against their reset state.
+  inverted spare search (`rtl/dtc_merge.sv:154`, in `u_ret.u_middle` alone) survives every run
+  of `make bench` too. An earlier probe that inverted it in every instance of `dtc_merge` was
+  killed by `throughput_row1` (0.990 beats a cycle), but the effect there came from the other
+  instances: with the inversion in `u_middle` alone, `throughput_row1` and `lines` sustain 1.000
+  (a scratch build of the testbench of commit 0c2733e). It still wants a better test.
 * **Hold buffers.** The slice holds 4,445 (from 10,902) and the top 11,531 (from 22,369; 13,576
   on `top_final6`), most of them on shift paths (5,414), the spine's register-to-register paths
   (3,282) and port inputs (`runs/notes-closure.rst`). The top's hold repair now pads with the
