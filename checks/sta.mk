@@ -120,6 +120,9 @@ test-sta-checks: flat-views
 	@$(call expect_fail,idle power without activity,$(power_ratio) --idle-activity tests/cases/power_no_activity.saif \
 	  --workload-activity tests/cases/power_no_activity.saif --out $(CHECKS_BUILD)/cases/power,\
 	  $(CHECKS_BUILD)/cases/power.log,activity covers)
+	@$(call expect_fail,power classes without instance lines,$(PYTHON) checks/power_classes.py \
+	  --instances tests/cases/power_no_activity.saif --top-netlist $(TOP_NETLIST),\
+	  $(CHECKS_BUILD)/cases/power_classes.log,no instance lines)
 	@$(call expect_fail,layout targets on a bad layout,$(layout_targets) --slice-sizing-def tests/cases/layout_bad_slice.def \
 	  --slice-placed-def tests/cases/layout_bad_slice.def --slice-def tests/cases/layout_bad_slice.def \
 	  --top-def tests/cases/layout_bad_top.def,$(CHECKS_BUILD)/cases/layout.log,FAIL layout targets: 5 failed)

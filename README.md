@@ -158,7 +158,7 @@ whole sign-off run.
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs its sixteen runs from random register values: sign-off's twelve and the four per-row throughput runs, with the internal monitors of `tb/dtc_probes.sv` |
+| `make bench` | builds the testbench in Verilator and runs its seventeen runs from random register values: sign-off's twelve, the four per-row throughput runs and `return_grants`, with the internal monitors of `tb/dtc_probes.sv` |
 | `make bench-sim` | the same runs in the four-state simulator; `make bench-cases` shows each monitor failing on its planted fault |
 | `make model-test` | the reference model's self-test |
 | `make model` | the Murphi protocol models (not in CI) |
@@ -168,7 +168,7 @@ whole sign-off run.
 | `make final-eco`, `make report-eco`, `make picture-eco`, `make check-eco-band` | the late change on the base's final top, its cell changes, clock tree comparison and L2 paths, the north band's picture, and the check that the band's east third is free |
 | `make handoff-base`, `make handoff-eco` | each revision's hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, the slice's abstract and a checked manifest |
 | `make signoff-slice`, `make signoff-top`, `make signoff-eco` | the sign-off command on each level and on the late change |
-| `make layout-targets`, `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-eco`, `make reset-check-rtl`, `make reset-check-slice`, `make reset-check-top`, `make flat-timing`, `make idle-power` | the project's own checks; `make checks-sim-cases` and `make test-sta-checks` show each failing on its bad inputs |
+| `make layout-targets`, `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-eco`, `make reset-check-rtl`, `make reset-check-slice`, `make reset-check-top`, `make flat-timing`, `make idle-power` | the project's own checks; `make checks-sim-cases` and `make test-sta-checks` show each failing on its bad inputs; `make idle-breakdown` splits the idle and workload power by cell class |
 | `make signoff` | all of the above from a clean checkout: every level and both revisions to GDS, sign-off, the hand-off views and the own checks |
 | `make ci-flow` | the flow part of CI |
 | `make ci` | all of CI |
