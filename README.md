@@ -24,10 +24,14 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 
 ## Status
 
-The block is **not signed off** as a production block, and release 1.0 is not made.
-Both levels of the base revision pass sign-off on their final databases (runs `slice` and `top`, the top on `top_final7`), and the project's own checks pass on them except flat timing, which has not been run on them. The late change's whole run on its final database (`eco_final4`) has not ended. No clean `make signoff` has yet run every level and both revisions in one
-go. The RTL of record is commit 78be75e, whose return path and credit loop cure the
-throughput miss of the first full pass. The slice's database is unchanged since that commit;
+The block is **not signed off** as a production block, and release 1.0 is not made. Both
+levels of the base revision pass sign-off on their final databases (runs `slice` and `top`, the
+top on `top_final7`), and the project's own checks that were run on them pass; flat timing was
+not run on them, and the base keeps 127.1 ps of the plan's 130 ps on the L2 inputs in
+sign-off's terms. The late change's whole run on its final database (`eco_final4`) has not
+ended. No clean `make signoff` has yet run every level and both revisions in one go. The RTL
+of record is commit 78be75e, whose return path and credit loop cure the throughput miss of the
+first full pass. The slice's database is unchanged since that commit;
 the top's layout constraints, floorplan and hold repair changed after it (L2 margin, scan
 inputs' hold, the top row under the L2 pins, delay cells for hold), and the testbench gained
 checks of the return merges' grants (commit 0c2733e).
@@ -152,8 +156,8 @@ cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; 
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist. `.ci/run`
-gives make a Python that has pytest, installing it if none has. A clean clone of commit 1da8eb7
-passed all four steps in 20.3 minutes, with a Python without pytest first on PATH, beside a
+gives make a Python that has pytest, installing it if none has. A clean clone of commit f8247c5
+passed all four steps in 17.9 minutes, with a Python without pytest first on PATH, beside a
 whole sign-off run.
 
 | command | what it does |
