@@ -290,9 +290,11 @@ first.
 What was not run
 ----------------
 
-* No whole sign-off run of the ECO revision has ended. The run on ``eco_final2`` passed design,
-  structure, placement, equiv, frozen (five items, no change), parasitics, slack and corners,
-  and was ended once its base's drop check failed, since the late change must then be rebuilt
-  on the mended base. ``eco_final3`` has had no sign-off run.
-* The scan chains of ``eco_final3`` shift in ``make scan-shift-eco``; the reset check was not
-  run on the ECO's netlist.
+* The whole sign-off run on ``eco_final4`` (``--record``, from the testbench of commit 0c2733e)
+  had not ended when these notes were written: 25 checks had passed (lock, size, structure,
+  design, placement, grid, crossings, frozen, macros, equiv, rtl, coverage, electrical,
+  parasitics, slack, corners, lvs, power, bench, ir, gatesim, exceptions, constrained, clocks and
+  sdc), and routing, mutants and DRC were still running. No whole run of the late change has
+  ended in SIGNOFF PASS.
+* The scan chains of ``eco_final4`` shift in ``make scan-shift-eco``; the reset check was not
+  run on the ECO's netlist, and idle power was not measured on it.
