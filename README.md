@@ -54,7 +54,7 @@ layout flow's own timer with its extraction; sign-off figures come from the runs
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
 | core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | sign-off +8.0 ps setup at func SS, +8.9 ps hold at FF (flow +2.3 ps and +10.9 ps) | sign-off +11.5 ps setup at func SS, +10.1 ps hold at FF (the slack check of run `eco` on `eco_final4`, which has not ended, and of `--only parasitics,slack,corners`) (flow +6.4 ps setup at SS with the L2 inputs at 513 ps, +10.9 ps hold at FF) | sign-off runs `top` and `eco`; `build/dtc/6_final.log`, `build/dtc_eco/6_final.log` |
+| core period, top | 909 ps | sign-off +8.0 ps setup at func SS, +8.9 ps hold at FF (flow +2.3 ps and +10.9 ps) | sign-off +11.5 ps setup at func SS, +10.1 ps hold at FF in the slack check of run `eco`, which has not ended (flow +6.4 ps setup at SS with the L2 inputs at 513 ps, +10.9 ps hold at FF) | sign-off runs `top` and `eco`; `build/dtc/6_final.log`, `build/dtc_eco/6_final.log` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
 | depth-test port delay | 40% (364 ps) | flow: inputs +20.1 ps, outputs +90.0 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
 | L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +127.1 ps or more, under the plan's 130 ps (layout's path report: inputs +132.3 ps, outputs +132.7 ps or more) | sign-off at 500 ps: the slack check passes with +11.5 ps or more; layout's path report: inputs +19.4 ps, outputs +13.3 ps or more | sign-off runs `top` and `eco`; `build/dtc_eco/l2_paths_base.txt`, `build/dtc_eco/l2_paths.txt` |
@@ -83,8 +83,12 @@ is an estimate.
 
 Each item gives its figure and the run that made it.
 
-* **Late change's sign-off.** The late change on the final base (`eco_final4`) is built and handed off by make and passes sign-off's slack check (`--only parasitics,slack,corners`), but its whole run has not ended. The whole run on `eco_final3` failed slack by 1.1 ps at an L2 input, which the late change's layout constraints now allow for (`runs/notes-eco.rst`). Release 1.0 waits for a clean `make signoff`
-  that runs every level and both revisions in one go.
+* **Late change's sign-off.** The late change on the final base (`eco_final4`) is built and
+  handed off by make, and 25 checks of its whole run have passed, slack among them (+11.5 ps),
+  but the run has not ended: routing, mutants and DRC were still running. The whole run on
+  `eco_final3` failed slack by 1.1 ps at an L2 input, which the late change's layout
+  constraints now allow for (`runs/notes-eco.rst`). Release 1.0 waits for a clean
+  `make signoff` that runs every level and both revisions in one go.
 * **L2 margin of the base in sign-off's terms.** The plan keeps 130 ps of setup at SS on every
   L2 path of the base for the late change. Sign-off reads the L2 read-data inputs of
   `top_final7` at +127.1 ps (run `top`; +129.3 ps on `top_final6`), while the layout's path
@@ -94,7 +98,9 @@ Each item gives its figure and the run that made it.
   sign-off slack passes (+11.5 ps at func SS on `eco_final4`, `--only parasitics,slack,corners`),
   but the base's layout constraints do not yet: timing the base's L2 inputs about 10 ps later in
   layout, which needs a new top, was not tried.
-* **Flat timing on the final databases.** `make flat-timing` was not run on `top_final7` and its slices: it takes about 7 GB for each job, and a run beside the sign-off runs was stopped to keep the machine's memory for them.
+* **Flat timing on the final databases.** `make flat-timing` has not ended on `top_final7` and
+  its slices: it takes about 7 GB for each job, and two runs beside the sign-off runs were
+  stopped to keep the machine's memory and cores for them.
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
   sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
   starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
