@@ -235,6 +235,21 @@ lockup latch. The slice's constraints are therefore not kinder than the flat che
 figure is pessimistic by the difference between the two extractions on long wires, and sign-off's
 extraction is the one that signs off. The flat check stays as it is, on the flow's SPEF.
 
+``make flat-timing`` on ``top_final7`` and its slices (commit f09d8d1) passes. Its worst setup is
+the same path as sign-off's, inside the L2 port's line address (``u_l2_port.u_line_addr.partial[1][0]``
+to ``pair[0][17]``), at +3.6 ps on the flow's extraction against sign-off's +8.0 ps:
+
+.. code-block:: text
+
+   scope mode corner        setup ps    hold ps  unannotated  unconstrained
+   flat func SS                  3.6       24.2            0              0
+   flat func FF                261.2        6.8            0              0
+   flat shift SS               504.7       24.2            0              0
+   flat shift FF               784.5        6.8            0              0
+   slice func SS                23.8       10.0            0              0
+   slice func FF               100.7        2.9            0              0
+   PASS flat timing
+
 L2 port margin
 --------------
 

@@ -291,10 +291,10 @@ What was not run
 ----------------
 
 * The whole sign-off run on ``eco_final4`` (``--record``, from the testbench of commit 0c2733e)
-  had not ended when these notes were written: 25 checks had passed (lock, size, structure,
+  had not ended when these notes were written: 27 checks had passed (lock, size, structure,
   design, placement, grid, crossings, frozen, macros, equiv, rtl, coverage, electrical,
-  parasitics, slack, corners, lvs, power, bench, ir, gatesim, exceptions, constrained, clocks and
-  sdc), and routing, mutants and DRC were still running. No whole run of the late change has
-  ended in SIGNOFF PASS.
+  parasitics, slack, corners, lvs, power, bench, ir, gatesim, exceptions, constrained, clocks,
+  sdc, routing and mutants), and DRC was still running, at 382 of its 561 windows. No whole run
+  of the late change has ended in SIGNOFF PASS.
 * The scan chains of ``eco_final4`` shift in ``make scan-shift-eco``; the reset check was not
   run on the ECO's netlist, and idle power was not measured on it.

@@ -445,8 +445,8 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - 35,833 synthesized
    * - sign-off run ``eco`` (eco_final4, ``--record``)
      - 0c2733e
-     - not ended
-     - +11.5 (``--only`` run)
+     - not ended: 27 checks passed, DRC running
+     - +11.5
      -
      - +10.1 (FF, ``--only`` run)
      - none

@@ -26,9 +26,9 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 
 The block is **not signed off** as a production block, and release 1.0 is not made. Both
 levels of the base revision pass sign-off on their final databases (runs `slice` and `top`, the
-top on `top_final7`), and the project's own checks that were run on them pass; flat timing was
-not run on them, and the base keeps 127.1 ps of the plan's 130 ps on the L2 inputs in
-sign-off's terms. The late change's whole run on its final database (`eco_final4`) has not
+top on `top_final7`), and the project's own checks pass on them (idle power 13.0%, flat timing,
+layout targets, scan shift, reset check); the base keeps 127.1 ps of the plan's 130 ps on the
+L2 inputs in sign-off's terms. The late change's whole run on its final database (`eco_final4`) has not
 ended. No clean `make signoff` has yet run every level and both revisions in one go. The RTL
 of record is commit 78be75e, whose return path and credit loop cure the throughput miss of the
 first full pass. The slice's database is unchanged since that commit;
@@ -42,7 +42,7 @@ checks of the return merges' grants (commit 0c2733e).
 | `dtc`, base | `build/dtc` of commit 63f9efb (run `top_final6`) | `top` (`--record`, from commit 63f9efb) | **SIGNOFF PASS**, 29 checks passed: setup +8.4 ps (func SS), hold +8.5 ps (FF), drop VDD 1.86% and VSS 1.70%. Superseded: its idle power read 15.8% |
 | `dtc`, base with delay cells for hold | `build/dtc` of commit 6e266cb (run `top_final7`) | `top` (`--record`, from commit 6e266cb) | **SIGNOFF PASS**, 29 checks passed: setup +8.0 ps (func SS, inside the L2 port's line address), hold +8.9 ps (FF, an L2 read-data input), DRC passed on 561 of the die's 2,805 windows (433,904 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70% with each slice at its run's 32.29 mW, gatesim 24 of 24, mutants, equiv, rtl, coverage, clocks, sdc, routing, levels and goals |
 | `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | `eco` (not recorded) | **SIGNOFF FAIL** on slack alone: setup -1.1 ps at func SS on the L2 read-data input `l2_rdata_data[124]`; 19 checks had passed when the run was stopped before DRC, since the base was to be rebuilt |
-| `dtc`, late change | `build/dtc_eco` on `top_final7` (run `eco_final4`, commit 0db6138) | `eco` (`--record`, from commit 0c2733e) | not ended when these figures were written: 25 checks had passed (among them frozen with no change to ports, logic, clock tree, outline or pin order, equiv, slack with setup +11.5 ps and hold +10.1 ps, lvs, ir, gatesim and bench), and routing, mutants and DRC were still running |
+| `dtc`, late change | `build/dtc_eco` on `top_final7` (run `eco_final4`, commit 0db6138) | `eco` (`--record`, from commit 0c2733e) | not ended when these figures were written: 27 checks had passed (among them frozen with no change to ports, logic, clock tree, outline or pin order, equiv, slack with setup +11.5 ps and hold +10.1 ps, lvs, ir, routing, gatesim, bench and mutants, whose survivors no longer include the two hint mutants), and DRC was still running (382 of 561 windows) |
 
 ## Targets
 
@@ -68,7 +68,7 @@ layout flow's own timer with its extraction; sign-off figures come from the runs
 | clock skew and insertion | balanced | top at SS: spine registers 622.2 to 657.6 ps (mean 644.7), slice registers 7.8 ps after the spine's mean, 35.5 ps of skew over both | the base's tree, within 2.9 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | not run | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` |
-| flat timing | every path, both modes, SS and FF | not run on these databases: a run beside the sign-off runs was stopped to keep the machine's memory for them. The first final block passed (setup +16.4 ps at func SS, hold +4.1 ps at FF), and its setup figure is the flow's extraction, not sign-off's (`runs/notes-closure.rst`) | not run | `make flat-timing` |
+| flat timing | every path, both modes, SS and FF | passes on `top_final7` and its slices: setup +3.6 ps at func SS (the same L2 line-address path as sign-off's +8.0 ps, on the flow's extraction), hold +6.8 ps at FF, hold across the slice boundary unchanged from each level alone | not run | `make flat-timing` (commit f09d8d1) |
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
 | hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs and `return_grants`; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
 | hold buffers | as few as the paths need | slice 4,445, top 11,531 (10,773 of them delay cells; 13,576 buffers on `top_final6`) | top 11,509 (L2 inputs 425, from the base's 879) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
@@ -84,8 +84,8 @@ is an estimate.
 Each item gives its figure and the run that made it.
 
 * **Late change's sign-off.** The late change on the final base (`eco_final4`) is built and
-  handed off by make, and 25 checks of its whole run have passed, slack among them (+11.5 ps),
-  but the run has not ended: routing, mutants and DRC were still running. The whole run on
+  handed off by make, and 27 checks of its whole run have passed, slack among them (+11.5 ps),
+  but the run has not ended: DRC was still running (382 of 561 windows). The whole run on
   `eco_final3` failed slack by 1.1 ps at an L2 input, which the late change's layout
   constraints now allow for (`runs/notes-eco.rst`). Release 1.0 waits for a clean
   `make signoff` that runs every level and both revisions in one go.
@@ -98,9 +98,6 @@ Each item gives its figure and the run that made it.
   sign-off slack passes (+11.5 ps at func SS on `eco_final4`, `--only parasitics,slack,corners`),
   but the base's layout constraints do not yet: timing the base's L2 inputs about 10 ps later in
   layout, which needs a new top, was not tried.
-* **Flat timing on the final databases.** `make flat-timing` has not ended on `top_final7` and
-  its slices: it takes about 7 GB for each job, and two runs beside the sign-off runs were
-  stopped to keep the machine's memory and cores for them.
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
   sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
   starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
