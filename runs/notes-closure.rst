@@ -292,19 +292,19 @@ setup is timed only in shift, at 10 ns. That trial (``exp_l2b``, commit ce43cce)
 sign-off's slack and electrical checks (setup +27.1 ps, hold +3.5 ps), and ``make`` rebuilt the
 same database in ``build/dtc`` (run ``top_final5``).
 
-================== ============================ ============================ ============================
-L2 path at SS       ``top_final4`` (flow report) ``top_final5`` (409 ps)      ``top_final6`` (409 ps)
-================== ============================ ============================ ============================
-``l2_rreq`` in      +106.2 ps                    +159.1 ps                    +140.3 ps
-``l2_rreq`` out     +115.8 ps                    +244.2 ps                    +142.4 ps
-``l2_wr`` in        +32.5 ps                     +150.6 ps                    +137.7 ps
-``l2_wr`` out       +101.7 ps                    +229.1 ps                    +135.3 ps
-``l2_rdata`` in     +110.5 ps                    +150.7 ps                    +135.4 ps
-``l2_rdata`` out    +220.0 ps                    +288.4 ps                    +239.0 ps
-================== ============================ ============================ ============================
+================ ============================ ======================= ======================= =======================
+L2 path at SS    ``top_final4`` (flow report) ``top_final5`` (409 ps) ``top_final6`` (409 ps) ``top_final7`` (409 ps)
+================ ============================ ======================= ======================= =======================
+``l2_rreq`` in   +106.2 ps                    +159.1 ps               +140.3 ps               +132.9 ps
+``l2_rreq`` out  +115.8 ps                    +244.2 ps               +142.4 ps               +140.5 ps
+``l2_wr`` in     +32.5 ps                     +150.6 ps               +137.7 ps               +154.4 ps
+``l2_wr`` out    +101.7 ps                    +229.1 ps               +135.3 ps               +132.7 ps
+``l2_rdata`` in  +110.5 ps                    +150.7 ps               +135.4 ps               +132.3 ps
+``l2_rdata`` out +220.0 ps                    +288.4 ps               +239.0 ps               +244.3 ps
+================ ============================ ======================= ======================= =======================
 
-The ``top_final5`` and ``top_final6`` figures are ``build/dtc_eco/l2_paths_base.txt`` of runs
-``eco_final2`` and ``eco_final3``: the base's final database under ``constraints/dtc.sdc`` at SS
+The ``top_final5`` to ``top_final7`` figures are ``build/dtc_eco/l2_paths_base.txt`` of runs
+``eco_final2`` to ``eco_final4``: the base's final database under ``constraints/dtc.sdc`` at SS
 with the layout's extraction. The flow's own port summary of each database, under the layout
 constraints at 539 ps, reads a few ps less: on ``top_final5`` the L2 inputs at +12.1 to +20.6 ps,
 that is +142.1 ps or more against 409 ps; on ``top_final6`` at -4.6 to +0.3 ps, that is +125.4 ps
@@ -317,6 +317,12 @@ spine register to register 1,701 to 1,902). ``top_final6``, placed anew around t
 and its flow reads +5.3 ps of setup at SS and +10.3 ps of fast hold (``build/dtc/6_final.log``).
 ``make check-eco-band`` finds no cell with logic in the north band's east third, which the late
 change needs free; the base of ``top_final4`` had one repair buffer there.
+
+Sign-off reads these inputs lower than the path report: +129.3 ps on ``top_final6`` and +127.1 ps
+on ``top_final7`` (the ``l2_rdata`` inputs in runs ``top``), under the plan's 130 ps. Sign-off picks
+the ports' reference register at each corner alone and reads its own extraction; the path report
+picks it from both corners at once. The late change's layout constraints allow for that gap (see
+``notes-eco.rst``); the base's do not yet.
 
 ``make drop-maps`` draws each rail's worst drop over the top's own cells at 2 um a pixel, blue for
 none and red at the top's 2.5% (``runs/top_drop_VDD.png``, ``runs/top_drop_VSS.png``). The maps
