@@ -443,7 +443,7 @@ These are open against sign-off, as its pending list holds them, or against this
      - Closed. Run ``top`` on ``top_final5`` read 2.751% on VSS at the top row's rail under the L2 pins, which the grid feeds only along its length there; the floorplan now cuts that stretch of the top row, and run ``top`` on ``top_final6`` reads VSS 1.70% and VDD 1.86%.
    * - late-change revision
      - Built by ``make final-eco`` (run ``eco_final4``) and handed off by ``make handoff-eco``.
-       Its sign-off slack check passes (+11.5 ps setup at func SS, +10.1 ps hold at FF); its whole sign-off run has not ended.
+       Its whole sign-off run ``eco`` ends in SIGNOFF PASS (30 checks: setup +11.5 ps at func SS, hold +10.1 ps at FF, frozen with no change, DRC, LVS, drop VDD 1.86% and VSS 1.70%).
    * - idle power
      - Closed: 13.0% on ``top_final7`` (15.8% on ``top_final6``); the top's hold repair now pads
        with the kit's delay cells where setup has room.

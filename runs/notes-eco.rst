@@ -266,7 +266,17 @@ in sign-off. The run was stopped once the base was to be rebuilt for idle power,
 
 The late change's layout constraints (commit 0db6138) now time the L2 inputs at 513 ps for setup
 and -10 ps for hold. On ``eco_final4``, ``signoff run --only parasitics,slack,corners`` passed:
-setup +11.5 ps at func SS and hold +10.1 ps at FF.
+setup +11.5 ps at func SS and hold +10.1 ps at FF. The whole run ``eco`` on ``eco_final4``
+(``--record``, testbench of commit 0c2733e) ends in SIGNOFF PASS with 30 checks:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed         VDD 1.86 %, VSS 1.70 %
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed         561 of the die's 2805 windows
+   SIGNOFF PASS dtc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Which limit binds
 -----------------
@@ -290,11 +300,5 @@ first.
 What was not run
 ----------------
 
-* The whole sign-off run on ``eco_final4`` (``--record``, from the testbench of commit 0c2733e)
-  had not ended when these notes were written: 27 checks had passed (lock, size, structure,
-  design, placement, grid, crossings, frozen, macros, equiv, rtl, coverage, electrical,
-  parasitics, slack, corners, lvs, power, bench, ir, gatesim, exceptions, constrained, clocks,
-  sdc, routing and mutants), and DRC was still running, at 382 of its 561 windows. No whole run
-  of the late change has ended in SIGNOFF PASS.
 * The scan chains of ``eco_final4`` shift in ``make scan-shift-eco``; the reset check was not
   run on the ECO's netlist, and idle power was not measured on it.

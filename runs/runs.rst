@@ -445,12 +445,12 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - 35,833 synthesized
    * - sign-off run ``eco`` (eco_final4, ``--record``)
      - 0c2733e
-     - not ended: 27 checks passed, DRC running
+     - SIGNOFF PASS, 30 checks
      - +11.5
-     -
-     - +10.1 (FF, ``--only`` run)
+     - 0
+     - +29.9 (SS), +10.1 (FF)
      - none
-     - not ended
+     - passed on 561 of 2,805 windows
      - 2,568 of 70,482 top cells changed
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,

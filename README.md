@@ -28,8 +28,9 @@ The block is **not signed off** as a production block, and release 1.0 is not ma
 levels of the base revision pass sign-off on their final databases (runs `slice` and `top`, the
 top on `top_final7`), and the project's own checks pass on them (idle power 13.0%, flat timing,
 layout targets, scan shift, reset check); the base keeps 127.1 ps of the plan's 130 ps on the
-L2 inputs in sign-off's terms. The late change's whole run on its final database (`eco_final4`) has not
-ended. No clean `make signoff` has yet run every level and both revisions in one go. The RTL
+L2 inputs in sign-off's terms. The late change on its final database (`eco_final4`) passes its whole
+sign-off run too, so both revisions pass sign-off at every level, each from its own run. No
+clean `make signoff` has yet run every level and both revisions in one go. The RTL
 of record is commit 78be75e, whose return path and credit loop cure the throughput miss of the
 first full pass. The slice's database is unchanged since that commit;
 the top's layout constraints, floorplan and hold repair changed after it (L2 margin, scan
@@ -42,7 +43,7 @@ checks of the return merges' grants (commit 0c2733e).
 | `dtc`, base | `build/dtc` of commit 63f9efb (run `top_final6`) | `top` (`--record`, from commit 63f9efb) | **SIGNOFF PASS**, 29 checks passed: setup +8.4 ps (func SS), hold +8.5 ps (FF), drop VDD 1.86% and VSS 1.70%. Superseded: its idle power read 15.8% |
 | `dtc`, base with delay cells for hold | `build/dtc` of commit 6e266cb (run `top_final7`) | `top` (`--record`, from commit 6e266cb) | **SIGNOFF PASS**, 29 checks passed: setup +8.0 ps (func SS, inside the L2 port's line address), hold +8.9 ps (FF, an L2 read-data input), DRC passed on 561 of the die's 2,805 windows (433,904 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70% with each slice at its run's 32.29 mW, gatesim 24 of 24, mutants, equiv, rtl, coverage, clocks, sdc, routing, levels and goals |
 | `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | `eco` (not recorded) | **SIGNOFF FAIL** on slack alone: setup -1.1 ps at func SS on the L2 read-data input `l2_rdata_data[124]`; 19 checks had passed when the run was stopped before DRC, since the base was to be rebuilt |
-| `dtc`, late change | `build/dtc_eco` on `top_final7` (run `eco_final4`, commit 0db6138) | `eco` (`--record`, from commit 0c2733e) | not ended when these figures were written: 27 checks had passed (among them frozen with no change to ports, logic, clock tree, outline or pin order, equiv, slack with setup +11.5 ps and hold +10.1 ps, lvs, ir, routing, gatesim, bench and mutants, whose survivors no longer include the two hint mutants), and DRC was still running (382 of 561 windows) |
+| `dtc`, late change | `build/dtc_eco` on `top_final7` (run `eco_final4`, commit 0db6138) | `eco` (`--record`, from commit 0c2733e) | **SIGNOFF PASS**, 30 checks passed: frozen (no change to ports, logic, clock tree, outline or pin order), equiv, setup +11.5 ps (func SS), hold +10.1 ps (FF), DRC passed on 561 of 2,805 windows (434,473 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, routing, gatesim 24 of 24, bench, mutants (the two hint mutants caught by `misses`), levels and goals |
 
 ## Targets
 
@@ -54,7 +55,7 @@ layout flow's own timer with its extraction; sign-off figures come from the runs
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
 | core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | sign-off +8.0 ps setup at func SS, +8.9 ps hold at FF (flow +2.3 ps and +10.9 ps) | sign-off +11.5 ps setup at func SS, +10.1 ps hold at FF in the slack check of run `eco`, which has not ended (flow +6.4 ps setup at SS with the L2 inputs at 513 ps, +10.9 ps hold at FF) | sign-off runs `top` and `eco`; `build/dtc/6_final.log`, `build/dtc_eco/6_final.log` |
+| core period, top | 909 ps | sign-off +8.0 ps setup at func SS, +8.9 ps hold at FF (flow +2.3 ps and +10.9 ps) | sign-off +11.5 ps setup at func SS, +10.1 ps hold at FF in run `eco` (flow +6.4 ps setup at SS with the L2 inputs at 513 ps, +10.9 ps hold at FF) | sign-off runs `top` and `eco`; `build/dtc/6_final.log`, `build/dtc_eco/6_final.log` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
 | depth-test port delay | 40% (364 ps) | flow: inputs +20.1 ps, outputs +90.0 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
 | L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +127.1 ps or more, under the plan's 130 ps (layout's path report: inputs +132.3 ps, outputs +132.7 ps or more) | sign-off at 500 ps: the slack check passes with +11.5 ps or more; layout's path report: inputs +19.4 ps, outputs +13.3 ps or more | sign-off runs `top` and `eco`; `build/dtc_eco/l2_paths_base.txt`, `build/dtc_eco/l2_paths.txt` |
@@ -64,7 +65,7 @@ layout flow's own timer with its extraction; sign-off figures come from the runs
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
 | SLVT share | at most 32% of cells | slice 0.6%, top 6.6%, whole block 1.7% | not counted | `make layout-targets` |
 | idle power | at most 15% of full load | 13.0%: idle 7.651 mW over full load 58.825 mW of standard-cell power at TT on `top_final7` (15.8% on `top_final6`, before the hold repair used delay cells) | not measured; the late change touches only the L2 port's cells | `make idle-power`, `make idle-breakdown` (commit a4dae0a) |
-| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final7`, with the slices' power | VDD 1.86%, VSS 1.70% (the ir check of run `eco` on `eco_final4`, which has not ended) | sign-off runs `slice`, `top`, `eco` |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final7`, with the slices' power | VDD 1.86%, VSS 1.70% in run `eco` on `eco_final4` | sign-off runs `slice`, `top`, `eco` |
 | clock skew and insertion | balanced | top at SS: spine registers 622.2 to 657.6 ps (mean 644.7), slice registers 7.8 ps after the spine's mean, 35.5 ps of skew over both | the base's tree, within 2.9 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | not run | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` |
@@ -83,12 +84,12 @@ is an estimate.
 
 Each item gives its figure and the run that made it.
 
-* **Late change's sign-off.** The late change on the final base (`eco_final4`) is built and
-  handed off by make, and 27 checks of its whole run have passed, slack among them (+11.5 ps),
-  but the run has not ended: DRC was still running (382 of 561 windows). The whole run on
-  `eco_final3` failed slack by 1.1 ps at an L2 input, which the late change's layout
-  constraints now allow for (`runs/notes-eco.rst`). Release 1.0 waits for a clean
-  `make signoff` that runs every level and both revisions in one go.
+* **Release 1.0.** Every level and both revisions pass sign-off, each from its own recorded
+  run (`slice`, `top` on `top_final7`, `eco` on `eco_final4`), but not yet from one clean
+  `make signoff`, and the base's L2 inputs keep 127.1 ps of the plan's 130 ps in sign-off's
+  terms (below). Release 1.0 waits for both. The whole run on `eco_final3` had failed slack by
+  1.1 ps at an L2 input, which the late change's layout constraints now allow for
+  (`runs/notes-eco.rst`).
 * **L2 margin of the base in sign-off's terms.** The plan keeps 130 ps of setup at SS on every
   L2 path of the base for the late change. Sign-off reads the L2 read-data inputs of
   `top_final7` at +127.1 ps (run `top`; +129.3 ps on `top_final6`), while the layout's path
