@@ -37,6 +37,17 @@ foreach slice [get_cells g_slice*] {
 # branches, and setup repair works on the paths under it.
 budget_ports {l2_rreq_* l2_rdata_* l2_wr_*} $core 539
 
+# Time the L2 inputs 8 ps later and hold them 6 ps early in layout
+# Sign-off picks the port's reference register at each corner alone and reads
+# its own extraction. On top_final7 it read the L2 inputs' setup 3.7 to
+# 5.3 ps below the layout (l2_rdata +127.1 ps against +132.3 ps at 409 ps),
+# and with setup at 547 ps alone (trial top_t8) it read their hold at FF
+# 7.6 ps below (+2.5 ps against +10.1 ps). The layout therefore times their
+# setup at 547 ps and their hold at -6 ps; sign-off keeps 409 ps and 0.
+set l2_inputs [get_ports {l2_rreq_* l2_rdata_* l2_wr_*} -filter "direction == input"]
+set_input_delay {*}$core -max 547 $l2_inputs
+set_input_delay {*}$core -min -6 $l2_inputs
+
 # Hold the core clock's scan inputs 15 ps early in layout
 # Sign-off's reference register for the core clock's ports arrived 14 ps
 # later at FF than the layout's (trial exp_l2: scan_in[4] met hold by 7.6 ps
