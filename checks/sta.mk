@@ -28,7 +28,7 @@ SLICE_SPEF := $(VIEWS)/dtc_slice_$(FLAT_SLICE_STAGE).spef
 TOP_NETLIST := $(VIEWS)/dtc_$(FLAT_TOP_STAGE).v
 TOP_SPEF := $(VIEWS)/dtc_$(FLAT_TOP_STAGE).spef
 
-.PHONY: flat-views flat-timing idle-power idle-breakdown layout-targets test-sta-checks
+.PHONY: flat-views flat-timing idle-power idle-breakdown layout-targets l2-margin idle-power-eco test-sta-checks
 
 # Netlist and parasitics of each level, written by the layout tool
 # The views are rewritten when the database, the script or the kind of
@@ -75,6 +75,10 @@ power_ratio = $(PYTHON) checks/power_ratio.py --platform $(PLATFORM_DIR) --corne
 idle-power: flat-views
 	$(power_ratio) --out $(CHECKS_BUILD)/power
 
+# The late change's top, with views and results in a folder of their own
+idle-power-eco:
+	$(MAKE) --no-print-directory idle-power TOP=$(ECO) CHECKS_BUILD=build/checks_sta_eco
+
 # The same, with each window's power by cell class and the hold buffers by
 # what drives them; the classes are written even when the ratio fails
 idle-breakdown: flat-views
@@ -98,6 +102,19 @@ layout-targets:
 	$(layout_targets) --slice-floorplan-def $(SLICE)/2_floorplan.def --slice-sizing-def $(SLICE)/2_scan.def \
 	  --slice-placed-def $(SLICE)/3_place.def \
 	  --slice-def $(SLICE)/$(FLAT_SLICE_STAGE).def --top-def $(TOP)/$(FLAT_TOP_STAGE).def
+
+# The plan's margin on the base's L2 port, read on the extraction and the
+# constraints of a whole sign-off run of the top
+L2_RUN ?= build/signoff/top
+L2_MARGIN_PS ?= 130
+l2_margin = L2_RUN=$(L2_RUN) L2_PLATFORM=$(PLATFORM_DIR) L2_SLICE_LIB=$(SLICE)/views/dtc_slice_SS.lib \
+  sta -no_init -no_splash -threads 1 -exit checks/l2_margin.tcl
+
+l2-margin:
+	@mkdir -p $(CHECKS_BUILD)/l2
+	@status=0; L2_MARGIN_PS=$(L2_MARGIN_PS) L2_REPORT=$(CHECKS_BUILD)/l2/margin.txt $(l2_margin) \
+	  > $(CHECKS_BUILD)/l2/margin.log 2>&1 || status=$$?; grep "l2 margin" $(CHECKS_BUILD)/l2/margin.log || echo "FAIL l2 margin: no result, see $(CHECKS_BUILD)/l2/margin.log"; \
+	  grep -q "^PASS l2 margin" $(CHECKS_BUILD)/l2/margin.log && exit $$status || exit 1
 
 # Each check must fail on its bad inputs
 # $(call expect_fail,NAME,COMMAND,LOG,LINE THAT THE FAILURE PRINTS)
@@ -126,3 +143,5 @@ test-sta-checks: flat-views
 	@$(call expect_fail,layout targets on a bad layout,$(layout_targets) --slice-sizing-def tests/cases/layout_bad_slice.def \
 	  --slice-placed-def tests/cases/layout_bad_slice.def --slice-def tests/cases/layout_bad_slice.def \
 	  --top-def tests/cases/layout_bad_top.def,$(CHECKS_BUILD)/cases/layout.log,FAIL layout targets: 5 failed)
+	@$(call expect_fail,L2 margin above the port's reach,env L2_MARGIN_PS=1000 L2_REPORT=$(CHECKS_BUILD)/cases/l2_margin.txt \
+	  $(l2_margin),$(CHECKS_BUILD)/cases/l2_margin.log,FAIL l2 margin: worst)
