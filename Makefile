@@ -13,8 +13,28 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-# Whole sign-off runs write their figures to runs/signoff.csv
-SIGNOFF_FLAGS ?= --record
+# Whole sign-off runs write their figures to runs/signoff.csv, on a pinned
+# number of cores
+SIGNOFF_FLAGS ?= --record --release
+SIGNOFF_JOBS ?= 8
+
+# Keep a whole run that passed while all that it reads is unchanged
+# A run of make signoff that stops can then be started again and goes on at
+# the run that stopped. The key is the content of the tracked sources that
+# sign-off reads and of the built files given; a run that ends in anything
+# but SIGNOFF PASS leaves no key.
+SIGNOFF_SOURCES := rtl tb sim constraints signoff design.json designs eco
+# $(call signoff_kept,NAME,CONFIG,BUILT FILES,OPTIONS)
+signoff_kept = mkdir -p build/signoff && \
+  key=$$({ git ls-files -z $(SIGNOFF_SOURCES) | xargs -0 md5sum; md5sum $(3); } | md5sum | cut -d' ' -f1) && \
+  if [ "$$(cat build/signoff/$(1).key 2>/dev/null)" = "$$key" ]; then \
+    echo "signoff: $(1) passed before on the same inputs, kept (build/signoff/$(1).log)"; \
+  else \
+    rm -f build/signoff/$(1).key; echo "signoff: $(1), log in build/signoff/$(1).log"; \
+    status=0; signoff run $(2) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) $(4) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 || status=$$?; \
+    tail -3 build/signoff/$(1).log; \
+    [ $$status -eq 0 ] && tail -1 build/signoff/$(1).log | grep -q "^SIGNOFF PASS" && echo "$$key" > build/signoff/$(1).key; \
+  fi
 
 # Build folders
 SLICE ?= build/dtc_slice
@@ -212,7 +232,7 @@ power-sources-slice: $(SLICE)/6_final.def
 
 # Slice from its netlist to sign-off
 signoff-slice: views-slice final-slice
-	signoff run signoff/dtc_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/slice
+	@$(call signoff_kept,slice,signoff/dtc_slice.toml,$(SLICE)/synth.v $(SLICE)/6_final.def $(SLICE)/6_final.gds)
 
 # Top
 dtc_FLOW := flow/setup.tcl flow/common.cfg flow/dtc.cfg \
@@ -350,13 +370,34 @@ doc-picture: $(SLICE)/5_2_route.def
 
 # Every level from its RTL to GDS, then the sign-off command on each and the
 # project's own checks; every step runs, and the target fails if any failed
-SIGNOFF_STEPS := signoff-slice final-top report-final-top signoff-top final-eco report-eco signoff-eco \
+SLICE_VIEW_FILES = $(SLICE)/6_final.gds $(SLICE)/views/dtc_slice.lef $(SLICE)/views/dtc_slice_SS.lib \
+  $(SLICE)/views/dtc_slice_TT.lib $(SLICE)/views/dtc_slice_FF.lib
+SIGNOFF_STEPS := signoff-slice final-top report-final-top signoff-top l2-margin final-eco report-eco signoff-eco \
   handoff-base handoff-eco layout-targets scan-shift-slice scan-shift-top scan-shift-eco reset-check-rtl \
-  reset-check-slice reset-check-top flat-timing idle-power
+  reset-check-slice reset-check-top reset-check-eco kept-flat-timing kept-idle-power kept-idle-power-eco
+
+# Keep the long own checks that passed while all that they read is unchanged
+KEPT_CHECKS := flat-timing idle-power idle-power-eco
+KEPT_SOURCES := rtl tb sim constraints checks flow eco
+KEPT_FILES = $(SLICE)/6_final.odb $(TOP)/6_final.odb $(ECO)/6_final.odb
+
+# The check runs in a make of its own, named so that make -n leaves no key
+KEPT_MAKE = $(MAKE)
+
+.PHONY: $(addprefix kept-,$(KEPT_CHECKS))
+$(addprefix kept-,$(KEPT_CHECKS)): kept-%:
+	@mkdir -p build/kept && \
+	  key=$$({ git ls-files -z $(KEPT_SOURCES) | xargs -0 md5sum; md5sum $(KEPT_FILES); } | md5sum | cut -d' ' -f1) && \
+	  if [ "$$(cat build/kept/$*.key 2>/dev/null)" = "$$key" ]; then \
+	    echo "check: $* passed before on the same inputs, kept"; \
+	  else \
+	    rm -f build/kept/$*.key && $(KEPT_MAKE) --no-print-directory $* && echo "$$key" > build/kept/$*.key; \
+	  fi
 
 .PHONY: signoff signoff-top
 signoff-top: final-top
-	signoff run signoff/dtc.toml $(SIGNOFF_FLAGS) -D top_build=$(TOP) --out build/signoff/top
+	@$(call signoff_kept,top,signoff/dtc.toml,$(TOP)/synth.v $(TOP)/6_final.def $(TOP)/6_final.gds $(SLICE_VIEW_FILES),\
+	  -D top_build=$(TOP))
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

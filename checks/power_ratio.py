@@ -2,6 +2,7 @@
 """Idle power ratio on the gate-level netlists."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -166,14 +167,17 @@ def main():
         if not all(given.values()):
             files = file_list(args, cell_models(args.platform, args.out))
 
-        results = {}
-        for test in RUNS:
+        # Measure both windows side by side
+        def measure(test):
             if given[test]:
                 log("%s activity given: %s" % (test, require(given[test], "activity")))
-                results[test] = power(args, test, given[test])
-            else:
-                first, last = window(args, files, test)
-                results[test] = power(args, test, dump(args, files, test, first, last))
+                return power(args, test, given[test])
+            first, last = window(args, files, test)
+            return power(args, test, dump(args, files, test, first, last))
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
+            futures = {test: pool.submit(measure, test) for test in RUNS}
+            results = {test: future.result() for test, future in futures.items()}
     except CheckError as error:
         print("power: %s" % error)
         print("FAIL idle power ratio: not measured")

@@ -12,7 +12,7 @@ TOP_SIM := $(SIM_CHECKS)/dtc_sim.v
 SLICE_SIM_DB = $(firstword $(wildcard $(SLICE)/6_final.odb) $(SLICE)/5_2_route.odb)
 TOP_SIM_DB = $(firstword $(wildcard $(TOP)/6_final.odb) $(TOP)/5_2_route.odb)
 
-.PHONY: scan-shift-slice scan-shift-top scan-shift-eco reset-check-rtl reset-check-slice reset-check-top \
+.PHONY: scan-shift-slice scan-shift-top scan-shift-eco reset-check-rtl reset-check-slice reset-check-top reset-check-eco \
         checks-sim checks-sim-cases
 
 # Write a level's netlist and map it onto the cell models
@@ -75,6 +75,10 @@ reset-check-slice: $(SLICE_SIM)
 reset-check-top: $(SLICE_SIM) $(TOP_SIM)
 	$(RESET_CHECK) --level top --sim "$(SIM_CHECK_GATES)" --out $(SIM_CHECKS)/reset_top --timeout 1800 \
 	  $(SIM_GATE_MODELS) $(SLICE_SIM) $(TOP_SIM) checks/reset_check_tb.sv
+
+reset-check-eco: $(SLICE_SIM) $(ECO_SIM)
+	$(RESET_CHECK) --level top --sim "$(SIM_CHECK_GATES)" --out $(SIM_CHECKS)/reset_eco --timeout 1800 \
+	  $(SIM_GATE_MODELS) $(SLICE_SIM) $(ECO_SIM) checks/reset_check_tb.sv
 
 # Every simulation check, each run whatever the others gave
 checks-sim:

@@ -138,4 +138,5 @@ power-sources-eco: $(ECO)/6_final.def
 	  --toml signoff/dtc_eco.toml
 
 signoff-eco: final-eco
-	signoff run signoff/dtc_eco.toml $(SIGNOFF_FLAGS) -D base_build=$(ECO_BASE) -D eco_build=$(ECO) --out build/signoff/eco
+	@$(call signoff_kept,eco,signoff/dtc_eco.toml,$(ECO_BASE)/synth.v $(ECO_BASE)/6_final.def $(ECO)/6_final.def \
+	  $(ECO)/6_final.gds $(SLICE_VIEW_FILES),-D base_build=$(ECO_BASE) -D eco_build=$(ECO))
