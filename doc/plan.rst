@@ -185,8 +185,13 @@ no read of row 3 is due. It is then the only slice of its merge that owes a resp
 every grant, so the seven leave in seven cycles. A stream of hits to slice 4 runs while slice 5
 owes the read of its held fill. Slice 4's hits are due and go first, so the stream keeps one
 beat a cycle. Every other run passes with row 3's owed step or slice 4's due mark taken out.
-Sign-off's bench is held to twelve runs, so its ``misses`` run ends with the same checks, and
-its ``lines`` run ends with the row 1 stream of ``throughput_row1``.
+The ``return_shares`` run checks the shares of the middle merge, which gives slices 4 and 5 one
+slot each. Ten read hits to each queue while ``dt_rsp_ready`` is held low; once it rises, both
+slices hold a response at the merge in every cycle, no read of theirs is due and row 3 is quiet,
+so they must answer in turn, and neither may lead the other by more than one response until one
+has answered all ten. Sign-off's bench is held to twelve runs, so its ``misses`` run ends with
+the grant and share checks, and its ``lines`` run ends with the row 1 stream of
+``throughput_row1``.
 
 The testbench's runs were swept over seeds, and in the runs of the testbench of commit 330deed a
 passive probe on the slice pins counted the issue slots lost. The ``workload`` run's stream to

@@ -667,6 +667,10 @@ module dtc_tb;
     return "no difference";
   endfunction
 
+  // Slices of the responses taken while a merge's shares are watched
+  bit share_watch = 1'b0;
+  int share_order [$];
+
   // Check one accepted response against the heads of the slice queues
   function automatic void check_response(logic [27:0] tag, logic [511:0] data);
     int match, candidate, latency;
@@ -697,6 +701,7 @@ module dtc_tb;
       match = candidate;
     end
     entry = expected[match].pop_front();
+    if (share_watch) share_order.push_back(match);
     latency = int'(cycle - entry.cycle);
     responses_checked++;
     if (latency > latency_max) begin
@@ -2143,6 +2148,79 @@ module dtc_tb;
     return_grants();
   endtask
 
+  // Shares of the row 2 merge under a backlog of both its slices
+  // Reads to slices 4 and 5 queue while dt_rsp_ready is held low. Once it rises, both slices
+  // hold a response at the merge in every cycle, no read of theirs is due and row 3 is quiet,
+  // so the round robin gives them alternate grants until one has answered every read.
+  task automatic return_shares();
+    line_t lines [2][$];
+    int count [2];
+    int lead, longest_lead, reads;
+    string order;
+    clear_windows();
+    reads = 10;
+    for (int s = 0; s < 2; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        lines[s].push_back(make_line(j, (s + j) % 3, (s + 2 * j) % 4, pick_tile(4 + s, j % SETS, 5)));
+      end
+    end
+    note("warming 4 lines in each of slices 4 and 5");
+    for (int s = 0; s < 2; s++) begin
+      for (int j = 0; j < 4; j++) send_whole_line(1'b0, lines[s][j]);
+    end
+    wait_idle("row 2 warm-up");
+
+    note($sformatf("%0d read hits to each of slices 4 and 5 with dt_rsp_ready held low", reads));
+    set_pattern(CH_RSP, 100, 1);
+    for (int i = 0; i < 2 * reads; i++) send_random_quad(1'b0, lines[i % 2][stream.range(3)], 1);
+    for (int i = 0; i < 400 && (send_queue.size() > 0 || presenting); i++) @(posedge clk);
+    wait_cycles(40);
+    if (send_queue.size() > 0 || presenting || window_responses[1] != 0) begin
+      fail("bench", $sformatf("slices 4 and 5 took %0d of %0d reads and answered %0d with dt_rsp_ready low",
+                              window_beats[1], 2 * reads, window_responses[1]));
+    end
+
+    share_order.delete();
+    share_watch = 1'b1;
+    set_pattern(CH_RSP, 0, 1);
+    wait_quiet("row 2 backlog");
+    share_watch = 1'b0;
+
+    // Follow the lead of one slice over the other while both still had reads to answer
+    count[0] = 0;
+    count[1] = 0;
+    longest_lead = 0;
+    order = "";
+    foreach (share_order[i]) begin
+      order = {order, $sformatf("%0d", share_order[i])};
+      if (share_order[i] != 4 && share_order[i] != 5) begin
+        fail("bench", $sformatf("slice %0d answered during the row 2 backlog", share_order[i]));
+        continue;
+      end
+      count[share_order[i] - 4]++;
+      if (count[0] < reads && count[1] < reads) begin
+        lead = (count[0] > count[1]) ? count[0] - count[1] : count[1] - count[0];
+        if (lead > longest_lead) longest_lead = lead;
+      end
+    end
+    note($sformatf("responses in the order of slices %s", order));
+    $display("FIGURE row2_share_lead %0d", longest_lead);
+    if (count[0] != reads || count[1] != reads) begin
+      fail("return shares", $sformatf("slices 4 and 5 answered %0d and %0d of %0d reads each",
+                                      count[0], count[1], reads));
+    end
+    if (longest_lead > 1) begin
+      fail("return shares", $sformatf("one row 2 slice led the other by %0d responses while both had reads to answer",
+                                      longest_lead));
+    end
+    flush_and_check("after the return shares");
+  endtask
+
+  task automatic test_return_shares();
+    setup(4);
+    return_shares();
+  endtask
+
   // Clocks running, no requests
   task automatic test_idle();
     line_t lines [$];
@@ -2265,8 +2343,9 @@ module dtc_tb;
     wait_idle("8x quads");
     flush_and_check("end of misses");
 
-    // Run the return merges' grant checks in sign-off's bench too
+    // Run the return merges' grant and share checks in sign-off's bench too
     return_grants();
+    return_shares();
   endtask
 
   // Four quads of a line that between them reach every row
@@ -3490,6 +3569,7 @@ module dtc_tb;
       "throughput_row2": test_throughput_row(2);
       "throughput_row3": test_throughput_row(3);
       "return_grants": test_return_grants();
+      "return_shares": test_return_shares();
       "idle": test_idle();
       "misses": test_misses();
       "lines": test_lines();
