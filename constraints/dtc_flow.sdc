@@ -40,13 +40,16 @@ budget_ports {l2_rreq_* l2_rdata_* l2_wr_*} $core 539
 # Time the L2 inputs 8 ps later and hold them 6 ps early in layout
 # Sign-off picks the port's reference register at each corner alone and reads
 # its own extraction. On top_final7 it read the L2 inputs' setup 3.7 to
-# 5.3 ps below the layout (l2_rdata +127.1 ps against +132.3 ps at 409 ps),
-# and with setup at 547 ps alone (trial top_t8) it read their hold at FF
-# 7.6 ps below (+2.5 ps against +10.1 ps). The layout therefore times their
-# setup at 547 ps and their hold at -6 ps; sign-off keeps 409 ps and 0.
+# 5.3 ps below the layout (l2_rdata +127.1 ps against +132.3 ps at 409 ps).
+# With setup at 547 ps it read their hold at FF up to 7.6 ps below the
+# layout's, on the read data in one trial and on l2_wr_ready in another
+# (+2.5 ps, -0.6 ps). The layout therefore times the inputs' setup at 547 ps
+# and their hold at -6 ps; sign-off keeps 409 ps and 0. l2_rdata_valid keeps
+# a hold of 0: it feeds a clock gate's enable, whose setup the extra hold
+# delay pushed under zero.
 set l2_inputs [get_ports {l2_rreq_* l2_rdata_* l2_wr_*} -filter "direction == input"]
 set_input_delay {*}$core -max 547 $l2_inputs
-set_input_delay {*}$core -min -6 $l2_inputs
+set_input_delay {*}$core -min -6 [get_ports {l2_rreq_ready l2_rdata_data* l2_rdata_id* l2_rdata_last l2_wr_ready}]
 
 # Hold the core clock's scan inputs 15 ps early in layout
 # Sign-off's reference register for the core clock's ports arrived 14 ps

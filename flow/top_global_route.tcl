@@ -19,9 +19,11 @@ report_tns
 report_worst_slack -min
 
 # Repair on the routes, then route the nets that changed
-# Setup and hold repair are bounded as after the tree.
+# Setup and hold repair are bounded as after the tree. Setup repair adds no
+# buffers here: one miss at the L2 port's clock gate enable once had it
+# rebuffer the whole top (8,444 buffers, trial top_t9).
 global_route -start_incremental
-repair_timing -setup -repair_tns 50 -max_passes 4
+repair_timing -setup -repair_tns 50 -max_passes 4 -skip_buffering
 # Pad hold with delay cells where setup has room, then with buffers
 set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
 unset_dont_use $hold_cells
