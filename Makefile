@@ -14,8 +14,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 # Whole sign-off runs write their figures to runs/signoff.csv, on a pinned
-# number of cores
-SIGNOFF_FLAGS ?= --record --release
+# number of cores. --release compares the figures with that file and so cannot
+# go with --record: a release check is a run of its own after the record.
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 8
 
 # Keep a whole run that passed while all that it reads is unchanged
