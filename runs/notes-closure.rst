@@ -321,8 +321,59 @@ change needs free; the base of ``top_final4`` had one repair buffer there.
 Sign-off reads these inputs lower than the path report: +129.3 ps on ``top_final6`` and +127.1 ps
 on ``top_final7`` (the ``l2_rdata`` inputs in runs ``top``), under the plan's 130 ps. Sign-off picks
 the ports' reference register at each corner alone and reads its own extraction; the path report
-picks it from both corners at once. The late change's layout constraints allow for that gap (see
-``notes-eco.rst``); the base's do not yet.
+picks it from both corners at once.
+
+**Margin in sign-off's terms.** ``make l2-margin`` now times every L2 input and output at SS on
+the netlist, SPEF and effective constraints of a whole sign-off run of the top, and fails under
+130 ps. On run ``top`` of ``top_final7`` it fails:
+
+.. code-block:: text
+
+   l2 margin: l2_rreq   input  setup at SS   129.2 ps  l2_rreq_ready -> u_l2_port.u_rreq_buffer.read_select[2]$_DFF_P_/D
+   l2 margin: l2_rdata  input  setup at SS   127.1 ps  l2_rdata_data[51] -> u_l2_port.pin_rdata_data[51]$_DFF_P_/D
+   l2 margin: l2_wr     input  setup at SS   151.1 ps  l2_wr_ready -> u_l2_port.u_wr_buffer.read_select[0]$_DFF_P_/D
+   FAIL l2 margin: worst 127.1 ps on the L2 port at SS (at least 130)
+
+The outputs kept 205.8 ps or more there. The path of ``l2_rdata_data[51]`` carried two HB3
+delay cells and two buffers of hold delay, 211 ps at SS for about 70 ps at FF, since the L2
+registers' clock arrives 89 ps before the ports' reference at SS and 54 ps after it at FF.
+
+**Fix.** The layout constraints now time the L2 inputs' setup at 547 ps, 8 ps later than the
+margin asks. With that alone (trial ``top_t8``), sign-off read the L2 port at +149.9 ps or more,
+but its fast hold fell to +2.5 ps on ``l2_rdata_data[17]``, 7.6 ps under the layout's +10.1 ps,
+since sign-off's reference register at FF is not the layout's. Holding every L2 input
+6 ps early in layout (trial ``top_t9``) bought only 1.5 ps of that hold, and its extra delay on
+``l2_rdata_valid``, which feeds the L2 pin registers' clock gate enable, left that enable 3.1 ps
+under its setup on the global routes, whereupon setup repair rebuffered the whole top (8,444
+buffers, 78,229 top cells). Holding the read data alone early (trial ``top_t10``) moved the
+thin hold to ``l2_wr_ready``, where sign-off read -0.6 ps. The final top, ``top_final8``
+(commit 4b0cb0c), holds every L2 input but ``l2_rdata_valid`` 6 ps early, and setup repair on the
+global routes no longer adds buffers (``flow/top_global_route.tcl``); in the three other trials
+it had added none. Sign-off's timing checks on each (``--only parasitics,slack,corners,electrical``),
+with ``make l2-margin`` on the same runs:
+
+============================== ============== ============== ============== ============== ==============
+figure (sign-off)              ``top_final7`` ``top_t8``     ``top_t9``     ``top_t10``    ``top_final8``
+============================== ============== ============== ============== ============== ==============
+``l2_rreq`` in                 +129.2 ps      +173.2 ps      +154.3 ps      not run        +150.6 ps
+``l2_rdata`` in                +127.1 ps      +165.2 ps      +151.7 ps      not run        +157.7 ps
+``l2_wr`` in                   +151.1 ps      +149.9 ps      +159.8 ps      not run        +151.4 ps
+L2 outputs, worst              +205.8 ps      +218.1 ps      +218.3 ps      not run        +209.5 ps
+setup, whole top (func SS)     +8.0 ps        +36.0 ps       +31.9 ps       +5.0 ps        +48.6 ps
+hold, whole top (FF)           +8.9 ps        +2.5 ps        +4.0 ps        -0.6 ps        +3.7 ps
+top cells                      70,482         69,855         78,229         69,988         70,315
+hold buffers                   11,531         10,827         10,773         10,960         11,285
+============================== ============== ============== ============== ============== ==============
+
+The L2 port now keeps 20.6 ps above the plan's margin in sign-off's terms. The cost is the fast
+hold, +3.7 ps on ``l2_wr_ready`` into ``u_l2_port.done_upper[4]`` with the 8 ps of hold
+uncertainty inside it, where ``top_final7`` kept +8.9 ps. Sign-off's choice of reference register
+moves the L2 inputs' hold by up to 8 ps from the layout's between one database and the next, and
+the window between the setup at 547 ps and the hold at -6 ps leaves no room for more padding on
+``l2_wr_ready``, whose hold delay sits on the branches to its registers. Clocking the L2 input
+registers earlier, which would widen that window, was not tried. The layout's own report of
+``top_final8`` reads +3.7 ps of setup at SS under its 547 ps (+141.7 ps against 409 ps) and +9.2 ps
+of fast hold.
 
 ``make drop-maps`` draws each rail's worst drop over the top's own cells at 2 um a pixel, blue for
 none and red at the top's 2.5% (``runs/top_drop_VDD.png``, ``runs/top_drop_VSS.png``). The maps

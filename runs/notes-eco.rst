@@ -25,27 +25,30 @@ of which the last two found both corners met and passed their input on.
 The late change on the final base
 ---------------------------------
 
-The late change of record (run ``eco_final4``) ran the scripts by ``make final-eco report-eco
-picture-eco`` on the base of commit 6e266cb (``build/dtc``, run ``top_final7``), whose hold repair
-pads with delay cells where setup has room, into ``build/dtc_eco``, with the layout constraints
-of commit 0db6138. Earlier late changes of record: ``eco_final`` on ``top_final4`` (commit
+The late change of record (run ``eco_final5``) ran the scripts by ``make final-eco report-eco
+picture-eco`` on the base of commit 4b0cb0c (``build/dtc``, run ``top_final8``), whose layout
+constraints time the base's L2 inputs at 547 ps and hold all but ``l2_rdata_valid`` 6 ps early,
+into ``build/dtc_eco``. Earlier late changes of record: ``eco_final`` on ``top_final4`` (commit
 78be75e) changed 4,304 of 71,257 cells (6.04%); ``eco_final2`` on ``top_final5`` (commit ce43cce)
 3,376 of 70,464 (4.79%); ``eco_final3`` on ``top_final6`` (commit 63f9efb) 4,781 of 72,526
-(6.59%), and its whole sign-off run failed slack (see Sign-off timing).
+(6.59%), and its whole sign-off run failed slack (see Sign-off timing); ``eco_final4`` on
+``top_final7`` (commit 0db6138) 2,568 of 70,482 (3.64%), which passed its whole sign-off run
+(``eco``, commit 0c2733e). The late change was also built on the trial tops ``top_t8`` to
+``top_t10`` and not judged further.
 
 .. code-block:: text
 
    ECO cell changes: build/dtc_eco/5_9_l2_repair.def against build/dtc/6_final.def
-   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 70482
-   added 733 (1.04%), removed 149 (0.21%), resized 846 (1.20%), moved 51 (0.07%),
-   moved+resized 789 (1.12%), total 2568 (3.64%), limit 7048 (10.00%)
+   Count: the base's standard cells without taps, fill, decaps and dtc_slice: 70315
+   added 607 (0.86%), removed 106 (0.15%), resized 848 (1.21%), moved 24 (0.03%),
+   moved+resized 877 (1.25%), total 2462 (3.50%), limit 7031 (10.00%)
 
-   cells (master, place)   base 894   eco 894   only base 0  only eco 0  changed 0
+   cells (master, place)   base 970   eco 970   only base 0  only eco 0  changed 0
    sinks (pin, net)        base 17150 eco 17150 only base 0  only eco 0  changed 0
-   nets (wires)            base 896   eco 896   only base 0  only eco 0  changed 0
+   nets (wires)            base 972   eco 972   only base 0  only eco 0  changed 0
 
 The clock trees are the same cells in the same places with the same sinks and wires. Their
-latency moved by at most 2.9 ps (the ``clk`` mean at SS, 644.5 to 647.4 ps; ``clock_compare.txt``),
+latency moved by at most 2.3 ps (the ``clk`` mean at SS, 637.9 to 640.2 ps; ``clock_compare.txt``),
 from the extraction of the same clock wires beside the ECO's new wires.
 
 Worst L2 paths at SS, from ``l2_paths_base.txt`` (the base at its own 45%),
@@ -56,20 +59,25 @@ layout's extraction:
 ========== ========= ============= ============= =========
 group      direction base at 45%   base at 55%   ECO
 ========== ========= ============= ============= =========
-l2_rreq    input     +132.9        +41.9         +37.0
-l2_rreq    output    +140.5        +49.5         +42.0
-l2_rdata   input     +132.3        +41.3         +19.4
-l2_rdata   output    +244.3        +153.3        +92.9
-l2_wr      input     +154.4        +63.4         +33.7
-l2_wr      output    +132.7        +41.7         +13.3
+l2_rreq    input     +140.4        +49.4         +33.5
+l2_rreq    output    +154.7        +63.7         +57.2
+l2_rdata   input     +147.6        +56.6         +19.8
+l2_rdata   output    +181.7        +90.7         +104.7
+l2_wr      input     +140.6        +49.6         +42.9
+l2_wr      output    +152.7        +61.7         +30.0
 ========== ========= ============= ============= =========
 
-The base already meets the 55% budget with its pins where they are; the ECO spends up to 28 ps
-of it on the pins' move east and ends at +13.3 ps or more. Its fast-corner hold on the L2 ports
-is +21.3 ps or more, and the flow's worst over the whole top +6.4 ps of setup at SS (the L2
-inputs timed at 513 ps) and +10.9 ps of hold at FF (``build/dtc_eco/6_final.log``).
-``runs/eco_north_band.png`` shows the north band of the base above that of the ECO; ``make
-check-eco-band`` finds no cell with logic in the base's room.
+The base already meets the 55% budget with its pins where they are; the ECO spends up to 37 ps
+of it on the pins' move east and ends at +19.8 ps or more. The flow's worst over the whole top is
++6.8 ps of setup at SS (the L2 inputs timed at 513 ps) and +5.8 ps of hold at FF
+(``build/dtc_eco/6_final.log``). Sign-off's timing checks (``--only parasitics,slack,corners,
+electrical``, run ``eco_t8``) read setup +25.5 ps at func SS on ``l2_rdata_data[153]`` and hold
++1.9 ps at FF on ``l2_rdata_data[116]``, where the layout reads +15.8 ps for the same input with
+its hold timed at -10 ps. That hold is the thinnest margin of the late change: sign-off's
+reference register at FF moves the L2 inputs' hold by up to 14 ps from the layout's between one
+database and the next (``eco_final4`` read 7.6 ps more than the layout). ``runs/eco_north_band.png``
+shows the north band of the base above that of the ECO; ``make check-eco-band`` finds no cell
+with logic in the base's room.
 
 Results
 -------
@@ -278,6 +286,10 @@ setup +11.5 ps at func SS and hold +10.1 ps at FF. The whole run ``eco`` on ``ec
    PASS  drc          3 of 3 items passed         561 of the die's 2805 windows
    SIGNOFF PASS dtc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+On ``eco_final5``, on the rebuilt base ``top_final8``, the same constraints give setup +25.5 ps at
+func SS and hold +1.9 ps at FF in sign-off's timing checks (run ``eco_t8``), both on L2 read-data
+inputs. Its whole run comes from ``make signoff`` on a clean checkout of commit 1b0c9cf.
+
 Which limit binds
 -----------------
 
@@ -300,5 +312,6 @@ first.
 What was not run
 ----------------
 
-* The scan chains of ``eco_final4`` shift in ``make scan-shift-eco``; the reset check was not
-  run on the ECO's netlist, and idle power was not measured on it.
+* The scan chains of ``eco_final4`` shift in ``make scan-shift-eco``. ``make signoff`` now runs
+  the reset check (``make reset-check-eco``) and idle power (``make idle-power-eco``) on the
+  late change's netlist too.

@@ -389,6 +389,46 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - 0
      - 2,568 of 70,482 top cells changed (3.64%); L2 paths +13.3 ps or more at 500 ps; sign-off
        ``--only parasitics,slack,corners``: setup +11.5, hold +10.1
+   * - top_t8 (L2 inputs' setup at 547 ps in layout; trial)
+     - not committed
+     - final, extracted
+     - +0.7 (an L2 input at 547 ps)
+     - 0
+     - +29.7 (SS), +7.3 (FF)
+     - none
+     - 0
+     - 10,827 hold buffers; sign-off ``--only parasitics,slack,corners,electrical``: setup +36.0,
+       hold +2.5 (FF, ``l2_rdata_data[17]``); ``make l2-margin`` +149.9
+   * - top_t9 (and every L2 input's hold at -6 ps in layout; trial)
+     - 9fb0df1
+     - final, extracted
+     - -3.3 (an L2 input at 547 ps)
+     - 0.0
+     - +33.2 (SS), +4.4 (FF)
+     - none
+     - 0
+     - 78,229 top cells: setup repair on the global routes added 8,444 buffers; sign-off
+       ``--only``: setup +31.9, hold +4.0; ``make l2-margin`` +151.7
+   * - top_t10 (hold at -6 ps on the read data alone; trial)
+     - not committed
+     - final, extracted
+     - +2.3 (an L2 input at 547 ps)
+     - 0
+     - +32.2 (SS), +6.4 (FF)
+     - none
+     - 0
+     - 69,988 top cells, 10,960 hold buffers; sign-off ``--only``: FAIL, hold -0.6 ps (FF,
+       ``l2_wr_ready``), setup +5.0
+   * - top_final8 (L2 inputs but the read valid held at -6 ps; no buffering on the global routes)
+     - 4b0cb0c
+     - final, extracted
+     - +3.7 (an L2 input at 547 ps)
+     - 0
+     - +32.4 (SS), +9.2 (FF)
+     - none
+     - 0
+     - 70,315 top cells, 11,285 hold buffers; sign-off ``--only``: setup +48.6, hold +3.7 (FF,
+       ``l2_wr_ready``); ``make l2-margin`` +150.6
    * - sign-off run ``slice`` (slice_final_2, RTL of 78be75e, ``--record``)
      - 78be75e
      - SIGNOFF PASS, 28 checks

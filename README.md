@@ -24,18 +24,19 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 
 ## Status
 
-The block is **not signed off** as a production block, and release 1.0 is not made. Both
-levels of the base revision pass sign-off on their final databases (runs `slice` and `top`, the
-top on `top_final7`), and the project's own checks pass on them (idle power 13.0%, flat timing,
-layout targets, scan shift, reset check); the base keeps 127.1 ps of the plan's 130 ps on the
-L2 inputs in sign-off's terms. The late change on its final database (`eco_final4`) passes its whole
-sign-off run too, so both revisions pass sign-off at every level, each from its own run. No
-clean `make signoff` has yet run every level and both revisions in one go. The RTL
-of record is commit 78be75e, whose return path and credit loop cure the throughput miss of the
-first full pass. The slice's database is unchanged since that commit;
-the top's layout constraints, floorplan and hold repair changed after it (L2 margin, scan
-inputs' hold, the top row under the L2 pins, delay cells for hold), and the testbench gained
-checks of the return merges' grants (commit 0c2733e).
+The block is **not signed off** as a production block, and release 1.0 is not made. The base's
+top was rebuilt (`top_final8`, commit 4b0cb0c) so that its L2 port keeps the plan's 130 ps in
+sign-off's own terms: `make l2-margin` reads +150.6 ps or more, where the last whole run on
+`top_final7` gave +127.1 ps. The late change was rebuilt on it (`eco_final5`). Sign-off's timing
+checks pass on both: setup +48.6 ps and hold +3.7 ps on the base, setup +25.5 ps and hold +1.9 ps
+on the late change, the holds on L2 inputs. Their whole sign-off runs, and the project's own
+checks on them, come from one `make signoff` on a clean checkout of commit 1b0c9cf, which builds
+every level and both revisions and is still running; its results so far stand in the table
+below. Until that run ends, the last whole runs that passed are those on the earlier databases:
+`slice`, `top` on `top_final7` and `eco` on `eco_final4`. The RTL of record is commit 78be75e,
+whose return path and credit loop cure the throughput miss of the first full pass, and the slice's
+database is unchanged since. The testbench gained the return merges' grant checks (commit 0c2733e)
+and share checks (commit c35d09a), which kill the last surviving mutant of the return path.
 
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
@@ -44,35 +45,41 @@ checks of the return merges' grants (commit 0c2733e).
 | `dtc`, base with delay cells for hold | `build/dtc` of commit 6e266cb (run `top_final7`) | `top` (`--record`, from commit 6e266cb) | **SIGNOFF PASS**, 29 checks passed: setup +8.0 ps (func SS, inside the L2 port's line address), hold +8.9 ps (FF, an L2 read-data input), DRC passed on 561 of the die's 2,805 windows (433,904 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70% with each slice at its run's 32.29 mW, gatesim 24 of 24, mutants, equiv, rtl, coverage, clocks, sdc, routing, levels and goals |
 | `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | `eco` (not recorded) | **SIGNOFF FAIL** on slack alone: setup -1.1 ps at func SS on the L2 read-data input `l2_rdata_data[124]`; 19 checks had passed when the run was stopped before DRC, since the base was to be rebuilt |
 | `dtc`, late change | `build/dtc_eco` on `top_final7` (run `eco_final4`, commit 0db6138) | `eco` (`--record`, from commit 0c2733e) | **SIGNOFF PASS**, 30 checks passed: frozen (no change to ports, logic, clock tree, outline or pin order), equiv, setup +11.5 ps (func SS), hold +10.1 ps (FF), DRC passed on 561 of 2,805 windows (434,473 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, routing, gatesim 24 of 24, bench, mutants (the two hint mutants caught by `misses`), levels and goals |
+| `dtc_slice` | the same slice, rebuilt by `make signoff` on a clean checkout of commit 1b0c9cf | `slice` (`--record`) | running |
+| `dtc`, base | `top_final8` (commit 4b0cb0c), rebuilt there | `top` (`--record`) | not yet run. Sign-off's timing checks (`--only parasitics,slack,corners,electrical`, run `top_t11`): setup +48.6 ps (func SS), hold +3.7 ps (FF, `l2_wr_ready`); `make l2-margin` +150.6 ps |
+| `dtc`, late change | `eco_final5` on `top_final8`, rebuilt there | `eco` (`--record`) | not yet run. Sign-off's timing checks (run `eco_t8`): setup +25.5 ps (func SS), hold +1.9 ps (FF, `l2_rdata_data[116]`) |
 
 ## Targets
 
 Figures of the base come from the slice of commit 78be75e (`build/dtc_slice`, unchanged since)
-and the top of commit 6e266cb (`build/dtc`, run `top_final7`), and those of the late change from
-`build/dtc_eco` (run `eco_final4`, commit 0db6138), built from them by `make final-eco`. Flow figures are the
-layout flow's own timer with its extraction; sign-off figures come from the runs named.
+and the top of commit 4b0cb0c (`build/dtc`, run `top_final8`), and those of the late change from
+`build/dtc_eco` (run `eco_final5`), built from it by `make final-eco`. Flow figures are the layout
+flow's own timer with its extraction; sign-off figures come from the runs named. Sign-off's
+timing figures of `top_final8` and `eco_final5` come from its timing checks alone (runs `top_t11`
+and `eco_t8`, `--only parasitics,slack,corners,electrical`); the figures of whole runs that these
+databases have not had yet are those of `top_final7` and `eco_final4`, and say so.
 
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
 | core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | sign-off +8.0 ps setup at func SS, +8.9 ps hold at FF (flow +2.3 ps and +10.9 ps) | sign-off +11.5 ps setup at func SS, +10.1 ps hold at FF in run `eco` (flow +6.4 ps setup at SS with the L2 inputs at 513 ps, +10.9 ps hold at FF) | sign-off runs `top` and `eco`; `build/dtc/6_final.log`, `build/dtc_eco/6_final.log` |
+| core period, top | 909 ps | sign-off +48.6 ps setup at func SS, +3.7 ps hold at FF on `l2_wr_ready` (flow +3.7 ps with the L2 inputs at 547 ps, and +9.2 ps) | sign-off +25.5 ps setup at func SS, +1.9 ps hold at FF on `l2_rdata_data[116]` (flow +6.8 ps with the L2 inputs at 513 ps, and +5.8 ps) | runs `top_t11` and `eco_t8`; `build/dtc/6_final_timing_*.txt`, `build/dtc_eco/6_final.log` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
-| depth-test port delay | 40% (364 ps) | flow: inputs +20.1 ps, outputs +90.0 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
-| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +127.1 ps or more, under the plan's 130 ps (layout's path report: inputs +132.3 ps, outputs +132.7 ps or more) | sign-off at 500 ps: the slack check passes with +11.5 ps or more; layout's path report: inputs +19.4 ps, outputs +13.3 ps or more | sign-off runs `top` and `eco`; `build/dtc_eco/l2_paths_base.txt`, `build/dtc_eco/l2_paths.txt` |
-| ECO size | at most 10% of the top's cells | | 2,568 of 70,482 cells (3.64%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
-| clock tree under the ECO | unchanged | | 894 cells, 17,150 sinks and 896 nets the same; latency within 2.9 ps | `build/dtc_eco/clock_compare.txt` |
+| depth-test port delay | 40% (364 ps) | flow: inputs +57.3 ps, outputs +80.3 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
+| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +150.6 ps or more, outputs +209.5 ps or more (`make l2-margin` on run `top_t11`; +127.1 ps on `top_final7`) | sign-off at 500 ps: the slack check passes with +25.5 ps or more; layout's path report: inputs +19.8 ps, outputs +30.0 ps or more | `make l2-margin`, run `eco_t8`; `build/dtc_eco/l2_paths.txt` |
+| ECO size | at most 10% of the top's cells | | 2,462 of 70,315 cells (3.50%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
+| clock tree under the ECO | unchanged | | 970 cells, 17,150 sinks and 972 nets the same; latency within 2.3 ps | `build/dtc_eco/clock_compare.txt` |
 | slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
-| SLVT share | at most 32% of cells | slice 0.6%, top 6.6%, whole block 1.7% | not counted | `make layout-targets` |
+| SLVT share | at most 32% of cells | slice 0.6%, top 7.4%, whole block 1.9% | not counted | `make layout-targets` |
 | idle power | at most 15% of full load | 13.0%: idle 7.651 mW over full load 58.825 mW of standard-cell power at TT on `top_final7` (15.8% on `top_final6`, before the hold repair used delay cells) | not measured; the late change touches only the L2 port's cells | `make idle-power`, `make idle-breakdown` (commit a4dae0a) |
-| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final7`, with the slices' power | VDD 1.86%, VSS 1.70% in run `eco` on `eco_final4` | sign-off runs `slice`, `top`, `eco` |
-| clock skew and insertion | balanced | top at SS: spine registers 622.2 to 657.6 ps (mean 644.7), slice registers 7.8 ps after the spine's mean, 35.5 ps of skew over both | the base's tree, within 2.9 ps | `build/dtc/6_final_clock_SS.txt` |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final7`, with the slices' power; not yet run on `top_final8` | VDD 1.86%, VSS 1.70% in run `eco` on `eco_final4`; not yet run on `eco_final5` | sign-off runs `slice`, `top`, `eco` |
+| clock skew and insertion | balanced | top at SS: spine registers 620.2 to 655.3 ps (mean 638.1), slice registers 8.0 ps after the spine's mean, 35.0 ps of skew over both | the base's tree, within 2.3 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | not run | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` |
 | flat timing | every path, both modes, SS and FF | passes on `top_final7` and its slices: setup +3.6 ps at func SS (the same L2 line-address path as sign-off's +8.0 ps, on the flow's extraction), hold +6.8 ps at FF, hold across the slice boundary unchanged from each level alone | not run | `make flat-timing` (commit f09d8d1) |
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
-| hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs and `return_grants`; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
-| hold buffers | as few as the paths need | slice 4,445, top 11,531 (10,773 of them delay cells; 13,576 buffers on `top_final6`) | top 11,509 (L2 inputs 425, from the base's 879) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
+| hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants` and `return_shares`; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
+| hold buffers | as few as the paths need | slice 4,445, top 11,285 (10,125 of them delay cells; 11,531 on `top_final7`) | top 11,194 (L2 inputs 432, from the base's 689) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
 | coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches in run `slice`; the coverage check passes in run `top` | the same RTL | sign-off run `top` |
 | cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis | the base's slice | `build/dtc_slice/synth.log` |
 | cells, top | about 18,000 (ceiling 36,000) | 35,833 at synthesis | the base's netlist | `build/dtc/synth.log` |
@@ -84,21 +91,24 @@ is an estimate.
 
 Each item gives its figure and the run that made it.
 
-* **Release 1.0.** Every level and both revisions pass sign-off, each from its own recorded
-  run (`slice`, `top` on `top_final7`, `eco` on `eco_final4`), but not yet from one clean
-  `make signoff`, and the base's L2 inputs keep 127.1 ps of the plan's 130 ps in sign-off's
-  terms (below). Release 1.0 waits for both. The whole run on `eco_final3` had failed slack by
-  1.1 ps at an L2 input, which the late change's layout constraints now allow for
-  (`runs/notes-eco.rst`).
-* **L2 margin of the base in sign-off's terms.** The plan keeps 130 ps of setup at SS on every
-  L2 path of the base for the late change. Sign-off reads the L2 read-data inputs of
-  `top_final7` at +127.1 ps (run `top`; +129.3 ps on `top_final6`), while the layout's path
-  report reads +132.3 ps. Sign-off picks the ports' reference register at each corner alone and
-  from its own extraction, the layout from both corners at once, and on the long pin wires the two
-  differ by 5 to 13 ps. The late change's layout constraints now allow for that gap and its
-  sign-off slack passes (+11.5 ps at func SS on `eco_final4`, `--only parasitics,slack,corners`),
-  but the base's layout constraints do not yet: timing the base's L2 inputs about 10 ps later in
-  layout, which needs a new top, was not tried.
+* **Release 1.0.** Release 1.0 needs one `make signoff` on a clean checkout to pass at every
+  level and both revisions with the own checks. Such a run of commit 1b0c9cf is under way
+  (see Status); it takes about nine hours, longer than one working session, so it was made to
+  keep its passed steps and go on after a stop. Every level and both revisions have passed
+  sign-off before, each from its own recorded run on the earlier databases (`slice`, `top` on
+  `top_final7`, `eco` on `eco_final4`).
+* **Thin hold on the L2 inputs.** The L2 port keeps the plan's 130 ps with 20.6 ps to spare in
+  sign-off's terms (`make l2-margin`, +150.6 ps on `top_final8`), but the fast hold on its inputs
+  is thin: +3.7 ps on `l2_wr_ready` in the base and +1.9 ps on `l2_rdata_data[116]` in the late
+  change (sign-off's timing checks, runs `top_t11` and `eco_t8`; `top_final7` kept +8.9 ps).
+  Sign-off picks the ports' reference register at each corner alone and from its own
+  extraction, and between one database and the next that moves the inputs' hold by up to 14 ps
+  against the layout's; the layout holds the L2 inputs 6 ps early in the base and 10 ps in the
+  late change to allow for it. One trial top lost its hold to -0.6 ps on `l2_wr_ready`
+  (`top_t10`), and another gained 8,444 repair buffers when the extra hold delay reached a clock
+  gate's enable (`top_t9`), which the global route's repair no longer allows
+  (`runs/notes-closure.rst`). Clocking the L2 input registers earlier, which would widen the
+  window between setup and hold, was not tried.
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
   sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
   starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
@@ -118,16 +128,26 @@ Each item gives its figure and the run that made it.
   killed by the return merges' grant checks (`return_grants` in `make bench`, and the end of
   sign-off's `misses` run): sign-off's mutant check (`--only lock,design,bench,mutants` on the
   testbench of commit 0c2733e) lists both as caught by `test=misses`. The middle merge's
-  inverted spare search (`rtl/dtc_merge.sv:154`, in `u_ret.u_middle` alone) survives every run
-  of `make bench` too. An earlier probe that inverted it in every instance of `dtc_merge` was
-  killed by `throughput_row1` (0.990 beats a cycle), but the effect there came from the other
-  instances: with the inversion in `u_middle` alone, `throughput_row1` and `lines` sustain 1.000
-  (a scratch build of the testbench of commit 0c2733e). It still wants a better test.
-* **Hold buffers.** The slice holds 4,445 (from 10,902) and the top 11,531 (from 22,369; 13,576
-  on `top_final6`), most of them on shift paths (5,414), the spine's register-to-register paths
-  (3,282) and port inputs (`runs/notes-closure.rst`). The top's hold repair now pads with the
-  kit's delay cells where setup keeps 25 ps, so 10,773 of them are delay cells, which took the
-  idle power from 15.8% to 13.0%. Each port input carries hold delay, since sign-off credits no
+  inverted spare search (`rtl/dtc_merge.sv:154`, in `u_ret.u_middle` alone) survived the
+  seventeen runs of `make bench`. It leaves the merge's pointer in place after a grant to a row 2
+  slice, so when neither row 2 slice is sure the grant goes to slice 4 again, and under a
+  backlog slice 4 takes two grants to each of slice 5's. The `return_shares` run now kills it,
+  and its check also ends sign-off's `misses` run. Reads to slices 4 and 5 queue while
+  `dt_rsp_ready` is held at 0, and once it rises the two slices must answer in turn, since the
+  merge gives each of them one slot of its round robin. The design answers
+  45454545454545454545 (`return_shares` with seeds 1 to 40), and
+  the mutant 45454454454454455555, a lead of 4 responses, which fails both runs (`make bench` on
+  a renamed copy of `dtc_merge` instantiated at `u_middle` alone). The same inversion in every
+  instance of `dtc_merge` was already killed by `throughput_row1` (0.990 beats a cycle).
+  Sign-off's mutant check on this testbench (`--only lock,design,bench,mutants`) lists the
+  inverted hint term of the same line in `u_ret.u_middle` as caught by `test=misses`, and the
+  distribution's pending flag and the north merge's preference bit as its two survivors.
+* **Hold buffers.** The slice holds 4,445 (from 10,902) and the top 11,285 on `top_final8`
+  (from 22,369; 13,576 on `top_final6`, 11,531 on `top_final7`), most of them on shift paths
+  (5,319), the spine's register-to-register paths (2,618) and port inputs
+  (`runs/notes-closure.rst`). The top's hold repair pads with the kit's delay cells where setup
+  keeps 25 ps, so 10,125 of them are delay cells, which took the idle power on `top_final7` from
+  15.8% to 13.0%. Each port input carries hold delay, since sign-off credits no
   common clock path between a port's reference register and its capture register; clocking the
   input registers early, which would take it away, was not tried. The repeaters on the trunks
   were not counted against the plan's wire lengths.
@@ -142,7 +162,7 @@ Each item gives its figure and the run that made it.
   as not applicable. The SRAMs have no layout in the kit and stand in the GDS as their LEF
   pins, which sign-off's DRC and LVS accept as black boxes.
 * `LINES` is 40, the legal value nearest 25,000 cells a slice, so the block caches 80 KB in its
-  128 KB of SRAM. The slice comes to 28,214 cells at synthesis and the top to 35,666, above the
+  128 KB of SRAM. The slice comes to 28,214 cells at synthesis and the top to 35,833, above the
   specification's estimates of 25,000 and 18,000 and under the ceilings of 50,000 and 36,000.
 
 ## Build and test
@@ -166,7 +186,7 @@ whole sign-off run.
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs its seventeen runs from random register values: sign-off's twelve, the four per-row throughput runs and `return_grants`, with the internal monitors of `tb/dtc_probes.sv` |
+| `make bench` | builds the testbench in Verilator and runs its eighteen runs from random register values: sign-off's twelve, the four per-row throughput runs, `return_grants` and `return_shares`, with the internal monitors of `tb/dtc_probes.sv` |
 | `make bench-sim` | the same runs in the four-state simulator; `make bench-cases` shows each monitor failing on its planted fault |
 | `make model-test` | the reference model's self-test |
 | `make model` | the Murphi protocol models (not in CI) |
@@ -177,9 +197,17 @@ whole sign-off run.
 | `make handoff-base`, `make handoff-eco` | each revision's hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, the slice's abstract and a checked manifest |
 | `make signoff-slice`, `make signoff-top`, `make signoff-eco` | the sign-off command on each level and on the late change |
 | `make layout-targets`, `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-eco`, `make reset-check-rtl`, `make reset-check-slice`, `make reset-check-top`, `make flat-timing`, `make idle-power` | the project's own checks; `make checks-sim-cases` and `make test-sta-checks` show each failing on its bad inputs; `make idle-breakdown` splits the idle and workload power by cell class |
-| `make signoff` | all of the above from a clean checkout: every level and both revisions to GDS, sign-off, the hand-off views and the own checks |
+| `make signoff` | all of the above from a clean checkout: every level and both revisions to GDS, sign-off (`--record`, 8 cores), the L2 margin in sign-off's terms, the hand-off views and the own checks; see below for a run that stops |
+| `make l2-margin` | the plan's 130 ps on every L2 path of the base, timed on the extraction and constraints of the last whole sign-off run of the top |
 | `make ci-flow` | the flow part of CI |
 | `make ci` | all of CI |
+
+A whole `make signoff` takes about nine hours on 15 cores, longer than a working session, so
+it can be stopped and started again. A whole sign-off run that ends in SIGNOFF PASS leaves a key
+in `build/signoff/NAME.key`, made from the content of the tracked sources that sign-off reads
+and of the built files that it judges; the long own checks leave one in `build/kept/`. A later
+`make signoff` on the same content keeps those steps, prints that it kept them, and goes on at
+the step that stopped. Layout stages are redone only when their inputs' content changes.
 
 Build results go to `build/`, which is never committed. Layout runs pin their thread count
 (`PNR_THREADS`, 8 by default), since a run repeats exactly at a fixed count.
