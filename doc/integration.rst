@@ -394,11 +394,12 @@ The block's static drop from the pads to its cells is held to 3% of the supply a
 Idle standard-cell power is held to 15% of full load, measured on the final netlists with the
 testbench's ``idle`` and ``workload`` runs at TT:
 
-======================== ============================================
-item                     base revision
-======================== ============================================
-idle over full load      13.0% (idle 7.651 mW over full load 58.825 mW, standard cells, TT, ``top_final7``, ``make idle-power``)
-======================== ============================================
+============================ =================================================================
+revision                     idle over full load (standard cells, TT)
+============================ =================================================================
+base (``top_final8``)        12.7%: idle 7.398 mW over full load 58.033 mW (``make idle-power``)
+late change (``eco_final5``) 14.2%: idle 8.387 mW over full load 59.026 mW (``make idle-power-eco``)
+============================ =================================================================
 
 Software after reset
 --------------------
@@ -429,23 +430,26 @@ These are open against sign-off, as its pending list holds them, or against this
    * - item
      - state
    * - L2 port margin
-     - Open by 2.9 ps. The plan keeps 130 ps of setup slack at SS on the L2 port paths for the
-       late change. Sign-off reads the base's L2 read-data inputs at +127.1 ps against 409 ps
-       (run ``top`` on ``top_final7``). The layout's path report under the functional
-       constraints reads ``l2_rreq`` in 132.9 ps and out 140.5 ps, ``l2_wr`` in 154.4 ps and out
-       132.7 ps, ``l2_rdata`` in 132.3 ps and out 244.3 ps (``build/dtc_eco/l2_paths_base.txt``),
-       since it picks the ports' reference register from both corners at once and reads its own
-       extraction. The late-change revision meets its 55% budget in sign-off's slack check
-       (+11.5 ps at func SS on ``eco_final4``).
+     - Closed in sign-off's terms. The plan keeps 130 ps of setup slack at SS on the L2 port
+       paths for the late change. ``make l2-margin`` times every L2 path on the extraction and
+       constraints of a sign-off run of the top: +150.6 ps or more on ``top_final8`` (inputs
+       150.6 to 157.7 ps, outputs 209.5 ps or more; run ``top_t11``), where ``top_final7`` gave
+       +127.1 ps. The layout times the L2 inputs at 547 ps and holds all but ``l2_rdata_valid``
+       6 ps early for it. The fast hold on these inputs is the thinnest margin of the block:
+       +3.7 ps on ``l2_wr_ready`` in the base and +1.9 ps on ``l2_rdata_data[116]`` in the late
+       change, both with the 8 ps of hold uncertainty inside them.
    * - north band's east third
      - Free of cells with logic in the base (``make check-eco-band``), as the late change needs.
    * - static drop at the top
      - Closed. Run ``top`` on ``top_final5`` read 2.751% on VSS at the top row's rail under the L2 pins, which the grid feeds only along its length there; the floorplan now cuts that stretch of the top row, and run ``top`` on ``top_final6`` reads VSS 1.70% and VDD 1.86%.
    * - late-change revision
-     - Built by ``make final-eco`` (run ``eco_final4``) and handed off by ``make handoff-eco``.
-       Its whole sign-off run ``eco`` ends in SIGNOFF PASS (30 checks: setup +11.5 ps at func SS, hold +10.1 ps at FF, frozen with no change, DRC, LVS, drop VDD 1.86% and VSS 1.70%).
+     - Built by ``make final-eco`` on ``top_final8`` (run ``eco_final5``, 2,462 of 70,315 cells
+       changed) and handed off by ``make handoff-eco``. Sign-off's timing checks pass (setup
+       +25.5 ps at func SS, hold +1.9 ps at FF, run ``eco_t8``). Its last whole sign-off run that
+       passed is ``eco`` on ``eco_final4`` (30 checks); the run on ``eco_final5`` comes from
+       ``make signoff``.
    * - idle power
-     - Closed: 13.0% on ``top_final7`` (15.8% on ``top_final6``); the top's hold repair now pads
-       with the kit's delay cells where setup has room.
+     - Closed: 12.7% on ``top_final8`` (13.0% on ``top_final7``, 15.8% on ``top_final6``); the
+       top's hold repair pads with the kit's delay cells where setup has room.
    * - antennas
      - Not judged, because the kit's LEF has no antenna rules.

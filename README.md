@@ -71,11 +71,11 @@ databases have not had yet are those of `top_final7` and `eco_final4`, and say s
 | slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
 | SLVT share | at most 32% of cells | slice 0.6%, top 7.4%, whole block 1.9% | not counted | `make layout-targets` |
-| idle power | at most 15% of full load | 13.0%: idle 7.651 mW over full load 58.825 mW of standard-cell power at TT on `top_final7` (15.8% on `top_final6`, before the hold repair used delay cells) | not measured; the late change touches only the L2 port's cells | `make idle-power`, `make idle-breakdown` (commit a4dae0a) |
+| idle power | at most 15% of full load | 12.7%: idle 7.398 mW over full load 58.033 mW of standard-cell power at TT on `top_final8` (13.0% on `top_final7`, 15.8% on `top_final6`) | 14.2%: idle 8.387 mW over full load 59.026 mW on `eco_final5`, 0.99 mW more idle power than the base; not broken down by cell class | `make idle-power`, `make idle-power-eco`, `make idle-breakdown` |
 | static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final7`, with the slices' power; not yet run on `top_final8` | VDD 1.86%, VSS 1.70% in run `eco` on `eco_final4`; not yet run on `eco_final5` | sign-off runs `slice`, `top`, `eco` |
 | clock skew and insertion | balanced | top at SS: spine registers 620.2 to 655.3 ps (mean 638.1), slice registers 8.0 ps after the spine's mean, 35.0 ps of skew over both | the base's tree, within 2.3 ps | `build/dtc/6_final_clock_SS.txt` |
-| scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains (88 to 7,465 flops) | all 17 top chains | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
-| reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | not run | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top` |
+| scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains of `top_final8` (88 to 7,465 flops) | all 17 top chains of `eco_final5` | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
+| reset state | no unknown control output | none unknown at RTL, slice and top (`top_final8`); 28 registers at their reset values | none unknown on `eco_final5`; 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top`, `reset-check-eco` |
 | flat timing | every path, both modes, SS and FF | passes on `top_final7` and its slices: setup +3.6 ps at func SS (the same L2 line-address path as sign-off's +8.0 ps, on the flow's extraction), hold +6.8 ps at FF, hold across the slice boundary unchanged from each level alone | not run | `make flat-timing` (commit f09d8d1) |
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
 | hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants` and `return_shares`; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
