@@ -429,6 +429,16 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - 0
      - 70,315 top cells, 11,285 hold buffers; sign-off ``--only``: setup +48.6, hold +3.7 (FF,
        ``l2_wr_ready``); ``make l2-margin`` +150.6
+   * - eco_final5 (late change on top_final8)
+     - 4b0cb0c
+     - final, extracted
+     - +6.8 (an L2 input at 513 ps)
+     - 0
+     - +32.4 (SS), +5.8 (FF)
+     - none
+     - 0
+     - 2,462 of 70,315 top cells changed (3.50%); L2 paths +19.8 ps or more at 500 ps; sign-off
+       ``--only``: setup +25.5, hold +1.9 (FF, ``l2_rdata_data[116]``)
    * - sign-off run ``slice`` (slice_final_2, RTL of 78be75e, ``--record``)
      - 78be75e
      - SIGNOFF PASS, 28 checks

@@ -76,7 +76,7 @@ databases have not had yet are those of `top_final7` and `eco_final4`, and say s
 | clock skew and insertion | balanced | top at SS: spine registers 620.2 to 655.3 ps (mean 638.1), slice registers 8.0 ps after the spine's mean, 35.0 ps of skew over both | the base's tree, within 2.3 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains of `top_final8` (88 to 7,465 flops) | all 17 top chains of `eco_final5` | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top (`top_final8`); 28 registers at their reset values | none unknown on `eco_final5`; 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top`, `reset-check-eco` |
-| flat timing | every path, both modes, SS and FF | passes on `top_final7` and its slices: setup +3.6 ps at func SS (the same L2 line-address path as sign-off's +8.0 ps, on the flow's extraction), hold +6.8 ps at FF, hold across the slice boundary unchanged from each level alone | not run | `make flat-timing` (commit f09d8d1) |
+| flat timing | every path, both modes, SS and FF | passes on `top_final8` and its slices: setup +23.8 ps at func SS (inside a slice, as in the slice alone), hold +6.8 ps at FF, hold across the slice boundary unchanged from each level alone (`top_final7`: +3.6 ps and +6.8 ps) | not run on the late change | `make flat-timing` |
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
 | hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants` and `return_shares`; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
 | hold buffers | as few as the paths need | slice 4,445, top 11,285 (10,125 of them delay cells; 11,531 on `top_final7`) | top 11,194 (L2 inputs 432, from the base's 689) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
@@ -180,9 +180,9 @@ cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; 
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist. `.ci/run`
-gives make a Python that has pytest, installing it if none has. A clean clone of commit f8247c5
-passed all four steps in 17.9 minutes, with a Python without pytest first on PATH, beside a
-whole sign-off run.
+gives make a Python that has pytest, installing it if none has. A clean clone of commit aacfa90
+passed all four steps in 17.1 minutes, with a Python without pytest first on PATH, beside a
+whole sign-off run and the flat timing check.
 
 | command | what it does |
 |---|---|
@@ -196,7 +196,7 @@ whole sign-off run.
 | `make final-eco`, `make report-eco`, `make picture-eco`, `make check-eco-band` | the late change on the base's final top, its cell changes, clock tree comparison and L2 paths, the north band's picture, and the check that the band's east third is free |
 | `make handoff-base`, `make handoff-eco` | each revision's hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, the slice's abstract and a checked manifest |
 | `make signoff-slice`, `make signoff-top`, `make signoff-eco` | the sign-off command on each level and on the late change |
-| `make layout-targets`, `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-eco`, `make reset-check-rtl`, `make reset-check-slice`, `make reset-check-top`, `make flat-timing`, `make idle-power` | the project's own checks; `make checks-sim-cases` and `make test-sta-checks` show each failing on its bad inputs; `make idle-breakdown` splits the idle and workload power by cell class |
+| `make layout-targets`, `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-eco`, `make reset-check-rtl`, `make reset-check-slice`, `make reset-check-top`, `make reset-check-eco`, `make flat-timing`, `make idle-power`, `make idle-power-eco` | the project's own checks; `make checks-sim-cases` and `make test-sta-checks` show each failing on its bad inputs; `make idle-breakdown` splits the idle and workload power by cell class |
 | `make signoff` | all of the above from a clean checkout: every level and both revisions to GDS, sign-off (`--record`, 8 cores), the L2 margin in sign-off's terms, the hand-off views and the own checks; see below for a run that stops |
 | `make l2-margin` | the plan's 130 ps on every L2 path of the base, timed on the extraction and constraints of the last whole sign-off run of the top |
 | `make ci-flow` | the flow part of CI |
