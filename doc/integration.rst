@@ -433,7 +433,7 @@ These are open against sign-off, as its pending list holds them, or against this
      - Closed in sign-off's terms. The plan keeps 130 ps of setup slack at SS on the L2 port
        paths for the late change. ``make l2-margin`` times every L2 path on the extraction and
        constraints of a sign-off run of the top: +150.6 ps or more on ``top_final8`` (inputs
-       150.6 to 157.7 ps, outputs 209.5 ps or more; run ``top_t11``), where ``top_final7`` gave
+       150.6 to 157.7 ps, outputs 209.5 ps or more; run ``top`` of ``make signoff`` on a clean checkout of commit 1b0c9cf, SIGNOFF PASS), where ``top_final7`` gave
        +127.1 ps. The layout times the L2 inputs at 547 ps and holds all but ``l2_rdata_valid``
        6 ps early for it. The fast hold on these inputs is the thinnest margin of the block:
        +3.7 ps on ``l2_wr_ready`` in the base and +1.9 ps on ``l2_rdata_data[116]`` in the late

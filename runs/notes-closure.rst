@@ -365,6 +365,18 @@ top cells                      70,482         69,855         78,229         69,9
 hold buffers                   11,531         10,827         10,773         10,960         11,285
 ============================== ============== ============== ============== ============== ==============
 
+The whole run ``top`` on ``top_final8``, in ``make signoff`` on a clean checkout of commit
+1b0c9cf, ends in SIGNOFF PASS with 29 checks and the same timing figures, and ``make l2-margin``
+after it passes at +150.6 ps:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed      VDD 1.8641 %, VSS 1.6984 % (at most 2.5)
+   PASS  drc          3 of 3 items passed      561 of the die's 2805 windows
+   SIGNOFF PASS dtc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS l2 margin: worst 150.6 ps on the L2 port at SS (at least 130)
+
 The L2 port now keeps 20.6 ps above the plan's margin in sign-off's terms. The cost is the fast
 hold, +3.7 ps on ``l2_wr_ready`` into ``u_l2_port.done_upper[4]`` with the 8 ps of hold
 uncertainty inside it, where ``top_final7`` kept +8.9 ps. Sign-off's choice of reference register

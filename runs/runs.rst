@@ -503,5 +503,24 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - passed on 561 of 2,805 windows
      - 2,568 of 70,482 top cells changed
 
+   * - sign-off run ``slice`` (in ``make signoff`` of a clean checkout of 1b0c9cf, ``--record``)
+     - 1b0c9cf
+     - SIGNOFF PASS, 28 checks
+     - +31.0
+     - 0
+     - +2.6 (FF)
+     - none
+     - passed
+     - 28,210 synthesized
+   * - sign-off run ``top`` (top_final8, in the same ``make signoff``, ``--record``)
+     - 1b0c9cf
+     - SIGNOFF PASS, 29 checks; ``make l2-margin`` PASS at +150.6
+     - +48.6
+     - 0
+     - +3.7 (FF)
+     - none
+     - passed on 561 of 2,805 windows
+     - 35,825 synthesized
+
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.

@@ -1,27 +1,31 @@
 name,figure,value
 dtc,bench_cycles,5697
+dtc,bench_due_hits_beats_per_cycle,1
 dtc,bench_hit_beats_per_cycle,1
 dtc,bench_hit_latency_cycles,11
 dtc,bench_hit_latency_loaded_cycles,16
 dtc,bench_idle_end_ns,3908.25
 dtc,bench_idle_start_ns,1181.25
+dtc,bench_owed_hits_beats_per_cycle,1
+dtc,bench_row2_share_lead,1
+dtc,bench_row_hit_beats_per_cycle,1
 dtc,bench_short_reset_late_writes,0
 dtc,bench_short_reset_longest_access_pclk,8
 dtc,bench_workload_end_ns,3838.25
 dtc,bench_workload_start_ns,2748.36
-dtc,cell_area_um2,11560.1
+dtc,cell_area_um2,11405.5
 dtc,core_area_um2,276613
 dtc,die_area_um2,277901
 dtc,excepted_endpoints,19946
 dtc,exceptions,13
-dtc,hold_slack_ns,0.008906
+dtc,hold_slack_ns,0.003716
 dtc,max_delays_ns,2.727
 dtc,period_ns,0.909
-dtc,power_mw,295.07
-dtc,setup_slack_ns,0.007964
+dtc,power_mw,294.264
+dtc,setup_slack_ns,0.048616
 dtc,synth_cells,35825
 dtc,timed_endpoints,67028
-dtc,wire_length_um,2.34882e+06
+dtc,wire_length_um,2.34904e+06
 dtc_eco,bench_cycles,5697
 dtc_eco,bench_due_hits_beats_per_cycle,1
 dtc_eco,bench_hit_beats_per_cycle,1
@@ -49,11 +53,15 @@ dtc_eco,synth_cells,35825
 dtc_eco,timed_endpoints,67028
 dtc_eco,wire_length_um,2.41072e+06
 dtc_slice,bench_cycles,5697
+dtc_slice,bench_due_hits_beats_per_cycle,1
 dtc_slice,bench_hit_beats_per_cycle,1
 dtc_slice,bench_hit_latency_cycles,11
 dtc_slice,bench_hit_latency_loaded_cycles,16
 dtc_slice,bench_idle_end_ns,3908.25
 dtc_slice,bench_idle_start_ns,1181.25
+dtc_slice,bench_owed_hits_beats_per_cycle,1
+dtc_slice,bench_row2_share_lead,1
+dtc_slice,bench_row_hit_beats_per_cycle,1
 dtc_slice,bench_short_reset_late_writes,0
 dtc_slice,bench_short_reset_longest_access_pclk,8
 dtc_slice,bench_workload_end_ns,3838.25

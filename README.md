@@ -26,17 +26,19 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 
 The block is **not signed off** as a production block, and release 1.0 is not made. The base's
 top was rebuilt (`top_final8`, commit 4b0cb0c) so that its L2 port keeps the plan's 130 ps in
-sign-off's own terms: `make l2-margin` reads +150.6 ps or more, where the last whole run on
-`top_final7` gave +127.1 ps. The late change was rebuilt on it (`eco_final5`). Sign-off's timing
-checks pass on both: setup +48.6 ps and hold +3.7 ps on the base, setup +25.5 ps and hold +1.9 ps
-on the late change, the holds on L2 inputs. Their whole sign-off runs, and the project's own
-checks on them, come from one `make signoff` on a clean checkout of commit 1b0c9cf, which builds
-every level and both revisions and is still running; its results so far stand in the table
-below. Until that run ends, the last whole runs that passed are those on the earlier databases:
-`slice`, `top` on `top_final7` and `eco` on `eco_final4`. The RTL of record is commit 78be75e,
-whose return path and credit loop cure the throughput miss of the first full pass, and the slice's
-database is unchanged since. The testbench gained the return merges' grant checks (commit 0c2733e)
-and share checks (commit c35d09a), which kill the last surviving mutant of the return path.
+sign-off's own terms: `make l2-margin` reads +150.6 ps or more, where `top_final7` gave +127.1 ps.
+The late change was rebuilt on it (`eco_final5`). One `make signoff` on a clean checkout of
+commit 1b0c9cf builds every level and both revisions; it has so far passed at the slice (run
+`slice`, 28 checks) and at the base's top (run `top`, 29 checks, with `make l2-margin` after it),
+both recorded in `runs/signoff.csv`, and was building the late change's whole run when this
+README was written. That run, the hand-off views and the own checks at its end remain; the own
+checks pass on the same databases in the working build (idle power 12.7% and 14.2%, flat timing,
+layout targets, scan shift, reset check). The late change's last finished whole run is `eco` on
+`eco_final4` (SIGNOFF PASS); on `eco_final5` sign-off's timing checks pass. The RTL of record is
+commit 78be75e, whose return path and credit loop cure the throughput miss of the first full
+pass, and the slice's database is unchanged since. The testbench gained the return merges' grant
+checks (commit 0c2733e) and share checks (commit c35d09a), which kill the last surviving mutant of
+the return path.
 
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
@@ -45,34 +47,35 @@ and share checks (commit c35d09a), which kill the last surviving mutant of the r
 | `dtc`, base with delay cells for hold | `build/dtc` of commit 6e266cb (run `top_final7`) | `top` (`--record`, from commit 6e266cb) | **SIGNOFF PASS**, 29 checks passed: setup +8.0 ps (func SS, inside the L2 port's line address), hold +8.9 ps (FF, an L2 read-data input), DRC passed on 561 of the die's 2,805 windows (433,904 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70% with each slice at its run's 32.29 mW, gatesim 24 of 24, mutants, equiv, rtl, coverage, clocks, sdc, routing, levels and goals |
 | `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | `eco` (not recorded) | **SIGNOFF FAIL** on slack alone: setup -1.1 ps at func SS on the L2 read-data input `l2_rdata_data[124]`; 19 checks had passed when the run was stopped before DRC, since the base was to be rebuilt |
 | `dtc`, late change | `build/dtc_eco` on `top_final7` (run `eco_final4`, commit 0db6138) | `eco` (`--record`, from commit 0c2733e) | **SIGNOFF PASS**, 30 checks passed: frozen (no change to ports, logic, clock tree, outline or pin order), equiv, setup +11.5 ps (func SS), hold +10.1 ps (FF), DRC passed on 561 of 2,805 windows (434,473 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, routing, gatesim 24 of 24, bench, mutants (the two hint mutants caught by `misses`), levels and goals |
-| `dtc_slice` | the same slice, rebuilt by `make signoff` on a clean checkout of commit 1b0c9cf | `slice` (`--record`) | running |
-| `dtc`, base | `top_final8` (commit 4b0cb0c), rebuilt there | `top` (`--record`) | not yet run. Sign-off's timing checks (`--only parasitics,slack,corners,electrical`, run `top_t11`): setup +48.6 ps (func SS), hold +3.7 ps (FF, `l2_wr_ready`); `make l2-margin` +150.6 ps |
-| `dtc`, late change | `eco_final5` on `top_final8`, rebuilt there | `eco` (`--record`) | not yet run. Sign-off's timing checks (run `eco_t8`): setup +25.5 ps (func SS), hold +1.9 ps (FF, `l2_rdata_data[116]`) |
+| `dtc_slice` | the same slice, rebuilt by `make signoff` on a clean checkout of commit 1b0c9cf (its DEF identical to `build/dtc_slice`) | `slice` (`--record`, in that `make signoff`) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), drop and DRC as before, bench with `return_shares`' check in `misses`, mutants |
+| `dtc`, base | `top_final8` (commit 4b0cb0c), rebuilt by the same `make signoff` (its DEF identical to `build/dtc`) | `top` (`--record`, in that `make signoff`) | **SIGNOFF PASS**, 29 checks passed: setup +48.6 ps (func SS), hold +3.7 ps (FF, `l2_wr_ready`), DRC passed on 561 of 2,805 windows (433,971 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, gatesim 24 of 24, mutants (two survivors, both left free by the specification), equiv, rtl, coverage, clocks, sdc, routing, levels and goals; then `make l2-margin` PASS at +150.6 ps |
+| `dtc`, late change | `eco_final5` on `top_final8`, rebuilt by the same `make signoff` | `eco` (`--record`, in that `make signoff`) | not finished when this README was written; sign-off's timing checks on the same database (run `eco_t8`): setup +25.5 ps (func SS), hold +1.9 ps (FF, `l2_rdata_data[116]`) |
 
 ## Targets
 
 Figures of the base come from the slice of commit 78be75e (`build/dtc_slice`, unchanged since)
 and the top of commit 4b0cb0c (`build/dtc`, run `top_final8`), and those of the late change from
 `build/dtc_eco` (run `eco_final5`), built from it by `make final-eco`. Flow figures are the layout
-flow's own timer with its extraction; sign-off figures come from the runs named. Sign-off's
-timing figures of `top_final8` and `eco_final5` come from its timing checks alone (runs `top_t11`
-and `eco_t8`, `--only parasitics,slack,corners,electrical`); the figures of whole runs that these
-databases have not had yet are those of `top_final7` and `eco_final4`, and say so.
+flow's own timer with its extraction; sign-off figures come from the runs named. The base's
+sign-off figures come from the whole runs `slice` and `top` of the clean `make signoff` of commit
+1b0c9cf. Those of `eco_final5` come from sign-off's timing checks alone (run `eco_t8`, `--only
+parasitics,slack,corners,electrical`), and where a figure needs the whole run it is that of
+`eco_final4`, and says so.
 
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
 | core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | sign-off +48.6 ps setup at func SS, +3.7 ps hold at FF on `l2_wr_ready` (flow +3.7 ps with the L2 inputs at 547 ps, and +9.2 ps) | sign-off +25.5 ps setup at func SS, +1.9 ps hold at FF on `l2_rdata_data[116]` (flow +6.8 ps with the L2 inputs at 513 ps, and +5.8 ps) | runs `top_t11` and `eco_t8`; `build/dtc/6_final_timing_*.txt`, `build/dtc_eco/6_final.log` |
+| core period, top | 909 ps | sign-off +48.6 ps setup at func SS, +3.7 ps hold at FF on `l2_wr_ready` (flow +3.7 ps with the L2 inputs at 547 ps, and +9.2 ps) | sign-off +25.5 ps setup at func SS, +1.9 ps hold at FF on `l2_rdata_data[116]` (flow +6.8 ps with the L2 inputs at 513 ps, and +5.8 ps) | run `top` of the clean `make signoff`; run `eco_t8`; `build/dtc/6_final_timing_*.txt`, `build/dtc_eco/6_final.log` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
 | depth-test port delay | 40% (364 ps) | flow: inputs +57.3 ps, outputs +80.3 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
-| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +150.6 ps or more, outputs +209.5 ps or more (`make l2-margin` on run `top_t11`; +127.1 ps on `top_final7`) | sign-off at 500 ps: the slack check passes with +25.5 ps or more; layout's path report: inputs +19.8 ps, outputs +30.0 ps or more | `make l2-margin`, run `eco_t8`; `build/dtc_eco/l2_paths.txt` |
+| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +150.6 ps or more, outputs +209.5 ps or more (`make l2-margin` on run `top` of the clean `make signoff`, and on run `top_t11`; +127.1 ps on `top_final7`) | sign-off at 500 ps: the slack check passes with +25.5 ps or more; layout's path report: inputs +19.8 ps, outputs +30.0 ps or more | `make l2-margin`, run `eco_t8`; `build/dtc_eco/l2_paths.txt` |
 | ECO size | at most 10% of the top's cells | | 2,462 of 70,315 cells (3.50%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
 | clock tree under the ECO | unchanged | | 970 cells, 17,150 sinks and 972 nets the same; latency within 2.3 ps | `build/dtc_eco/clock_compare.txt` |
 | slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
 | SLVT share | at most 32% of cells | slice 0.6%, top 7.4%, whole block 1.9% | not counted | `make layout-targets` |
 | idle power | at most 15% of full load | 12.7%: idle 7.398 mW over full load 58.033 mW of standard-cell power at TT on `top_final8` (13.0% on `top_final7`, 15.8% on `top_final6`) | 14.2%: idle 8.387 mW over full load 59.026 mW on `eco_final5`, 0.99 mW more idle power than the base; not broken down by cell class | `make idle-power`, `make idle-power-eco`, `make idle-breakdown` |
-| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.05 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final7`, with the slices' power; not yet run on `top_final8` | VDD 1.86%, VSS 1.70% in run `eco` on `eco_final4`; not yet run on `eco_final5` | sign-off runs `slice`, `top`, `eco` |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final8`, with the slices' power | VDD 1.86%, VSS 1.70% in run `eco` on `eco_final4`; not yet run on `eco_final5` | sign-off runs `slice`, `top`, `eco` |
 | clock skew and insertion | balanced | top at SS: spine registers 620.2 to 655.3 ps (mean 638.1), slice registers 8.0 ps after the spine's mean, 35.0 ps of skew over both | the base's tree, within 2.3 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains of `top_final8` (88 to 7,465 flops) | all 17 top chains of `eco_final5` | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top (`top_final8`); 28 registers at their reset values | none unknown on `eco_final5`; 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top`, `reset-check-eco` |
@@ -92,15 +95,16 @@ is an estimate.
 Each item gives its figure and the run that made it.
 
 * **Release 1.0.** Release 1.0 needs one `make signoff` on a clean checkout to pass at every
-  level and both revisions with the own checks. Such a run of commit 1b0c9cf is under way
-  (see Status); it takes about nine hours, longer than one working session, so it was made to
-  keep its passed steps and go on after a stop. Every level and both revisions have passed
-  sign-off before, each from its own recorded run on the earlier databases (`slice`, `top` on
-  `top_final7`, `eco` on `eco_final4`).
+  level and both revisions with the own checks. The run of commit 1b0c9cf has passed the slice
+  and the base's top (see Status); the late change's whole run, the hand-off views and the own
+  checks remain. The whole target takes about nine hours, longer than one working session, so
+  it keeps its passed steps and goes on after a stop when it is started again in the same
+  checkout.
 * **Thin hold on the L2 inputs.** The L2 port keeps the plan's 130 ps with 20.6 ps to spare in
   sign-off's terms (`make l2-margin`, +150.6 ps on `top_final8`), but the fast hold on its inputs
   is thin: +3.7 ps on `l2_wr_ready` in the base and +1.9 ps on `l2_rdata_data[116]` in the late
-  change (sign-off's timing checks, runs `top_t11` and `eco_t8`; `top_final7` kept +8.9 ps).
+  change (run `top` in the clean `make signoff`, and sign-off's timing checks of run `eco_t8`;
+  `top_final7` kept +8.9 ps).
   Sign-off picks the ports' reference register at each corner alone and from its own
   extraction, and between one database and the next that moves the inputs' hold by up to 14 ps
   against the layout's; the layout holds the L2 inputs 6 ps early in the base and 10 ps in the
