@@ -119,6 +119,7 @@ check-eco-band: $(ECO_BASE)/6_final.def
 	@. flow/dtc.cfg && $(PYTHON) flow/eco_band_check.py --def $< --lef $(ECO_BAND_LEFS) --band $$NORTH_BAND
 
 final-eco: $(ECO)/6_final.odb $(ECO)/6_final.gds
+trunk-repeaters: $(ECO)/trunk_repeaters.txt
 report-eco: $(ECO)/eco_changes.txt $(ECO)/clock_compare.txt $(ECO)/l2_paths_base.txt $(ECO)/l2_paths_base_55.txt \
   $(ECO)/l2_paths.txt
 

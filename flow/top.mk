@@ -103,7 +103,16 @@ $(TOP)/6_final_clock_%.txt: $(call top_inputs,flow/top_clock_report.tcl $(TOP)/6
 TOP_REPORTS := $(foreach corner,SS FF,$(TOP)/4_cts_clock_$(corner).txt $(TOP)/4_cts_timing_$(corner).txt \
   $(TOP)/6_final_clock_$(corner).txt $(TOP)/6_final_timing_$(corner).txt)
 
-.PHONY: cts-top grt-top route-top final-top report-final-top power-sources-top
+# Repeaters and hold buffers on the spine's trunks, by segment
+TRUNK_LEFS = $(foreach lib,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(lib)_1x_220121a.lef) \
+  --lef $(SLICE_VIEWS)/dtc_slice.lef
+
+%/trunk_repeaters.txt: %/6_final.def flow/trunk_repeaters.py $(SLICE_VIEWS)/dtc_slice.lef
+	$(PYTHON) flow/trunk_repeaters.py --def $< $(TRUNK_LEFS) > $@.tmp && mv $@.tmp $@
+	@cat $@
+
+.PHONY: cts-top grt-top route-top final-top report-final-top power-sources-top trunk-repeaters
+trunk-repeaters: $(TOP)/trunk_repeaters.txt
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt_congestion.png
 route-top: $(TOP)/5_3_eco.odb

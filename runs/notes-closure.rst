@@ -394,3 +394,46 @@ and VSS at 11.89 mV (1.70%). On ``top_final5`` the VSS map showed the stretch of
 the L2 pins in red (19.26 mV, 2.75%).
 The slices are grey, since sign-off takes each as one block and their own drop comes from run ``slice``
 (VDD 0.41%, VSS 0.20%).
+
+Repeaters on the trunks
+-----------------------
+
+``make trunk-repeaters`` (``flow/trunk_repeaters.py``) reads a routed top DEF and follows every
+bit of each trunk hop from its launching register or slice pin to its capture register, counting
+the repeaters that the layout put on the way apart from the hold buffers and the logic. The plan
+puts a register every 300 to 400 um along the spine, and the longest hops measured on
+``top_final8`` agree: 384 um from the address generator to the request trunk register, 388 um and
+357 um on the return trunk, and 396 um from the L2 read data's upper register to its lower one,
+cell to cell. Excerpt from ``build/dtc/trunk_repeaters.txt`` (lengths in um):
+
+.. code-block:: text
+
+   segment                                        bits  route   rep./path  rep. max  um/rep
+   request: address generator to trunk register    586  384.5     4.10        6       93.7
+   request: trunk register to row 3 registers      586  177.0     1.53        4      115.4
+   return: north merge to middle merge             540  388.5     4.00        5       97.1
+   return: middle merge to output buffer           540  356.9     3.77        5       94.7
+   L2 write: lower merge to upper merge            283  188.0     1.64        4      114.4
+   L2 read: upper register to lower register       261  396.4     4.93        7       80.5
+   all: 14281 repeaters, 384 hold buffers
+
+The trunks hold 14,281 repeaters, 70% of the top's 20,511 layout buffers. Against them stands
+the spacing at which a repeated ASAP7 wire is fastest: the kit's wire resistance and capacitance
+on M3, M5 and M7, weighted by the layers that the trunks use (about 40%, 32% and 25%), and
+BUFx3's delay and input load at SS give 112 to 136 um between repeaters, or 2.0 to 3.0 repeaters
+on a 390 um hop. The layout puts 3.8 to 4.9 repeaters there, 80 to 97 um apart, so the long
+hops carry 1.3 to 2 times the repeaters that the wire needs. Nearly all of them (20,038 of the
+top's buffers) first appear at the timing-driven global placement, which times the top before
+the tree is built: its log reads a worst slack of -1.1 ns and a total of -480 ns, and its repair
+there grew the cell area by 21%. Which paths made that slack was not traced; the scan enable's
+paths into ``pclk``, which the layout constraints bound and no repair can meet, are the likely
+cause. No run tried to remove the surplus, since it changes the signed-off base; it costs area
+and some idle power, not timing. The short hops are padded too (0.87 repeaters a bit from the
+trunk register to row 2's registers over 80 um, where none is needed).
+
+The late change adds 81 repeaters (``BUFx3``, beside row 1 on the spine's west edge) on the L2
+write hop from rows 0 and 1 into the lower merge, all listed as added in its cell changes.
+``top_final7`` held 14,251 repeaters and 642 hold buffers on the trunks, 497 of them on the L2
+read data's first hop, against 265 on ``top_final8``. The count stops with an error on a cut
+DEF, on a register name that matches nothing, on an unknown cell name on a path and on a
+missing LEF, each tried once on a bad copy.
