@@ -404,7 +404,7 @@ the repeaters that the layout put on the way apart from the hold buffers and the
 puts a register every 300 to 400 um along the spine, and the longest hops measured on
 ``top_final8`` agree: 384 um from the address generator to the request trunk register, 388 um and
 357 um on the return trunk, and 396 um from the L2 read data's upper register to its lower one,
-cell to cell. Excerpt from ``build/dtc/trunk_repeaters.txt`` (lengths in um):
+cell to cell. Columns selected from ``build/dtc/trunk_repeaters.txt`` (lengths in um):
 
 .. code-block:: text
 
@@ -417,7 +417,7 @@ cell to cell. Excerpt from ``build/dtc/trunk_repeaters.txt`` (lengths in um):
    L2 read: upper register to lower register       261  396.4     4.93        7       80.5
    all: 14281 repeaters, 384 hold buffers
 
-The trunks hold 14,281 repeaters, 70% of the top's 20,511 layout buffers. Against them stands
+The trunks hold 14,281 repeaters, 70% of the 20,511 repeaters that the layout put in the top. Against them stands
 the spacing at which a repeated ASAP7 wire is fastest: the kit's wire resistance and capacitance
 on M3, M5 and M7, weighted by the layers that the trunks use (about 40%, 32% and 25%), and
 BUFx3's delay and input load at SS give 112 to 136 um between repeaters, or 2.0 to 3.0 repeaters
