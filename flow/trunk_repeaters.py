@@ -527,11 +527,11 @@ def main():
                     found.append((inst, pin))
         return found
 
-    # Walk back from a capture pin to the boundary cells and note the
-    # segment's launch pins among them
-    def cone_of(capture, launches):
+    # Walk back from a capture pin to the boundary cells: the cells passed,
+    # each with its input nets, and the boundary pins reached
+    def cone_of(capture):
         cone = {}
-        starts = set()
+        reached = set()
         stack = [net_of[capture]]
         seen = set()
         while stack:
@@ -541,13 +541,12 @@ def main():
             seen.add(net)
             inst, pin = driver(net)
             if is_boundary(inst):
-                if (inst, pin) in launches:
-                    starts.add((inst, pin))
+                reached.add((inst, pin))
                 continue
             if inst not in cone:
                 cone[inst] = inputs_of(inst)
                 stack.extend(cone[inst])
-        return cone, starts
+        return cone, reached
 
     # Keep the cells and nets of the cone that lie on a path from one launch pin
     def path_from(capture, cone, start):
@@ -621,7 +620,8 @@ def main():
         paths = collections.OrderedDict()
         unreached = []
         for capture in captures:
-            cone, starts = cone_of(capture, launches)
+            cone, reached = cone_of(capture)
+            starts = reached & launches
             if not starts:
                 unreached.append(capture)
                 continue
@@ -640,19 +640,7 @@ def main():
         # Accept captures fed from elsewhere only if tied or from the segment's other sources
         tied = 0
         for capture in unreached:
-            feeds = set()
-            stack = [net_of[capture]]
-            seen = set()
-            while stack:
-                net = stack.pop()
-                if net in seen:
-                    continue
-                seen.add(net)
-                inst, pin = driver(net)
-                if is_boundary(inst):
-                    feeds.add(inst)
-                else:
-                    stack.extend(inputs_of(inst))
+            feeds = {inst for inst, _ in cone_of(capture)[1]}
             if feeds and all(inst != "PIN" and not is_register(inst) for inst in feeds):
                 tied += 1
             elif not others or not any(re.match(others, inst) for inst in feeds):
