@@ -376,23 +376,23 @@ The block's static drop from the pads to its cells is held to 3% of the supply a
      - late-change revision
    * - VDD, top
      - 2.5%, 17.5 mV
-     - 1.86% (13.05 mV) in sign-off run ``top`` on ``top_final6``, with each slice at its own run's 32.29 mW
-     - not measured; the grid and bumps are the base's
+     - 1.86% (13.0 mV) in sign-off run ``top`` of release 1.0 on ``top_final8``, with each slice at its own run's 32.29 mW
+     - 1.86% (13.1 mV) in sign-off run ``eco`` of release 1.0 on ``eco_final5``; the grid and bumps are the base's
    * - VSS, top
      - 2.5%, 17.5 mV
-     - 1.70% (11.89 mV) in sign-off run ``top`` on ``top_final6`` (2.751% on ``top_final5``, before the top row under the L2 pins was cut)
-     - not measured; the grid and bumps are the base's
+     - 1.70% (11.9 mV) in sign-off run ``top`` of release 1.0 on ``top_final8`` (2.751% on ``top_final5``, before the top row under the L2 pins was cut)
+     - 1.70% (11.9 mV) in sign-off run ``eco`` of release 1.0 on ``eco_final5``
    * - VDD, slice
      - 0.5%, 3.5 mV
-     - 0.41% (2.87 mV) in sign-off run ``slice``
+     - 0.41% (2.87 mV) in sign-off run ``slice`` of release 1.0
      - the base's slice
    * - VSS, slice
      - 0.5%, 3.5 mV
-     - 0.20% (1.38 mV) in sign-off run ``slice``
+     - 0.20% (1.38 mV) in sign-off run ``slice`` of release 1.0
      - the base's slice
 
-Idle standard-cell power is held to 15% of full load, measured on the final netlists with the
-testbench's ``idle`` and ``workload`` runs at TT:
+Idle standard-cell power is held to 15% of full load, measured on the final netlists of
+release 1.0 (its ``make signoff``) with the testbench's ``idle`` and ``workload`` runs at TT:
 
 ============================ =================================================================
 revision                     idle over full load (standard cells, TT)
@@ -433,7 +433,7 @@ These are open against sign-off, as its pending list holds them, or against this
      - Closed in sign-off's terms. The plan keeps 130 ps of setup slack at SS on the L2 port
        paths for the late change. ``make l2-margin`` times every L2 path on the extraction and
        constraints of a sign-off run of the top: +150.6 ps or more on ``top_final8`` (inputs
-       150.6 to 157.7 ps, outputs 209.5 ps or more; run ``top`` of ``make signoff`` on a clean checkout of commit 1b0c9cf, SIGNOFF PASS), where ``top_final7`` gave
+       150.6 to 157.7 ps, outputs 209.5 ps or more; run ``top`` of release 1.0, ``make signoff`` on a clean checkout of commit dd3e191, SIGNOFF PASS), where ``top_final7`` gave
        +127.1 ps. The layout times the L2 inputs at 547 ps and holds all but ``l2_rdata_valid``
        6 ps early for it. The fast hold on these inputs is the thinnest margin of the block:
        +3.7 ps on ``l2_wr_ready`` in the base and +1.9 ps on ``l2_rdata_data[116]`` in the late
@@ -443,11 +443,10 @@ These are open against sign-off, as its pending list holds them, or against this
    * - static drop at the top
      - Closed. Run ``top`` on ``top_final5`` read 2.751% on VSS at the top row's rail under the L2 pins, which the grid feeds only along its length there; the floorplan now cuts that stretch of the top row, and run ``top`` on ``top_final6`` reads VSS 1.70% and VDD 1.86%.
    * - late-change revision
-     - Built by ``make final-eco`` on ``top_final8`` (run ``eco_final5``, 2,462 of 70,315 cells
-       changed) and handed off by ``make handoff-eco``. Sign-off's timing checks pass (setup
-       +25.5 ps at func SS, hold +1.9 ps at FF, run ``eco_t8``). Its last whole sign-off run that
-       passed is ``eco`` on ``eco_final4`` (30 checks); the run on ``eco_final5`` comes from
-       ``make signoff``.
+     - Closed. Built by ``make final-eco`` on ``top_final8`` (run ``eco_final5``, 2,462 of 70,315
+       cells changed) and handed off by ``make handoff-eco``. Its whole sign-off run ``eco`` in
+       release 1.0's ``make signoff`` ends in SIGNOFF PASS with 29 checks: setup +25.5 ps at
+       func SS, hold +1.9 ps at FF, nothing frozen changed.
    * - idle power
      - Closed: 12.7% on ``top_final8`` (13.0% on ``top_final7``, 15.8% on ``top_final6``); the
        top's hold repair pads with the kit's delay cells where setup has room.

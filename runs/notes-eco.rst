@@ -288,7 +288,25 @@ setup +11.5 ps at func SS and hold +10.1 ps at FF. The whole run ``eco`` on ``ec
 
 On ``eco_final5``, on the rebuilt base ``top_final8``, the same constraints give setup +25.5 ps at
 func SS and hold +1.9 ps at FF in sign-off's timing checks (run ``eco_t8``), both on L2 read-data
-inputs. Its whole run comes from ``make signoff`` on a clean checkout of commit 1b0c9cf.
+inputs. The whole run ``eco`` on ``eco_final5`` (``--record``), in release 1.0's ``make signoff``
+on a clean checkout of commit dd3e191, ends in SIGNOFF PASS with 29 checks and the same timing
+figures:
+
+.. code-block:: text
+
+   signoff 1.6d: dtc_eco (block, asap7)
+   PASS  frozen       5 of 5 items passed         ports, logic, clock tree, outline, pin order: 0 changes
+   PASS  slack        36 of 36 items passed       setup +25.5 ps func SS (l2_rdata_data[153]), hold +1.9 ps FF (l2_rdata_data[116])
+   PASS  ir           2 of 2 items passed         VDD 1.8643 %, VSS 1.6984 %
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed         survivors: u_dist.pending reset, u_ret.u_north.prefer_second
+   PASS  drc          3 of 3 items passed         561 of the die's 2805 windows; 434240 stock markers in 13 rules not judged
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS dtc_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in the clean checkout, which has no locked originals beside it;
+``signoff lock`` in the working tree passes. The record replaced the late change's row of
+``runs/signoff.csv``, which held ``eco_final4``'s figures (setup +11.5 ps, hold +10.1 ps).
 
 Which limit binds
 -----------------
@@ -312,6 +330,8 @@ first.
 What was not run
 ----------------
 
-* The scan chains of ``eco_final4`` shift in ``make scan-shift-eco``. ``make signoff`` now runs
-  the reset check (``make reset-check-eco``) and idle power (``make idle-power-eco``) on the
-  late change's netlist too.
+* Flat timing (``make flat-timing``) is run on the base alone; the late change is timed by
+  sign-off with the slices as their views, and its slices are the base's.
+* The late change's idle power (14.2%, 0.99 mW above the base's 12.7%) is not split by cell
+  class: ``make idle-breakdown`` on both tops was started beside the release's last whole run
+  and stopped for memory before it ended.

@@ -521,6 +521,33 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - passed on 561 of 2,805 windows
      - 35,825 synthesized
+   * - sign-off run ``slice`` (release 1.0: ``make signoff`` on a clean checkout of dd3e191, ``--record``)
+     - dd3e191
+     - SIGNOFF PASS, 27 checks
+     - +31.0
+     - 0
+     - +2.6 (FF)
+     - none
+     - passed
+     - 28,210 synthesized
+   * - sign-off run ``top`` (top_final8, in the same ``make signoff``, ``--record``)
+     - dd3e191
+     - SIGNOFF PASS, 28 checks; ``make l2-margin`` PASS at +150.6
+     - +48.6
+     - 0
+     - +3.7 (FF)
+     - none
+     - passed on 561 of 2,805 windows
+     - 35,825 synthesized
+   * - sign-off run ``eco`` (eco_final5, in the same ``make signoff``, ``--record``)
+     - dd3e191
+     - SIGNOFF PASS, 29 checks
+     - +25.5
+     - 0
+     - +1.9 (FF)
+     - none
+     - passed on 561 of 2,805 windows
+     - 2,462 of 70,315 top cells changed
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.

@@ -34,24 +34,25 @@ dtc_eco,bench_hit_latency_loaded_cycles,16
 dtc_eco,bench_idle_end_ns,3908.25
 dtc_eco,bench_idle_start_ns,1181.25
 dtc_eco,bench_owed_hits_beats_per_cycle,1
+dtc_eco,bench_row2_share_lead,1
 dtc_eco,bench_row_hit_beats_per_cycle,1
 dtc_eco,bench_short_reset_late_writes,0
 dtc_eco,bench_short_reset_longest_access_pclk,8
 dtc_eco,bench_workload_end_ns,3838.25
 dtc_eco,bench_workload_start_ns,2748.36
-dtc_eco,cell_area_um2,11676.8
+dtc_eco,cell_area_um2,11547.9
 dtc_eco,core_area_um2,276613
 dtc_eco,die_area_um2,277901
 dtc_eco,excepted_endpoints,19946
 dtc_eco,exceptions,13
-dtc_eco,hold_slack_ns,0.010111
+dtc_eco,hold_slack_ns,0.001925
 dtc_eco,max_delays_ns,2.727
 dtc_eco,period_ns,0.909
-dtc_eco,power_mw,295.965
-dtc_eco,setup_slack_ns,0.011524
+dtc_eco,power_mw,295.252
+dtc_eco,setup_slack_ns,0.025461
 dtc_eco,synth_cells,35825
 dtc_eco,timed_endpoints,67028
-dtc_eco,wire_length_um,2.41072e+06
+dtc_eco,wire_length_um,2.41128e+06
 dtc_slice,bench_cycles,5697
 dtc_slice,bench_due_hits_beats_per_cycle,1
 dtc_slice,bench_hit_beats_per_cycle,1

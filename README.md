@@ -24,58 +24,53 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 
 ## Status
 
-The block is **not signed off** as a production block, and release 1.0 is not made. The base's
-top was rebuilt (`top_final8`, commit 4b0cb0c) so that its L2 port keeps the plan's 130 ps in
-sign-off's own terms: `make l2-margin` reads +150.6 ps or more, where `top_final7` gave +127.1 ps.
-The late change was rebuilt on it (`eco_final5`). One `make signoff` on a clean checkout of
-commit 1b0c9cf builds every level and both revisions; it has so far passed at the slice (run
-`slice`, 28 checks) and at the base's top (run `top`, 29 checks, with `make l2-margin` after it),
-both recorded in `runs/signoff.csv`, and was building the late change's whole run when this
-README was written. That run, the hand-off views and the own checks at its end remain; the own
-checks pass on the same databases in the working build (idle power 12.7% and 14.2%, flat timing,
-layout targets, scan shift, reset check). The late change's last finished whole run is `eco` on
-`eco_final4` (SIGNOFF PASS); on `eco_final5` sign-off's timing checks pass. The RTL of record is
-commit 78be75e, whose return path and credit loop cure the throughput miss of the first full
-pass, and the slice's database is unchanged since. The testbench gained the return merges' grant
-checks (commit 0c2733e) and share checks (commit c35d09a), which kill the last surviving mutant of
-the return path.
+**Release 1.0** is commit dd3e191. One `make signoff` on a clean checkout of that commit built
+every level and both revisions from RTL to GDS and gave SIGNOFF PASS at the slice, at the base's
+top and at the late change, each whole run recorded in `runs/signoff.csv`, and every own check
+passed: the plan's L2 margin in sign-off's terms, the hand-off views of both revisions, layout
+targets, scan shift, the reset check, flat timing and idle power. Its make ended with
+`signoff: every step passed`. The databases are those of record: the slice of the RTL freeze
+(commit 78be75e, database unchanged since), the base's top `top_final8` and the late change
+`eco_final5` built on it; the rebuild gave the same sign-off figures to the last digit where
+they were recorded before (the rows of the slice and the base's top in `runs/signoff.csv` came
+out unchanged; the late change's row, which held `eco_final4`'s figures, now holds
+`eco_final5`'s, which sign-off's timing checks had read before). Later commits change documents and
+one report script (`flow/trunk_repeaters.py`, same output) and nothing that sign-off or a
+layout stage reads.
 
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
-| `dtc_slice` | `build/dtc_slice` of commit c1d0161, RTL unchanged since the freeze | `slice` (`--record`, from commit 78be75e) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), DRC 0, LVS clean, drop 0.41%, coverage 99.5% of lines and 98.1% of branches, mutants 90% and 100% of control |
-| `dtc`, base | `build/dtc` of commit 63f9efb (run `top_final6`) | `top` (`--record`, from commit 63f9efb) | **SIGNOFF PASS**, 29 checks passed: setup +8.4 ps (func SS), hold +8.5 ps (FF), drop VDD 1.86% and VSS 1.70%. Superseded: its idle power read 15.8% |
-| `dtc`, base with delay cells for hold | `build/dtc` of commit 6e266cb (run `top_final7`) | `top` (`--record`, from commit 6e266cb) | **SIGNOFF PASS**, 29 checks passed: setup +8.0 ps (func SS, inside the L2 port's line address), hold +8.9 ps (FF, an L2 read-data input), DRC passed on 561 of the die's 2,805 windows (433,904 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70% with each slice at its run's 32.29 mW, gatesim 24 of 24, mutants, equiv, rtl, coverage, clocks, sdc, routing, levels and goals |
-| `dtc`, late change | `build/dtc_eco` on `top_final6` (run `eco_final3`) | `eco` (not recorded) | **SIGNOFF FAIL** on slack alone: setup -1.1 ps at func SS on the L2 read-data input `l2_rdata_data[124]`; 19 checks had passed when the run was stopped before DRC, since the base was to be rebuilt |
-| `dtc`, late change | `build/dtc_eco` on `top_final7` (run `eco_final4`, commit 0db6138) | `eco` (`--record`, from commit 0c2733e) | **SIGNOFF PASS**, 30 checks passed: frozen (no change to ports, logic, clock tree, outline or pin order), equiv, setup +11.5 ps (func SS), hold +10.1 ps (FF), DRC passed on 561 of 2,805 windows (434,473 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, routing, gatesim 24 of 24, bench, mutants (the two hint mutants caught by `misses`), levels and goals |
-| `dtc_slice` | the same slice, rebuilt by `make signoff` on a clean checkout of commit 1b0c9cf (its DEF identical to `build/dtc_slice`) | `slice` (`--record`, in that `make signoff`) | **SIGNOFF PASS**, 28 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), drop and DRC as before, bench with `return_shares`' check in `misses`, mutants |
-| `dtc`, base | `top_final8` (commit 4b0cb0c), rebuilt by the same `make signoff` (its DEF identical to `build/dtc`) | `top` (`--record`, in that `make signoff`) | **SIGNOFF PASS**, 29 checks passed: setup +48.6 ps (func SS), hold +3.7 ps (FF, `l2_wr_ready`), DRC passed on 561 of 2,805 windows (433,971 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, gatesim 24 of 24, mutants (two survivors, both left free by the specification), equiv, rtl, coverage, clocks, sdc, routing, levels and goals; then `make l2-margin` PASS at +150.6 ps |
-| `dtc`, late change | `eco_final5` on `top_final8`, rebuilt by the same `make signoff` | `eco` (`--record`, in that `make signoff`) | not finished when this README was written; sign-off's timing checks on the same database (run `eco_t8`): setup +25.5 ps (func SS), hold +1.9 ps (FF, `l2_rdata_data[116]`) |
+| `dtc_slice` | slice of commit 78be75e, rebuilt | `slice` (`--record`) | **SIGNOFF PASS**, 27 checks passed: setup +31.0 ps (func SS), hold +2.6 ps (FF), DRC passed on 50 of the slice's 247 windows (21,764 markers in 9 rules that stock blocks break too are not judged), LVS clean, drop VDD 0.41% and VSS 0.20%, gatesim 24 of 24, coverage 99.5% of lines and 98.1% of branches, mutants, equiv, rtl |
+| `dtc`, base | `top_final8`, rebuilt | `top` (`--record`) | **SIGNOFF PASS**, 28 checks passed: setup +48.6 ps (func SS), hold +3.7 ps (FF, `l2_wr_ready`), DRC passed on 561 of the die's 2,805 windows (433,971 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, gatesim 24 of 24, mutants (two survivors, both left free by the specification), equiv, rtl, coverage, clocks, sdc, routing, levels and goals; then `make l2-margin` PASS at +150.6 ps |
+| `dtc`, late change | `eco_final5` on `top_final8`, rebuilt | `eco` (`--record`) | **SIGNOFF PASS**, 29 checks passed: frozen (no change to ports, logic, clock tree, outline or pin order), equiv, setup +25.5 ps (func SS, `l2_rdata_data[153]`), hold +1.9 ps (FF, `l2_rdata_data[116]`), DRC passed on 561 of 2,805 windows (434,240 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, gatesim 24 of 24, mutants (the same two survivors), routing, levels and goals |
+
+In each run `lock` is not applicable, since the clean checkout has no locked originals beside
+it to compare; `signoff lock` in the working tree passes. Antennas are not applicable (the kit's
+LEF has no antenna rules), and no committed view is rebuilt. Earlier whole runs and their
+figures are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets
 
-Figures of the base come from the slice of commit 78be75e (`build/dtc_slice`, unchanged since)
-and the top of commit 4b0cb0c (`build/dtc`, run `top_final8`), and those of the late change from
-`build/dtc_eco` (run `eco_final5`), built from it by `make final-eco`. Flow figures are the layout
-flow's own timer with its extraction; sign-off figures come from the runs named. The base's
-sign-off figures come from the whole runs `slice` and `top` of the clean `make signoff` of commit
-1b0c9cf. Those of `eco_final5` come from sign-off's timing checks alone (run `eco_t8`, `--only
-parasitics,slack,corners,electrical`), and where a figure needs the whole run it is that of
-`eco_final4`, and says so.
+Every figure comes from the release run: `make signoff` on a clean checkout of commit dd3e191,
+which built the slice (RTL of commit 78be75e), the base's top (`top_final8`) and the late change
+(`eco_final5`) in `build/dtc_slice`, `build/dtc` and `build/dtc_eco`. Sign-off figures come from
+its whole runs `slice`, `top` and `eco`; flow figures are the layout flow's own timer with its
+extraction; the rest come from the own checks named, which that make ran on the same databases.
 
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
 | core period, slice | 909 ps | sign-off +31.0 ps setup at func SS, +2.6 ps hold at FF (flow +21.1 ps and +6.8 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | sign-off +48.6 ps setup at func SS, +3.7 ps hold at FF on `l2_wr_ready` (flow +3.7 ps with the L2 inputs at 547 ps, and +9.2 ps) | sign-off +25.5 ps setup at func SS, +1.9 ps hold at FF on `l2_rdata_data[116]` (flow +6.8 ps with the L2 inputs at 513 ps, and +5.8 ps) | run `top` of the clean `make signoff`; run `eco_t8`; `build/dtc/6_final_timing_*.txt`, `build/dtc_eco/6_final.log` |
+| core period, top | 909 ps | sign-off +48.6 ps setup at func SS, +3.7 ps hold at FF on `l2_wr_ready` (flow +3.7 ps with the L2 inputs at 547 ps, and +9.2 ps) | sign-off +25.5 ps setup at func SS, +1.9 ps hold at FF on `l2_rdata_data[116]` (flow +6.8 ps with the L2 inputs at 513 ps, and +5.8 ps) | sign-off runs `top` and `eco`; `build/dtc/6_final_timing_*.txt`, `build/dtc_eco/6_final.log` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
 | depth-test port delay | 40% (364 ps) | flow: inputs +57.3 ps, outputs +80.3 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
-| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +150.6 ps or more, outputs +209.5 ps or more (`make l2-margin` on run `top` of the clean `make signoff`, and on run `top_t11`; +127.1 ps on `top_final7`) | sign-off at 500 ps: the slack check passes with +25.5 ps or more; layout's path report: inputs +19.8 ps, outputs +30.0 ps or more | `make l2-margin`, run `eco_t8`; `build/dtc_eco/l2_paths.txt` |
+| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +150.6 ps or more, outputs +209.5 ps or more (`make l2-margin` on run `top`, and on the earlier run `top_t11`; +127.1 ps on `top_final7`) | sign-off at 500 ps: the slack check passes with +25.5 ps or more; layout's path report: inputs +19.8 ps, outputs +30.0 ps or more | `make l2-margin`, sign-off run `eco`; `build/dtc_eco/l2_paths.txt` |
 | ECO size | at most 10% of the top's cells | | 2,462 of 70,315 cells (3.50%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
 | clock tree under the ECO | unchanged | | 970 cells, 17,150 sinks and 972 nets the same; latency within 2.3 ps | `build/dtc_eco/clock_compare.txt` |
 | slice utilization | 53% | 52.5% of the core after the scan swap; 56.2% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
-| SLVT share | at most 32% of cells | slice 0.6%, top 7.4%, whole block 1.9% | not counted | `make layout-targets` |
+| SLVT share | at most 32% of cells | slice 0.6%, top 7.4%, whole block 1.9% | top 9.9% (7,020 of 70,816 cells), whole block 2.4% | `make layout-targets`; for the late change the same check's script on `build/dtc_eco/6_final.def`, run by hand (`checks/layout_targets.py --top-def`) |
 | idle power | at most 15% of full load | 12.7%: idle 7.398 mW over full load 58.033 mW of standard-cell power at TT on `top_final8` (13.0% on `top_final7`, 15.8% on `top_final6`) | 14.2%: idle 8.387 mW over full load 59.026 mW on `eco_final5`, 0.99 mW more idle power than the base; not broken down by cell class | `make idle-power`, `make idle-power-eco`, `make idle-breakdown` |
-| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13 mV), VSS 1.70% (11.9 mV) in run `top` on `top_final8`, with the slices' power | VDD 1.86%, VSS 1.70% in run `eco` on `eco_final4`; not yet run on `eco_final5` | sign-off runs `slice`, `top`, `eco` |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.41% (2.87 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.0 mV), VSS 1.70% (11.9 mV) in run `top`, with the slices' power | VDD 1.86% (13.1 mV), VSS 1.70% (11.9 mV) in run `eco` | sign-off runs `slice`, `top`, `eco` |
 | clock skew and insertion | balanced | top at SS: spine registers 620.2 to 655.3 ps (mean 638.1), slice registers 8.0 ps after the spine's mean, 35.0 ps of skew over both | the base's tree, within 2.3 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (799 and 800 flops) and all 17 top chains of `top_final8` (88 to 7,465 flops) | all 17 top chains of `eco_final5` | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top (`top_final8`); 28 registers at their reset values | none unknown on `eco_final5`; 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top`, `reset-check-eco` |
@@ -83,7 +78,7 @@ parasitics,slack,corners,electrical`), and where a figure needs the whole run it
 | hit latency | at most 13 cycles | 11 (rows 0 and 1: 9, row 2: 10) | the same RTL | testbench `workload` |
 | hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants` and `return_shares`; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
 | hold buffers | as few as the paths need | slice 4,445, top 11,285 (10,125 of them delay cells; 11,531 on `top_final7`) | top 11,194 (L2 inputs 432, from the base's 689) | `flow/hold_classes.py`, `runs/notes-closure.rst` |
-| coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches in run `slice`; the coverage check passes in run `top` | the same RTL | sign-off run `top` |
+| coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches of the slice's RTL in run `slice`; 99.8% and 99.3% of the whole RTL in run `top` | the same RTL | sign-off runs `slice` and `top` |
 | cells, slice | about 25,000 (ceiling 50,000) | 28,214 at synthesis | the base's slice | `build/dtc_slice/synth.log` |
 | cells, top | about 18,000 (ceiling 36,000) | 35,833 at synthesis | the base's netlist | `build/dtc/synth.log` |
 
@@ -94,17 +89,10 @@ is an estimate.
 
 Each item gives its figure and the run that made it.
 
-* **Release 1.0.** Release 1.0 needs one `make signoff` on a clean checkout to pass at every
-  level and both revisions with the own checks. The run of commit 1b0c9cf has passed the slice
-  and the base's top (see Status); the late change's whole run, the hand-off views and the own
-  checks remain. The whole target takes about nine hours, longer than one working session, so
-  it keeps its passed steps and goes on after a stop when it is started again in the same
-  checkout.
 * **Thin hold on the L2 inputs.** The L2 port keeps the plan's 130 ps with 20.6 ps to spare in
   sign-off's terms (`make l2-margin`, +150.6 ps on `top_final8`), but the fast hold on its inputs
   is thin: +3.7 ps on `l2_wr_ready` in the base and +1.9 ps on `l2_rdata_data[116]` in the late
-  change (run `top` in the clean `make signoff`, and sign-off's timing checks of run `eco_t8`;
-  `top_final7` kept +8.9 ps).
+  change (runs `top` and `eco` of the release; `top_final7` kept +8.9 ps).
   Sign-off picks the ports' reference register at each corner alone and from its own
   extraction, and between one database and the next that moves the inputs' hold by up to 14 ps
   against the layout's; the layout holds the L2 inputs 6 ps early in the base and 10 ps in the
@@ -153,15 +141,25 @@ Each item gives its figure and the run that made it.
   keeps 25 ps, so 10,125 of them are delay cells, which took the idle power on `top_final7` from
   15.8% to 13.0%. Each port input carries hold delay, since sign-off credits no
   common clock path between a port's reference register and its capture register; clocking the
-  input registers early, which would take it away, was not tried. The repeaters on the trunks
-  were not counted against the plan's wire lengths.
+  input registers early, which would take it away, was not tried.
+* **Repeaters on the trunks.** `make trunk-repeaters` counts 14,281 repeaters on the spine's
+  trunks of `top_final8` (70% of the 20,511 repeaters that the layout put in the top) and 384
+  hold buffers. The hops match the plan's lengths (longest 384 to 396 um), but the long hops
+  carry 3.8 to 4.9 repeaters, 80 to 97 um apart, where 2.0 to 3.0 would be the delay optimum at
+  SS, a surplus of 1.3 to 2 times. Most of them first appear in the timing-driven global
+  placement, while its estimate of the worst slack stands near -1.1 ns; that path was not
+  traced, and the surplus was not removed, since removing it changes the signed-off base
+  (`runs/notes-closure.rst`, section Repeaters on the trunks). The late change adds 81 repeaters
+  on the L2 write trunk (14,362).
 * **Clean-up.** The top's global route, routed repair and clock repair scripts still repeat parts
   of the slice's, and the two-slot storage still repeats in `dtc_obuf`, `dtc_merge` and
   `dtc_pair_merge`. Folding the scripts changes the slice's stage inputs, which rebuilds the
   slice and its sign-off, and was left for the next round. The late change's move and repair
   stages repeat the routed repair's steps for legalizing new cells and routing the touched nets
-  again, and five of the Python scripts each read the DEF with their own parser; one shared
-  Tcl procedure and one DEF reader would serve them.
+  again, and six of the Python scripts each read the DEF with their own parser; one shared
+  Tcl procedure and one DEF reader would serve them. The trunk repeater count and the hold
+  buffer count each walk the netlist with a loop of the same shape, one back from a capture pin
+  and one forward through a chain of hold buffers.
 * Antennas are not judged: the kit's LEF has no antenna rules, and sign-off reports the check
   as not applicable. The SRAMs have no layout in the kit and stand in the GDS as their LEF
   pins, which sign-off's DRC and LVS accept as black boxes.
@@ -206,12 +204,23 @@ whole sign-off run and the flat timing check.
 | `make ci-flow` | the flow part of CI |
 | `make ci` | all of CI |
 
-A whole `make signoff` takes about nine hours on 15 cores, longer than a working session, so
-it can be stopped and started again. A whole sign-off run that ends in SIGNOFF PASS leaves a key
+A whole `make signoff` runs its steps one after another and takes about eight and a half hours
+on 15 cores: the layout of every level and of the late change about 25 minutes, the whole
+sign-off runs of the slice, the base's top and the late change about 55 minutes, 2.5 hours and
+2.3 hours, and the own checks about two and a half hours, most of it flat timing and the two
+idle-power runs (times of the release run, on a machine shared between its steps). It can be
+stopped and started again. A whole sign-off run that ends in SIGNOFF PASS leaves a key
 in `build/signoff/NAME.key`, made from the content of the tracked sources that sign-off reads
 and of the built files that it judges; the long own checks leave one in `build/kept/`. A later
 `make signoff` on the same content keeps those steps, prints that it kept them, and goes on at
 the step that stopped. Layout stages are redone only when their inputs' content changes.
+The release run ran the same make targets in lanes side by side in its checkout, so that it
+ended within a working session: the slice's sign-off beside the top's layout and then the late
+change's layout and the own checks, then the base's top's sign-off with the late change's beside
+it. Both whole runs of the top at once outgrow the machine's 47 GB: two starts of the late
+change's run beside the top's were stopped for memory, and the third, started once the top's
+run had reached DRC, is the one recorded. `make signoff` then kept every step by its key and
+ended with `signoff: every step passed`.
 
 Build results go to `build/`, which is never committed. Layout runs pin their thread count
 (`PNR_THREADS`, 8 by default), since a run repeats exactly at a fixed count.
