@@ -34,9 +34,9 @@ targets, scan shift, the reset check, flat timing and idle power. Its make ended
 `eco_final5` built on it; the rebuild gave the same sign-off figures to the last digit where
 they were recorded before (the rows of the slice and the base's top in `runs/signoff.csv` came
 out unchanged; the late change's row, which held `eco_final4`'s figures, now holds
-`eco_final5`'s, which sign-off's timing checks had read before). Later commits change documents and
-one report script (`flow/trunk_repeaters.py`, same output) and nothing that sign-off or a
-layout stage reads.
+`eco_final5`'s, which sign-off's timing checks had read before). Later commits change documents, the record
+`runs/signoff.csv` that the release's runs wrote, and one report script
+(`flow/trunk_repeaters.py`, same output); no source that a layout stage or a sign-off run reads.
 
 | level or revision | database | whole sign-off run | result |
 |---|---|---|---|
@@ -182,9 +182,9 @@ cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; 
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist. `.ci/run`
-gives make a Python that has pytest, installing it if none has. A clean clone of commit aacfa90
-passed all four steps in 17.1 minutes, with a Python without pytest first on PATH, beside a
-whole sign-off run and the flat timing check.
+gives make a Python that has pytest, installing it if none has. A clean clone of commit 20fc4ef
+passed all four steps in 18.5 minutes with an empty HOME, beside the release's whole sign-off run
+of the slice and its flat timing check.
 
 | command | what it does |
 |---|---|
