@@ -62,6 +62,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
+      "+test=sustained",
       "+test=idle",
       "+test=misses",
       "+test=lines",
@@ -72,6 +73,7 @@
       "+test=format",
       "+test=registers",
       "+test=protocol",
+      "+test=line_order",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps",

@@ -51,6 +51,7 @@
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",
+      "+test=sustained",
       "+test=idle",
       "+test=misses",
       "+test=lines",
@@ -61,6 +62,7 @@
       "+test=format",
       "+test=registers",
       "+test=protocol",
+      "+test=line_order",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps",

@@ -2,8 +2,8 @@
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/dtc_tb
-BENCH_TESTS := workload throughput_row0 throughput_row1 throughput_row2 throughput_row3 return_grants \
-  return_shares idle misses lines stalls flush core_reset apb_reset format registers protocol random
+BENCH_TESTS := workload sustained throughput_row0 throughput_row1 throughput_row2 throughput_row3 return_grants \
+  return_shares idle misses lines stalls flush core_reset apb_reset format registers protocol line_order random
 BENCH_SEED := 1
 CLK_PERIOD_NS := 0.909
 BENCH_JOBS ?= 4
@@ -87,6 +87,8 @@ bench-cases: bench-files
 	$(call bench_case,gate_test_enable,tests/cases/bench_gate_test_enable.patch,+test=idle,BENCH FAIL: \[root clock gate\])
 	$(call bench_case,lane2_write,tests/cases/bench_lane2_write.patch,+test=misses,BENCH FAIL: \[SRAM writes\])
 	$(call bench_case,rsp_wait_bound,,+test=workload +rsp_wait_max=1,BENCH FAIL: \[slice response wait\])
+	$(call bench_case,read_under_write,tests/cases/bench_read_under_write.patch,+test=line_order,BENCH FAIL: \[read under write\])
+	$(call bench_case,write_under_read,tests/cases/bench_write_under_read.patch,+test=line_order,BENCH FAIL: \[read under write\])
 
 # Reference model self-test, and its mapping check seen to fail on a wrong rule
 model-test:

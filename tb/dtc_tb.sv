@@ -142,9 +142,25 @@ module dtc_tb;
   bit          error_surface_expected = 1'b0;
 
   // Scoreboard and L2 contents, one 2,048-bit line each
+  // The scoreboard holds the latest data of a line by its address. It stands only while one
+  // region owns the line, so lines that two regions share are left to the write-back checks.
   logic [2047:0] scoreboard [logic [31:0]];
   logic [2047:0] l2_memory [logic [31:0]];
-  int            line_slice [logic [31:0]];
+  logic [7:0]    line_slices [logic [31:0]];
+  logic [25:0]   line_owner [logic [31:0]];
+  bit            line_shared [logic [31:0]];
+
+  // Contents of a cached line: the values written since its fill, over the fill's data
+  // The fill's data is known only once L2 takes the read, because a write-back of another
+  // region on the same L2 line may come before or after it.
+  typedef struct {
+    logic [2047:0] line;
+    logic [63:0]   known;
+    int            fill;
+  } content_t;
+
+  int            fill_count = 0;
+  logic [2047:0] fill_lines [int];
 
   // Request beats waiting for the port
   typedef struct {
@@ -162,6 +178,9 @@ module dtc_tb;
   typedef struct {
     logic [27:0]  tag;
     logic [511:0] data;
+    logic [15:0]  known;
+    int           fill;
+    int           first;
     longint       cycle;
     int           window;
     logic [31:0]  address;
@@ -183,18 +202,21 @@ module dtc_tb;
   } way_t;
 
   typedef struct {
-    logic [31:0]   address;
-    logic [2047:0] line;
+    logic [31:0] address;
+    int          slice;
+    int          next_fill;
+    content_t    content;
   } write_back_t;
 
   way_t          ways [SLICES][SETS][4];
+  content_t      contents [SLICES][SETS][4];
   logic [2:0]    trees [SLICES][SETS];
   logic [31:0]   fills_due [SLICES][$];
+  int            fill_numbers [SLICES][$];
   longint        fills_taken [SLICES];
   longint        fill_due_since [SLICES];
   write_back_t   writes_due [SLICES][$];
-  int            flush_writes_due [logic [31:0]];
-  logic [2047:0] flush_lines_due [logic [31:0]];
+  write_back_t   flush_dues [$];
   bit          drive_hold = 1'b0;
 
   // Traffic counters
@@ -210,6 +232,7 @@ module dtc_tb;
   longint window_responses [3];
   longint window_first_response [3];
   longint window_last_response [3];
+  logic [511:0] window_response [3];
   int     window_latency_max [3];
   string  window_latency_worst [3];
   longint window_stalls [3];
@@ -245,6 +268,20 @@ module dtc_tb;
   longint       write_cycle_of [logic [31:0]];
   bit           rdata_hold [SLICES];
   longint       last_write_beat_cycle = 0;
+
+  // Read-under-write monitor state
+  bit           burst_open = 1'b0;
+  logic [31:0]  burst_line = '0;
+  longint       burst_opened = 0;
+  int           burst_taken = 0;
+  bit           read_waiting = 1'b0;
+  bit           read_flagged = 1'b0;
+  longint       read_offered = 0;
+  longint       burst_opened_of [logic [31:0]];
+  longint       read_offered_of [logic [31:0]];
+  logic [2:0]   read_id_of [logic [31:0]];
+  longint       read_under_write_count = 0;
+  longint       reads_behind_burst = 0;
 
   // Reset tracking
   int     core_resets = 0;
@@ -482,12 +519,38 @@ module dtc_tb;
         end
       end
       fills_due[k].delete();
+      fill_numbers[k].delete();
       writes_due[k].delete();
       fills_taken[k] = 0;
       fill_due_since[k] = 0;
     end
-    flush_writes_due.delete();
-    flush_lines_due.delete();
+    flush_dues.delete();
+    fill_lines.delete();
+  endfunction
+
+  // Data of a cached line once its fill is known; values of a fill not yet read are unknown
+  function automatic logic [2047:0] resolved(content_t content);
+    logic [2047:0] line;
+    line = content.line;
+    for (int i = 0; i < 64; i++) begin
+      if (!content.known[i]) begin
+        line[32 * i +: 32] = fill_lines.exists(content.fill) ? fill_lines[content.fill][32 * i +: 32]
+                                                             : 32'hx;
+      end
+    end
+    return line;
+  endfunction
+
+  function automatic logic [511:0] expected_data(expect_t entry);
+    logic [511:0] data;
+    data = entry.data;
+    for (int i = 0; i < 16; i++) begin
+      if (!entry.known[i]) begin
+        data[32 * i +: 32] = fill_lines.exists(entry.fill)
+                             ? fill_lines[entry.fill][32 * (entry.first + i) +: 32] : 32'hx;
+      end
+    end
+    return data;
   endfunction
 
   // Write back every dirty line and invalidate every line; the trees stay
@@ -496,8 +559,12 @@ module dtc_tb;
       for (int set = 0; set < SETS; set++) begin
         for (int w = 0; w < 4; w++) begin
           if (ways[k][set][w].valid && ways[k][set][w].dirty) begin
-            flush_writes_due[ways[k][set][w].address] = k;
-            flush_lines_due[ways[k][set][w].address] = scoreboard_line(ways[k][set][w].address);
+            write_back_t due;
+            due.address = ways[k][set][w].address;
+            due.slice = k;
+            due.next_fill = -1;
+            due.content = contents[k][set][w];
+            flush_dues.push_back(due);
           end
           ways[k][set][w] = '0;
         end
@@ -506,8 +573,8 @@ module dtc_tb;
   endfunction
 
   // Look up one beat: hit, or victim by format, lowest invalid way, then the tree
-  function automatic void model_beat(int slice, int set, logic [19:0] tag, int surface, int samples,
-                                     int rate, logic [31:0] address, bit op);
+  function automatic int model_beat(int slice, int set, logic [19:0] tag, int surface, int samples,
+                                    int rate, logic [31:0] address, bit op);
     int hit, victim;
     logic [2:0] tree;
     hit = -1;
@@ -537,13 +604,20 @@ module dtc_tb;
       if (ways[slice][set][victim].valid && ways[slice][set][victim].dirty) begin
         write_back_t due;
         due.address = ways[slice][set][victim].address;
-        due.line = scoreboard_line(due.address);
+        due.slice = slice;
+        due.next_fill = fill_count;
+        due.content = contents[slice][set][victim];
         writes_due[slice].push_back(due);
       end
       if (fills_due[slice].size() == 0) begin
         fill_due_since[slice] = cycle;
       end
       fills_due[slice].push_back(address);
+      fill_numbers[slice].push_back(fill_count);
+      contents[slice][set][victim].line = '0;
+      contents[slice][set][victim].known = '0;
+      contents[slice][set][victim].fill = fill_count;
+      fill_count++;
       ways[slice][set][victim].valid = 1'b1;
       ways[slice][set][victim].dirty = 1'b0;
       ways[slice][set][victim].surface = 3'(surface);
@@ -561,10 +635,13 @@ module dtc_tb;
     if (hit < 2) tree[1] = (hit == 0);
     else tree[2] = (hit == 2);
     trees[slice][set] = tree;
+    return hit;
   endfunction
 
   function automatic bit write_due(logic [31:0] address);
-    if (flush_writes_due.exists(address)) return 1'b1;
+    foreach (flush_dues[i]) begin
+      if (flush_dues[i].address === address) return 1'b1;
+    end
     for (int k = 0; k < SLICES; k++) begin
       if (writes_due[k].size() > 0 && writes_due[k][0].address === address) return 1'b1;
     end
@@ -579,12 +656,12 @@ module dtc_tb;
   // Apply one accepted request beat, and queue the response of a read
   function automatic void accept_beat(beat_t beat);
     logic [63:0] header;
-    int x, y, surface, samples, rate, values, count, qx, qy, tx, ty, q1, slice;
+    int x, y, surface, samples, rate, values, count, qx, qy, tx, ty, q1, slice, set, way;
     bit op;
     logic [22:0] tile;
     logic [31:0] address;
     logic [2047:0] line;
-    logic [511:0] response;
+    content_t content;
     expect_t entry;
 
     header = beat.header;
@@ -609,37 +686,49 @@ module dtc_tb;
     if (!shadow_enable[surface]) begin
       error_surface_expected = 1'b1;
     end
-    if (line_slice.exists(address) && line_slice[address] != slice) begin
-      fail("bench", $sformatf("line %08h reached from slices %0d and %0d", address,
-                               line_slice[address], slice));
+
+    // Note the slices and regions that reach each L2 line
+    if (!line_slices.exists(address)) line_slices[address] = 8'h00;
+    line_slices[address][slice] = 1'b1;
+    if (line_owner.exists(address) && line_owner[address] !== {3'(surface), tile}) begin
+      line_shared[address] = 1'b1;
     end
-    line_slice[address] = slice;
+    line_owner[address] = {3'(surface), tile};
     if (!l2_memory.exists(address)) begin
       l2_memory[address] = initial_line(address);
     end
-    model_beat(slice, int'(tile[22:3]) % SETS, tile[22:3], surface, samples, rate, address, op);
+    set = int'(tile[22:3]) % SETS;
+    way = model_beat(slice, set, tile[22:3], surface, samples, rate, address, op);
     line = scoreboard_line(address);
+    content = contents[slice][set][way];
 
     if (op) begin
       writes_accepted++;
       for (int group = 0; group < count / 4; group++) begin
         if (header[32 + 16 * beat.beat + 4 * group +: 4] != 4'b0000) begin
           for (int i = 0; i < 4; i++) begin
-            int v;
+            int v, m;
             v = 16 * beat.beat + 4 * group + i;
-            line[32 * (q1 * values + v) +: 32] = beat.data[32 * (4 * group + i) +: 32];
+            m = q1 * values + v;
+            line[32 * m +: 32] = beat.data[32 * (4 * group + i) +: 32];
+            content.line[32 * m +: 32] = beat.data[32 * (4 * group + i) +: 32];
+            content.known[m] = 1'b1;
           end
         end
       end
       scoreboard[address] = line;
+      contents[slice][set][way] = content;
     end else begin
       reads_accepted++;
-      response = '0;
+      entry.data = '0;
+      entry.known = '1;
+      entry.fill = content.fill;
+      entry.first = q1 * values + 16 * beat.beat;
       for (int i = 0; i < count; i++) begin
-        response[32 * i +: 32] = line[32 * (q1 * values + 16 * beat.beat + i) +: 32];
+        entry.data[32 * i +: 32] = content.line[32 * (entry.first + i) +: 32];
+        entry.known[i] = content.known[entry.first + i];
       end
       entry.tag = {beat.last, header[26:24], header[23:12], header[11:0]};
-      entry.data = response;
       entry.cycle = cycle;
       entry.window = beat.window;
       entry.address = address;
@@ -682,7 +771,7 @@ module dtc_tb;
         if (candidate < 0) begin
           candidate = k;
         end
-        if (expected[k][0].data === data) begin
+        if (expected_data(expected[k][0]) === data) begin
           match = k;
           break;
         end
@@ -694,14 +783,18 @@ module dtc_tb;
       return;
     end
     if (match < 0) begin
+      string unread;
       entry = expected[candidate][0];
-      fail("dt_rsp data", $sformatf("tag %s line %08h header %016h: %s", tag_text(tag),
+      unread = "";
+      if (!fill_lines.exists(entry.fill)) unread = ", before L2 took its fill";
+      fail("dt_rsp data", $sformatf("tag %s line %08h header %016h: %s%s", tag_text(tag),
                                     entry.address, entry.header,
-                                    first_difference(data, entry.data)));
+                                    first_difference(data, expected_data(entry)), unread));
       match = candidate;
     end
     entry = expected[match].pop_front();
     if (share_watch) share_order.push_back(match);
+    if (entry.window > 0) window_response[entry.window] = data;
     latency = int'(cycle - entry.cycle);
     responses_checked++;
     if (latency > latency_max) begin
@@ -876,11 +969,11 @@ module dtc_tb;
     end else begin
       l2_reads_of[address] = 1;
     end
-    if (!line_slice.exists(address)) begin
+    if (!line_slices.exists(address)) begin
       fail("l2_rreq address", $sformatf("read of line %08h, which no request maps to", address));
-    end else if (line_slice[address] != int'(id)) begin
-      fail("l2_rreq id", $sformatf("read of line %08h with id %0d, the line is in slice %0d",
-                                   address, id, line_slice[address]));
+    end else if (!line_slices[address][id]) begin
+      fail("l2_rreq id", $sformatf("read of line %08h with id %0d, the line is in slices %08b",
+                                   address, id, line_slices[address]));
     end
     fills_taken[id]++;
     if (fills_due[id].size() > 0) begin
@@ -889,16 +982,20 @@ module dtc_tb;
     if (fills_due[id].size() == 0) begin
       fail("fill order", $sformatf("slice %0d fills line %08h, and no miss of it is due", id,
                                    address));
-    end else if (fills_due[id][0] !== address) begin
-      fail("fill order", $sformatf("slice %0d fills line %08h, the next miss due is of %08h", id,
-                                   address, fills_due[id][0]));
-      void'(fills_due[id].pop_front());
     end else begin
+      if (fills_due[id][0] !== address) begin
+        fail("fill order", $sformatf("slice %0d fills line %08h, the next miss due is of %08h", id,
+                                     address, fills_due[id][0]));
+      end
       void'(fills_due[id].pop_front());
+      fill_lines[fill_numbers[id].pop_front()] = l2_line(address);
     end
     if (pending_valid[id]) begin
       fail("l2_rreq id", $sformatf("second read from slice %0d (line %08h) while %08h is open",
                                    id, address, pending_addr[id]));
+    end
+    if (write_cycle_of.exists(address) && cycle - write_cycle_of[address] <= 16) begin
+      reads_behind_burst++;
     end
     read_cycle_of[address] = cycle;
     pending_valid[id] = 1'b1;
@@ -907,15 +1004,75 @@ module dtc_tb;
     pending_due[id] = cycle + longint'($urandom_range(l2_latency_max, l2_latency_min));
   endfunction
 
-  function automatic void check_write_back(logic [31:0] address, logic [2047:0] want);
+  function automatic void check_write_back(write_back_t due);
+    logic [2047:0] want;
     if (write_count != 8) return;
+    want = resolved(due.content);
     for (int i = 0; i < 64; i++) begin
       if (write_line[32 * i +: 32] !== want[32 * i +: 32]) begin
-        fail("write-back data", $sformatf("line %08h value %0d is %08h, expected %08h", address, i,
-                                          write_line[32 * i +: 32], want[32 * i +: 32]));
+        fail("write-back data", $sformatf("line %08h of slice %0d value %0d is %08h, expected %08h",
+                                          due.address, due.slice, i, write_line[32 * i +: 32],
+                                          want[32 * i +: 32]));
         return;
       end
     end
+  endfunction
+
+  // Among write-backs due to one line, the one whose data the burst carries
+  function automatic int matching_due(write_back_t dues [$]);
+    foreach (dues[i]) begin
+      if (write_count == 8 && resolved(dues[i].content) === write_line) return i;
+    end
+    return 0;
+  endfunction
+
+  // Match a finished burst with the eviction at the head of a slice, else with a flush's
+  // write-back; a line that two slices share can be due in both
+  function automatic void write_back_done(logic [31:0] address);
+    write_back_t heads [$];
+    write_back_t flushed [$];
+    int flush_index [$];
+    int pick;
+    for (int k = 0; k < SLICES; k++) begin
+      if (writes_due[k].size() > 0 && writes_due[k][0].address === address) begin
+        heads.push_back(writes_due[k][0]);
+      end
+    end
+    if (heads.size() > 0) begin
+      pick = matching_due(heads);
+      check_write_back(heads[pick]);
+      void'(writes_due[heads[pick].slice].pop_front());
+      return;
+    end
+    foreach (flush_dues[i]) begin
+      if (flush_dues[i].address === address) begin
+        flushed.push_back(flush_dues[i]);
+        flush_index.push_back(i);
+      end
+    end
+    if (flushed.size() > 0) begin
+      pick = matching_due(flushed);
+      if (writes_due[flushed[pick].slice].size() > 0) begin
+        fail("write-back order", $sformatf("slice %0d writes back line %08h for the flush, the next eviction due is of %08h",
+                                           flushed[pick].slice, address,
+                                           writes_due[flushed[pick].slice][0].address));
+      end
+      check_write_back(flushed[pick]);
+      flush_dues.delete(flush_index[pick]);
+      return;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      foreach (writes_due[k][i]) begin
+        if (writes_due[k][i].address === address) begin
+          fail("write-back order", $sformatf("slice %0d writes back line %08h, the next eviction due is of %08h",
+                                             k, address, writes_due[k][0].address));
+          void'(writes_due[k].pop_front());
+          return;
+        end
+      end
+    end
+    fail("write-back order", $sformatf("write-back of line %08h, which no eviction or flush calls for",
+                                       address));
   endfunction
 
   function automatic void l2_accept_write(logic [31:0] address, logic [255:0] data, logic last);
@@ -944,28 +1101,11 @@ module dtc_tb;
       end else begin
         l2_writes_of[write_addr] = 1;
       end
-      if (!line_slice.exists(write_addr)) begin
+      if (!line_slices.exists(write_addr)) begin
         fail("l2_wr address", $sformatf("write of line %08h, which no request maps to",
                                         write_addr));
       end else begin
-        int slice;
-        slice = line_slice[write_addr];
-        if (writes_due[slice].size() > 0) begin
-          if (writes_due[slice][0].address !== write_addr) begin
-            fail("write-back order", $sformatf("slice %0d writes back line %08h, the next eviction due is of %08h",
-                                               slice, write_addr, writes_due[slice][0].address));
-          end else begin
-            check_write_back(write_addr, writes_due[slice][0].line);
-          end
-          void'(writes_due[slice].pop_front());
-        end else if (flush_writes_due.exists(write_addr)) begin
-          check_write_back(write_addr, flush_lines_due[write_addr]);
-          flush_writes_due.delete(write_addr);
-          flush_lines_due.delete(write_addr);
-        end else begin
-          fail("write-back order", $sformatf("slice %0d writes back line %08h, which no eviction or flush calls for",
-                                             slice, write_addr));
-        end
+        write_back_done(write_addr);
       end
       write_count = 0;
     end
@@ -978,6 +1118,69 @@ module dtc_tb;
     burst_active = 1'b0;
     burst_presenting = 1'b0;
     write_count = 0;
+    burst_open = 1'b0;
+    read_waiting = 1'b0;
+    read_flagged = 1'b0;
+  endfunction
+
+  // Reads against open write bursts
+  // A burst is open from the edge that first sees its first beat offered to the edge that takes
+  // its eighth beat, both included. A read of its line offered at any of those edges is an
+  // error, whether it came first or the burst did. A slice also evicts before it fills, so its
+  // read of a line must follow every write-back of that line that it owed before the fill, even
+  // one whose first beat has not reached l2_wr yet.
+  function automatic void report_read_under_write(string detail);
+    read_under_write_count++;
+    read_flagged = 1'b1;
+    $display("BENCH FAIL: [read under write] %s", detail);
+    fail("read under write", detail);
+  endfunction
+
+  function automatic void read_under_write();
+    bit offered;
+    offered = l2_rreq_valid === 1'b1;
+    if (offered && !read_waiting) begin
+      read_offered = cycle;
+      read_offered_of[l2_rreq_addr] = cycle;
+      read_id_of[l2_rreq_addr] = l2_rreq_id;
+      read_flagged = 1'b0;
+      if (checks_on && !$isunknown(l2_rreq_id) && fill_numbers[l2_rreq_id].size() > 0) begin
+        foreach (writes_due[l2_rreq_id][i]) begin
+          if (!read_flagged && writes_due[l2_rreq_id][i].address === l2_rreq_addr
+              && writes_due[l2_rreq_id][i].next_fill <= fill_numbers[l2_rreq_id][0]) begin
+            report_read_under_write($sformatf("slice %0d offers a read of %08h at cycle %0d before its own eviction of that line, due ahead of the fill, was written back",
+                                              l2_rreq_id, l2_rreq_addr, cycle));
+          end
+        end
+      end
+    end
+    read_waiting = offered && l2_rreq_ready !== 1'b1;
+
+    if (!burst_open && l2_wr_valid === 1'b1) begin
+      burst_open = 1'b1;
+      burst_line = l2_wr_addr;
+      burst_opened = cycle;
+      burst_taken = 0;
+      burst_opened_of[l2_wr_addr] = cycle;
+      if (checks_on && offered && l2_rreq_addr === l2_wr_addr && !read_flagged) begin
+        report_read_under_write($sformatf("write burst to %08h starts at cycle %0d while l2_rreq offers that line (id %0d) since cycle %0d",
+                                          l2_wr_addr, cycle, l2_rreq_id, read_offered));
+      end
+    end
+
+    if (burst_open && checks_on && offered && l2_rreq_addr === burst_line && !read_flagged) begin
+      string taken;
+      taken = "";
+      if (l2_rreq_ready === 1'b1) taken = " and L2 takes it";
+      report_read_under_write($sformatf("l2_rreq offers %08h (id %0d) at cycle %0d%s while its write burst, open since cycle %0d, has %0d of 8 beats accepted",
+                                        l2_rreq_addr, l2_rreq_id, cycle, taken, burst_opened,
+                                        burst_taken));
+    end
+
+    if (burst_open && l2_wr_valid === 1'b1 && l2_wr_ready === 1'b1) begin
+      burst_taken++;
+      if (l2_wr_last === 1'b1 || burst_taken == 8) burst_open = 1'b0;
+    end
   endfunction
 
   function automatic bit l2_idle();
@@ -1007,18 +1210,10 @@ module dtc_tb;
                                       l2_wr_addr));
       end
 
-      // Take write beats first so that a read in the same cycle sees the burst open
+      read_under_write();
+
       if (l2_wr_valid === 1'b1 && l2_wr_ready) begin
         l2_accept_write(l2_wr_addr, l2_wr_data, l2_wr_last);
-      end
-
-      // Flag a read issued against a write burst that is not fully accepted
-      if (checks_on && l2_rreq_valid === 1'b1) begin
-        if ((write_count > 0 && l2_rreq_addr === write_addr)
-            || (l2_wr_valid === 1'b1 && l2_rreq_addr === l2_wr_addr)) begin
-          fail("l2 read after write", $sformatf("read of %08h issued while its write burst is open",
-                                                l2_rreq_addr));
-        end
       end
 
       if (l2_rreq_valid === 1'b1 && l2_rreq_ready) begin
@@ -1509,11 +1704,16 @@ module dtc_tb;
 
   // Compare L2 with the scoreboard, line by line
   task automatic do_check_l2(string where);
-    int lines, bad;
+    int lines, bad, shared;
     lines = 0;
     bad = 0;
+    shared = 0;
     foreach (scoreboard[address]) begin
       logic [2047:0] have;
+      if (line_shared.exists(address)) begin
+        shared++;
+        continue;
+      end
       have = l2_line(address);
       lines++;
       if (have !== scoreboard[address]) begin
@@ -1530,13 +1730,14 @@ module dtc_tb;
         end
       end
     end
-    note($sformatf("%s: %0d lines compared with L2, %0d differ", where, lines, bad));
+    note($sformatf("%s: %0d lines compared with L2, %0d differ%s", where, lines, bad,
+                   shared > 0 ? $sformatf(", %0d shared lines judged by their write-backs alone", shared) : ""));
   endtask
 
   function automatic void check_flush_dues(string where);
-    if (flush_writes_due.num() > 0) begin
+    if (flush_dues.size() > 0) begin
       fail("flush", $sformatf("%s: DONE with %0d dirty lines not written back", where,
-                              flush_writes_due.num()));
+                              flush_dues.size()));
     end
     for (int k = 0; k < SLICES; k++) begin
       if (writes_due[k].size() > 0) begin
@@ -1810,6 +2011,9 @@ module dtc_tb;
     l2_writes_of.delete();
     read_cycle_of.delete();
     write_cycle_of.delete();
+    burst_opened_of.delete();
+    read_offered_of.delete();
+    read_id_of.delete();
   endfunction
 
   function automatic void expect_l2(string what, longint reads, longint writes);
@@ -1957,7 +2161,7 @@ module dtc_tb;
                    window_beats[2], window_last_cycle[2] - window_first_cycle[2] + 1));
     $display("FIGURE hit_beats_per_cycle %0.3f", rate);
     $display("FIGURE hit_latency_cycles %0d", latency);
-    $display("FIGURE hit_latency_loaded_cycles %0d", loaded);
+    $display("FIGURE hit_latency_workload_cycles %0d", loaded);
     $display("FIGURE workload_start_ns %0.3f", window_first_time[1]);
     $display("FIGURE workload_end_ns %0.3f", window_last_time[1]);
     for (int w = 1; w <= 2; w++) begin
@@ -1974,6 +2178,67 @@ module dtc_tb;
       fail("latency", $sformatf("read hit latency %0d cycles, more than 13", latency));
     end
     flush_and_check("after the workload");
+  endtask
+
+  // Read hits over every slice at one beat a cycle, first reads alone, then a quarter writes
+  // The slowest read of both streams is the loaded hit latency. The run judges the data and the
+  // acceptance of every beat, and leaves the latency to the goal.
+  task automatic test_sustained();
+    line_t lines [$];
+    int writes_left, worst;
+    string names [3];
+    setup(4);
+    clear_windows();
+    stream.start(workload_seed);
+    names[1] = "reads only";
+    names[2] = "a quarter writes";
+
+    // Warm four one-beat lines in every slice
+    for (int k = 0; k < SLICES; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        lines.push_back(make_line(j, (k + j) % 3, (k + 2 * j) % 4, pick_tile(k, j % SETS, 0)));
+      end
+    end
+    note("warming 4 lines in every slice");
+    foreach (lines[i]) send_whole_line(1'b0, lines[i]);
+    wait_idle("warm-up");
+
+    for (int w = 1; w <= 2; w++) begin
+      note($sformatf("stream %0d: 2,000 hits over every slice, %s, dt_rsp_ready held at 1", w,
+                     names[w]));
+      writes_left = (w == 2) ? 500 : 0;
+      for (int i = 0; i < 2000; i++) begin
+        bit write;
+        int pick;
+        write = stream.range(1999 - i) < writes_left;
+        if (write) writes_left--;
+        pick = stream.range(lines.size() - 1);
+        send_random_quad(write, lines[pick], w);
+      end
+      wait_idle($sformatf("stream %0d", w));
+      note($sformatf("stream %0d: %0d beats in %0d cycles, dt_req_ready low in %0d cycles, %0d reads answered; slowest read %0d cycles, %s",
+                     w, window_beats[w], window_last_cycle[w] - window_first_cycle[w] + 1,
+                     window_stalls[w], window_responses[w], window_latency_max[w],
+                     window_latency_worst[w]));
+      if (window_beats[w] != 2000 || window_stalls[w] != 0
+          || window_last_cycle[w] - window_first_cycle[w] + 1 != 2000) begin
+        fail("sustained", $sformatf("stream %0d (%s): %0d beats accepted over %0d cycles with %0d stalls, expected 2,000 in 2,000 consecutive cycles",
+                                    w, names[w], window_beats[w],
+                                    window_last_cycle[w] - window_first_cycle[w] + 1,
+                                    window_stalls[w]));
+      end
+    end
+    if (window_responses[1] != 2000 || window_responses[2] != 1500) begin
+      fail("sustained", $sformatf("%0d and %0d reads answered, expected 2,000 and 1,500",
+                                  window_responses[1], window_responses[2]));
+    end
+
+    worst = (window_latency_max[1] > window_latency_max[2]) ? window_latency_max[1]
+                                                            : window_latency_max[2];
+    $display("FIGURE hit_latency_loaded_cycles %0d", worst);
+    $display("FIGURE hit_latency_loaded_reads_cycles %0d", window_latency_max[1]);
+    $display("FIGURE hit_latency_loaded_mixed_cycles %0d", window_latency_max[2]);
+    flush_and_check("after the sustained streams");
   endtask
 
   // Worst move found for each row: the target slice and the slices of the last beats before it
@@ -2655,7 +2920,7 @@ module dtc_tb;
     do begin
       asked = cycle;
       apb_read(REG_FLUSH, value);
-      if (value[1] && (write_count != 0 || flush_writes_due.num() > 0)) begin
+      if (value[1] && (write_count != 0 || flush_dues.size() > 0)) begin
         fail("flush_done_after_last_beat", $sformatf("FLUSH reads %08h (read started at cycle %0d) while the write-back has %0d of 8 beats accepted",
                                                      value, asked, write_count));
       end
@@ -3365,6 +3630,7 @@ module dtc_tb;
     wait_idle("random");
     all_ready();
     flush_and_check("end of random");
+    shared_line_traffic(3);
   endtask
 
   // Fill accepted after the write-back of the same line
@@ -3385,6 +3651,338 @@ module dtc_tb;
       @(posedge clk);
     end
     stuck("timeout", $sformatf("%s: no write-back appeared", what));
+  endtask
+
+  // Reads of an L2 line while a write burst of that line is pending
+
+  function automatic string after_t0(longint at, longint t0);
+    if (at < t0) return $sformatf("t0 - %0d", t0 - at);
+    return $sformatf("t0 + %0d", at - t0);
+  endfunction
+
+  // Check that the read of a line, queued as window 1 with l2_wr_ready held at 0, waits for the
+  // held write burst of that line, then release the burst and check the read's data
+  task automatic expect_read_after_burst(string name, logic [31:0] address, int id,
+                                         logic [511:0] want, bit burst_at_pins);
+    longint t0;
+    string burst;
+    for (int i = 0; i < 400 && window_beats[1] == 0; i++) @(posedge clk);
+    if (window_beats[1] == 0) begin
+      stuck("bench", $sformatf("%s: the read was never accepted", name));
+    end
+    t0 = window_first_cycle[1];
+    wait_cycles(150);
+
+    // Read the burst's start only once it is known to exist
+    // The Verilator build moves a function call out of a conditional expression, and reading
+    // a missing key there adds it to the array.
+    burst = "not at l2_wr";
+    if (burst_opened_of.exists(address)) begin
+      burst = $sformatf("offered from %s, 0 beats taken", after_t0(burst_opened_of[address], t0));
+    end
+    note($sformatf("%s: read accepted at cycle %0d (t0); write burst to %08h %s; read of the line %s",
+                   name, t0, address, burst,
+                   read_offered_of.exists(address)
+                     ? $sformatf("offered at t0 + %0d with id %0d%s", read_offered_of[address] - t0,
+                                 read_id_of[address],
+                                 read_cycle_of.exists(address)
+                                   ? $sformatf(", taken at t0 + %0d", read_cycle_of[address] - t0) : "")
+                     : "not offered in 150 cycles"));
+    if (burst_at_pins && !burst_opened_of.exists(address)) begin
+      fail("bench", $sformatf("%s: the write burst to %08h never reached l2_wr", name, address));
+    end
+    if (read_offered_of.exists(address)) begin
+      fail("line order", $sformatf("%s: l2_rreq offered %08h with id %0d at t0 + %0d while the write burst of that line waited with none of its beats taken",
+                                   name, address, read_id_of[address], read_offered_of[address] - t0));
+    end
+
+    note($sformatf("%s: l2_wr_ready released at t0 + %0d", name, cycle - t0));
+    set_pattern(CH_WR, 0, 1);
+    wait_idle(name);
+    if (!write_cycle_of.exists(address) || !read_offered_of.exists(address)) begin
+      fail("line order", $sformatf("%s: line %08h %s written back and %s read", name, address,
+                                   write_cycle_of.exists(address) ? "was" : "was not",
+                                   read_offered_of.exists(address) ? "was" : "was not"));
+    end else begin
+      note($sformatf("%s: eighth write beat taken at t0 + %0d, read offered at t0 + %0d with id %0d",
+                     name, write_cycle_of[address] - t0, read_offered_of[address] - t0,
+                     read_id_of[address]));
+      if (read_offered_of[address] <= write_cycle_of[address]) begin
+        fail("line order", $sformatf("%s: read of %08h offered at t0 + %0d, before the eighth beat of its write burst was taken at t0 + %0d",
+                                     name, address, read_offered_of[address] - t0,
+                                     write_cycle_of[address] - t0));
+      end
+      if (read_id_of[address] != 3'(id)) begin
+        fail("line order", $sformatf("%s: read of %08h with id %0d, expected %0d", name, address,
+                                     read_id_of[address], id));
+      end
+    end
+    if (window_responses[1] != 1) begin
+      fail("line order", $sformatf("%s: %0d responses to the read", name, window_responses[1]));
+    end else if (window_response[1] !== want) begin
+      fail("line order", $sformatf("%s: the read does not return the evicted region's data: %s",
+                                   name, first_difference(window_response[1], want)));
+    end
+  endtask
+
+  // Four dirty regions of slice 1 on one L2 line, and a read miss that evicts one of them
+  task automatic line_order_one_slice();
+    int rows [4] = '{120, 160, 200, 240};
+    logic [31:0] address;
+    logic [511:0] written;
+    note("case A: four 1x writes to slice 1, set 0, all on one L2 line; a read miss then evicts one with l2_wr_ready at 0");
+    set_surface(0, 32'h09FB_8065, 12'h000, 0, 1'b1);
+    apb_write(REG_CTRL, 32'h1);
+    wait_cycles(2);
+    address = line_address(0, 561, 70);
+    if (address !== 32'h09FB_8296 || tile_number(561, 70) % 8 != 1 || (tile_number(561, 70) >> 3) % SETS != 0) begin
+      fail("bench", $sformatf("case A: tile (561, 70) is on line %08h", address));
+    end
+
+    mark_l2();
+    written = '0;
+    foreach (rows[i]) begin
+      send_quad(1'b1, 0, 0, 0, 2244, rows[i], full_coverage(0));
+      if (i == 0) written[127:0] = send_queue[$].data[127:0];
+    end
+    wait_idle("case A: four write misses");
+    expect_l2("case A: four write misses", 4, 0);
+
+    // The tree then names way 0, the region of row 120
+    set_pattern(CH_WR, 100, 1);
+    wait_cycles(2);
+    mark_l2();
+    clear_windows();
+    send_quad(1'b0, 0, 0, 0, 2244, 280, 32'h0, 1);
+    expect_read_after_burst("case A", address, 1, written, 1'b1);
+  endtask
+
+  // A dirty region of slice 1 evicted with its burst held, then a read miss of slice 0 on the
+  // same L2 line
+  task automatic line_order_two_slices();
+    line_t others [5];
+    logic [31:0] address;
+    logic [511:0] written;
+    note("case B: a 4x write to slice 1, five read misses that evict it with l2_wr_ready at 0, then a read miss of slice 0 on the same L2 line");
+    set_surface(3, 32'h0B8A_15AC, 12'h001, 2, 1'b1);
+    address = line_address(3, 537, 530);
+    if (address !== 32'h0B8A_19D7 || line_address(3, 536, 531) !== address
+        || tile_number(537, 530) % 8 != 1 || tile_number(536, 531) % 8 != 0) begin
+      fail("bench", $sformatf("case B: tile (537, 530) is on line %08h", address));
+    end
+
+    send_quad(1'b1, 3, 2, 1, 1074, 1060, full_coverage(2));
+    written = send_queue[$].data;
+    wait_idle("case B: write miss");
+
+    // Five other regions of the written tile's set; the fourth evicts it once the first three
+    // are filled, and its burst then waits at l2_wr
+    set_pattern(CH_WR, 100, 1);
+    wait_cycles(2);
+    mark_l2();
+    for (int n = 0; n < 5; n++) begin
+      others[n] = make_line(3, 2, 1, pick_tile(1, int'(tile_number(537, 530) >> 3) % SETS, n));
+      send_random_quad(1'b0, others[n]);
+    end
+    for (int i = 0; i < 1000 && !burst_opened_of.exists(address); i++) @(posedge clk);
+    wait_cycles(10);
+    if (writes_due[1].size() == 0 || writes_due[1][0].address !== address
+        || !burst_opened_of.exists(address)) begin
+      fail("bench", "case B: the written region's write burst is not waiting at l2_wr");
+    end
+
+    clear_windows();
+    send_quad(1'b0, 3, 2, 1, 1072, 1062, 32'h0, 1);
+    expect_read_after_burst("case B", address, 0, written, 1'b1);
+  endtask
+
+  // A dirty region of slice 6 evicted while a read of slice 3 on the same L2 line waits at
+  // l2_rreq
+  // Surfaces 5 and 6 have pitch 0 and bases 3 lines apart, so tile (38, 0) of surface 5 and
+  // tile (35, 9) of surface 6 share a line. Slice 6 fills set 4 before the hold, so one more
+  // miss evicts the dirty region at once and needs no fill of its own to get there.
+  task automatic line_order_write_behind_read();
+    line_t dirty, reader, evicting;
+    line_t others [3];
+    logic [31:0] address;
+    logic [511:0] written, original, stored;
+    logic [2047:0] line;
+    int set, hold;
+    longint t0, offered, released;
+    note("case C: slice 6 holds a dirty 4x region; a read miss of slice 3 on its L2 line waits at l2_rreq, then a read miss of slice 6 evicts the region with l2_wr_ready at 1");
+    set_surface(5, 32'h0C41_2E08, 12'h000, 1, 1'b1);
+    set_surface(6, 32'h0C41_2E0B, 12'h000, 2, 1'b1);
+    set = 4;
+    hold = 200;
+    dirty = make_line(5, 2, 0, pick_tile(6, set, 0));
+    reader = make_line(6, 2, 0, tile_number(dirty.tx - 3, 9));
+    evicting = make_line(5, 2, 0, pick_tile(6, set, 4));
+    for (int n = 0; n < 3; n++) others[n] = make_line(5, 2, 0, pick_tile(6, set, n + 1));
+    address = address_of(dirty);
+    if (address !== 32'h0C41_2E2E || address_of(reader) !== address
+        || tile_number(dirty.tx, dirty.ty) % 8 != 6 || tile_number(reader.tx, reader.ty) % 8 != 3) begin
+      fail("bench", $sformatf("case C: tiles (%0d, %0d) and (%0d, %0d) are on lines %08h and %08h",
+                              dirty.tx, dirty.ty, reader.tx, reader.ty, address,
+                              address_of(reader)));
+    end
+
+    // Fill the set, the write in way 0 and three reads in ways 1 to 3, so that the tree names way 0
+    mark_l2();
+    send_line_quad(1'b1, dirty, 0, 0, 0, full_coverage(2));
+    written = send_queue[$].data;
+    foreach (others[n]) send_random_quad(1'b0, others[n]);
+    wait_idle("case C: set 4 of slice 6");
+    expect_l2("case C: set 4 of slice 6", 4, 0);
+    line = l2_line(address);
+    original = line[511:0];
+    if (original === written) fail("bench", "case C: the written data equals the line's old data");
+
+    // Park slice 3's fill of the line at the pins
+    mark_l2();
+    clear_windows();
+    set_pattern(CH_RREQ, 100, 1);
+    wait_cycles(2);
+    send_line_quad(1'b0, reader, 0, 0, 1);
+    for (int i = 0; i < 400 && !(l2_rreq_valid === 1'b1 && l2_rreq_addr === address); i++) begin
+      @(posedge clk);
+    end
+    if (l2_rreq_valid !== 1'b1 || l2_rreq_addr !== address || l2_rreq_id !== 3'd3) begin
+      stuck("bench", $sformatf("case C: slice 3 offers no read of %08h at l2_rreq", address));
+    end
+    offered = cycle;
+    if (l2_wr_valid === 1'b1) fail("bench", "case C: a write burst is at l2_wr before the eviction");
+
+    // Evict the dirty region while the read waits
+    send_random_quad(1'b0, evicting, 2);
+    for (int i = 0; i < 400 && window_beats[2] == 0; i++) @(posedge clk);
+    if (window_beats[2] == 0) stuck("bench", "case C: slice 6 never took the evicting read");
+    t0 = window_first_cycle[2];
+    if (writes_due[6].size() != 1 || writes_due[6][0].address !== address) begin
+      fail("bench", $sformatf("case C: the model has no eviction of %08h due in slice 6", address));
+    end
+    while (cycle < t0 + hold) @(posedge clk);
+    note($sformatf("case C: evicting read accepted at cycle %0d (t0); read of %08h offered since t0 - %0d with id %0d",
+                   t0, address, t0 - offered, l2_rreq_id));
+    if (burst_opened_of.exists(address)) begin
+      fail("line order", $sformatf("case C: write burst to %08h offered at %s while slice 3's read of that line waited at l2_rreq",
+                                   address, after_t0(burst_opened_of[address], t0)));
+    end else begin
+      note($sformatf("case C: no write burst at l2_wr in %0d cycles", hold));
+    end
+    if (read_cycle_of.exists(address)) fail("bench", "case C: L2 took the read while l2_rreq_ready was 0");
+
+    // Release the read, then the burst may go
+    released = cycle;
+    set_pattern(CH_RREQ, 0, 1);
+    wait_idle("case C");
+    expect_l2("case C", 2, 1);
+    if (!read_cycle_of.exists(address) || !burst_opened_of.exists(address)
+        || !write_cycle_of.exists(address)) begin
+      fail("line order", $sformatf("case C: line %08h %s read, its burst %s and %s",
+                                   address, read_cycle_of.exists(address) ? "was" : "was not",
+                                   burst_opened_of.exists(address) ? "started" : "never started",
+                                   write_cycle_of.exists(address) ? "ended" : "never ended"));
+    end else begin
+      note($sformatf("case C: l2_rreq_ready released at t0 + %0d; read taken at t0 + %0d; burst offered from t0 + %0d, eighth beat taken at t0 + %0d",
+                     released - t0, read_cycle_of[address] - t0, burst_opened_of[address] - t0,
+                     write_cycle_of[address] - t0));
+      if (burst_opened_of[address] <= read_cycle_of[address]) begin
+        fail("line order", $sformatf("case C: write burst to %08h offered at t0 + %0d, and L2 took the read of that line at t0 + %0d",
+                                     address, burst_opened_of[address] - t0,
+                                     read_cycle_of[address] - t0));
+      end
+    end
+
+    // The read was taken first, so it returns the line from before the write-back
+    if (window_responses[1] != 1 || window_responses[2] != 1) begin
+      fail("line order", $sformatf("case C: %0d and %0d responses to the reads of slices 3 and 6",
+                                   window_responses[1], window_responses[2]));
+    end else if (window_response[1] !== original) begin
+      fail("line order", $sformatf("case C: slice 3's read does not return the line as L2 held it before the write-back: %s",
+                                   first_difference(window_response[1], original)));
+    end
+    line = l2_line(address);
+    stored = line[511:0];
+    if (stored !== written) begin
+      fail("line order", $sformatf("case C: L2 does not hold slice 6's write after the write-back: %s",
+                                   first_difference(stored, written)));
+    end
+  endtask
+
+  // Random traffic on a few L2 lines that many regions share
+  // Surfaces 4 to 7 have pitch 0, so the rows of a tile column share one line, and bases 0, 0, 1
+  // and 3 lines apart, so columns of different slices meet on a line too. Every region falls in
+  // one of two sets of three slices, so victims come often, and the L2 ports stall at random.
+  task automatic shared_line_traffic(int draws);
+    line_t lines [$];
+    line_t line;
+    logic [31:0] base;
+    int offsets [4] = '{0, 0, 1, 3};
+    longint before_reads, before_writes, before_close, before_flagged;
+    flush_and_check("before the shared lines");
+    base = 32'h0200_0000 + 32'($urandom_range(4095));
+    for (int s = 0; s < 4; s++) begin
+      set_surface(4 + s, base + 32'(offsets[s]), 12'h000, $urandom_range(3), 1'b1);
+    end
+    for (int i = 0; i < 48; i++) begin
+      int tx, ty;
+      tx = 8 + $urandom_range(2);
+      ty = 5 * $urandom_range(7) + $urandom_range(1);
+      lines.push_back(make_line(4 + $urandom_range(3), $urandom_range(3), $urandom_range(3),
+                                tile_number(tx, ty)));
+    end
+    set_pattern(CH_RSP, 20, 8);
+    set_pattern(CH_RREQ, 25, 8);
+    set_pattern(CH_WR, 30, 12);
+    set_pattern(CH_RDATA, 15, 4);
+    set_pattern(CH_DRIVE, 10, 4);
+    l2_latency_max = 30;
+    before_reads = l2_reads;
+    before_writes = l2_writes;
+    before_close = reads_behind_burst;
+    before_flagged = read_under_write_count;
+
+    for (int draw = 0; draw < draws; draw++) begin
+      note($sformatf("shared lines, draw %0d: 250 quads on 48 regions of 6 L2 lines at base %08h",
+                     draw, base));
+      for (int i = 0; i < 250; i++) begin
+        line = lines[$urandom_range(lines.size() - 1)];
+        if ($urandom_range(9) == 0) line = reshaped(line);
+        send_random_quad($urandom_range(1) == 1, line);
+      end
+      case ($urandom_range(2))
+        0: begin
+          int surface;
+          wait_idle("end of a shared-line draw");
+          surface = 4 + $urandom_range(3);
+          apb_write(12'(16 * surface + 8), {26'h0, 2'($urandom()), 4'b0001});
+        end
+        1: begin
+          wait_idle("end of a shared-line draw");
+          start_flush();
+          wait_flush_done("flush of the shared lines");
+          check_l2("flush of the shared lines");
+        end
+        default: ;
+      endcase
+    end
+    wait_idle("shared lines");
+    note($sformatf("shared lines: %0d line reads and %0d line writes, %0d reads taken within 16 cycles after a write burst of their line, %0d reads under a write burst",
+                   l2_reads - before_reads, l2_writes - before_writes,
+                   reads_behind_burst - before_close, read_under_write_count - before_flagged));
+    all_ready();
+    flush_and_check("end of the shared lines");
+  endtask
+
+  // The directed cases, then random traffic on shared lines
+  task automatic test_line_order();
+    line_order_one_slice();
+    flush_and_check("after case A");
+    line_order_two_slices();
+    flush_and_check("after case B");
+    line_order_write_behind_read();
+    flush_and_check("after case C");
+    shared_line_traffic(6);
   endtask
 
   // Cases from the protocol models
@@ -3564,6 +4162,8 @@ module dtc_tb;
     reset_all();
     case (name)
       "workload": test_workload();
+      "sustained": test_sustained();
+      "line_order": test_line_order();
       "throughput_row0": test_throughput_row(0);
       "throughput_row1": test_throughput_row(1);
       "throughput_row2": test_throughput_row(2);
