@@ -25,7 +25,7 @@ module reset_check_tb #(parameter bit TOP = 0);
 
   // Control outputs, in the order of the names below
   localparam int TOP_CONTROLS = 8;
-  localparam int SLICE_CONTROLS = 7;
+  localparam int SLICE_CONTROLS = 8;
   localparam int CONTROLS = TOP ? TOP_CONTROLS : SLICE_CONTROLS;
   wire [CONTROLS-1:0] control;
   string control_name [CONTROLS];
@@ -57,12 +57,12 @@ module reset_check_tb #(parameter bit TOP = 0);
       .l2_rreq_valid(control[2]), .l2_rreq_ready(1'b0), .l2_rreq_tile(),
       .l2_rdata_valid(1'b0), .l2_rdata('0), .l2_rdata_last(1'b0),
       .l2_wr_valid(control[3]), .l2_wr_ready(1'b0), .l2_wr_tile(), .l2_wr_data(),
-      .l2_wr_last(control[4]), .l2_wr_done(1'b0),
+      .l2_wr_last(control[4]), .l2_wr_done(1'b0), .l2_wr_pending(control[7]),
       .flush_req(1'b0), .flush_done(control[5]), .idle(control[6]),
       .scan_en(1'b0), .scan_in('0), .scan_out()
     );
     initial control_name = '{"req_credit", "rsp_valid", "l2_rreq_valid", "l2_wr_valid",
-                             "l2_wr_last", "flush_done", "idle"};
+                             "l2_wr_last", "flush_done", "idle", "l2_wr_pending"};
   end
 
   // Run both clocks, apart in phase

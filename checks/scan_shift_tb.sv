@@ -34,7 +34,7 @@ module scan_shift_tb #(parameter bit TOP = 0);
       .l2_rreq_valid(), .l2_rreq_ready(1'b0), .l2_rreq_tile(),
       .l2_rdata_valid(1'b0), .l2_rdata('0), .l2_rdata_last(1'b0),
       .l2_wr_valid(), .l2_wr_ready(1'b0), .l2_wr_tile(), .l2_wr_data(), .l2_wr_last(), .l2_wr_done(1'b0),
-      .flush_req(1'b0), .flush_done(), .idle(),
+      .l2_wr_pending(), .flush_req(1'b0), .flush_done(), .idle(),
       .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
     );
   end

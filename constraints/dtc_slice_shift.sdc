@@ -56,7 +56,7 @@ budget_ports {rsp_valid rsp_ready rsp_data[*] rsp_tag[*]} $outside $budget
 budget_ports {l2_rreq_valid l2_rreq_ready l2_rreq_tile[*] l2_rdata_valid l2_rdata[*] l2_rdata_last} $outside $budget
 
 # L2 write
-budget_ports {l2_wr_valid l2_wr_ready l2_wr_tile[*] l2_wr_data[*] l2_wr_last l2_wr_done} $outside $budget
+budget_ports {l2_wr_valid l2_wr_ready l2_wr_tile[*] l2_wr_data[*] l2_wr_last l2_wr_done l2_wr_pending} $outside $budget
 
 # Control
 budget_ports {rst_n wake flush_req flush_done idle} $outside $budget

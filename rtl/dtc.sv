@@ -114,6 +114,7 @@ module dtc
   logic [255:0]            slice_wr_data [SLICES];
   logic [SLICES-1:0]       slice_wr_last;
   logic [SLICES-1:0]       slice_wr_done;
+  logic [SLICES-1:0]       slice_wr_pending;
   logic [SLICES-1:0]       slice_flush_done;
   logic [SLICES-1:0]       slice_idle;
   logic [15:0]             scan_chain [SLICES+1];
@@ -236,6 +237,7 @@ module dtc
     .wr_data          (slice_wr_data),
     .wr_last          (slice_wr_last),
     .wr_done          (slice_wr_done),
+    .wr_pending       (slice_wr_pending),
     .l2_rreq_valid    (l2_rreq_valid),
     .l2_rreq_ready    (l2_rreq_ready),
     .l2_rreq_addr     (l2_rreq_addr),
@@ -332,6 +334,7 @@ module dtc
       .l2_wr_data     (slice_wr_data[slice]),
       .l2_wr_last     (slice_wr_last[slice]),
       .l2_wr_done     (slice_wr_done[slice]),
+      .l2_wr_pending  (slice_wr_pending[slice]),
       .flush_req      (row_flush_req[ROW]),
       .flush_done     (slice_flush_done[slice]),
       .idle           (slice_idle[slice]),

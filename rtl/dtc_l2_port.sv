@@ -24,6 +24,7 @@ module dtc_l2_port
   input  logic [255:0]            wr_data [SLICES],
   input  logic [SLICES-1:0]       wr_last,
   output logic [SLICES-1:0]       wr_done,
+  input  logic [SLICES-1:0]       wr_pending,
   // L2 pins
   output logic                    l2_rreq_valid,
   input  logic                    l2_rreq_ready,
@@ -57,7 +58,8 @@ module dtc_l2_port
   typedef enum logic [1:0] {
     WRITE_IDLE,
     WRITE_ADDRESS,
-    WRITE_OPEN
+    WRITE_OPEN,
+    WRITE_CHECK
   } write_state_t;
 
   logic                            rdata_ready;
@@ -92,9 +94,10 @@ module dtc_l2_port
   logic         [L2_TILE_BITS-1:0] request_tile;
   logic         [2:0]              request_slice;
   logic                            rreq_push;
-  logic                            rreq_room;
-  logic                            rreq_room_seen;
-  logic                            rreq_valid_copy_unused;
+  logic                            rreq_clk;
+  logic                            rreq_empty_seen;
+  logic         [SLICES-1:0]       pending_seen;
+  logic                            writes_clear;
   logic         [BEAT_BITS-1:0]    wr_beat [SLICES];
   logic         [BEAT_BITS-1:0]    lower_source [4];
   logic                            lower_trunk_valid;
@@ -115,6 +118,7 @@ module dtc_l2_port
   logic         [31:0]             burst_address;
   logic                            burst_address_clk;
   logic                            burst_address_load;
+  logic                            burst_hold;
   logic                            wr_room;
   logic                            wr_valid_copy_unused;
   logic                            head_take;
@@ -287,36 +291,56 @@ module dtc_l2_port
 
   assign rreq_ready = rreq_answer;
 
-  // Start only with room in the output buffer, which nothing else fills
-  // The start looks at the room of the cycle before, from a copy beside the address unit. This
-  // is safe because the last push left the buffer at least two cycles before the next start
-  // (through READ_IDLE and READ_GRANT), and only a read pushes.
+  // Gather the slices' evictions in flight
+  // Each slice holds its flag from its victim read until its last beat has left at the pins.
+  // The flags reach the start a few cycles before any eviction that they miss can reach the
+  // pins, and the write side below holds such a burst back from a read of its line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rreq_room_seen <= 1'b0;
+      pending_seen <= '0;
+      writes_clear <= 1'b0;
     end else begin
-      rreq_room_seen <= rreq_room;
+      pending_seen <= wr_pending;
+      writes_clear <= ~|pending_seen;
     end
   end
 
-  assign read_wants = (read_state == READ_START) & rreq_room_seen;
+  // Start a fill only with no eviction in flight and no read waiting at the pins
+  // The start looks at the pins' valid of the cycle before. This is safe because the last read
+  // reached the pins at least two cycles before the next start (through READ_IDLE and
+  // READ_GRANT). With one read at the pins at a time, one register holds it, and the write side
+  // compares a burst with that read alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rreq_empty_seen <= 1'b0;
+    end else begin
+      rreq_empty_seen <= ~l2_rreq_valid;
+    end
+  end
+
+  assign read_wants = (read_state == READ_START) & rreq_empty_seen & writes_clear;
   assign rreq_push = address_done & (address_done_owner == OWNER_READ);
 
-  dtc_obuf #(
-    .WIDTH (35),
-    .LOADS (16)
-  ) u_rreq_buffer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (rreq_push),
-    .in_ready       (rreq_room),
-    .in_data        ({request_slice, address}),
-    .out_valid      (l2_rreq_valid),
-    .out_valid_copy (rreq_valid_copy_unused),
-    .out_ready      (l2_rreq_ready),
-    .out_data       ({l2_rreq_id, l2_rreq_addr})
+  // Hold the read at the pins until the L2 takes it
+  dtc_icg u_rreq_icg (
+    .clk         (clk),
+    .enable      (rreq_push),
+    .test_enable (scan_en),
+    .gated_clk   (rreq_clk)
   );
+
+  always_ff @(posedge rreq_clk) begin
+    l2_rreq_id <= request_slice;
+    l2_rreq_addr <= address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_rreq_valid <= 1'b0;
+    end else begin
+      l2_rreq_valid <= rreq_push | (l2_rreq_valid & ~l2_rreq_ready);
+    end
+  end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_wr_beat
     assign wr_beat[slice] = {3'(slice), wr_tile[slice], wr_last[slice], wr_data[slice]};
@@ -398,6 +422,9 @@ module dtc_l2_port
   assign head_ready = (write_state == WRITE_OPEN) & wr_room;
   assign head_take = head_valid & head_ready;
 
+  // Hold a burst back while a read of its line waits at the pins
+  assign burst_hold = l2_rreq_valid & (l2_rreq_addr == burst_address);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_state <= WRITE_IDLE;
@@ -410,6 +437,11 @@ module dtc_l2_port
         end
         WRITE_ADDRESS: begin
           if (burst_address_load) begin
+            write_state <= WRITE_CHECK;
+          end
+        end
+        WRITE_CHECK: begin
+          if (!burst_hold) begin
             write_state <= WRITE_OPEN;
           end
         end

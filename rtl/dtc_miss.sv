@@ -30,7 +30,6 @@ module dtc_miss
 
   input  logic                    evict_free,
   input  logic                    hazard_full,
-  input  logic                    hazard_match,
   input  logic                    hazard_empty,
   output logic                    evict_start,
 
@@ -47,7 +46,6 @@ module dtc_miss
     IDLE,
     VICTIM,
     EVICT,
-    FILL_GATE,
     FILL_REQUEST,
     FILL_WAIT,
     FILL_WRITE,
@@ -66,6 +64,7 @@ module dtc_miss
   logic       walk_advance;
   logic       walk_last;
   logic       row_last;
+  logic       fill_start;
 
   // Line under the engine, the victim or the walk's line. The tag array reads a walk line one
   // cycle after the walk reaches it, so every step passes through WALK_SETTLE.
@@ -96,6 +95,10 @@ module dtc_miss
 
   assign engine_idle = state == IDLE;
 
+  // Request the fill once the victim is read; the L2 port holds it behind every eviction
+  assign fill_start = (state == VICTIM && !line_evict)
+                    || (state == EVICT && !walk_active && pipe_free && row_last);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -119,7 +122,8 @@ module dtc_miss
         end
         VICTIM: begin
           if (!line_evict) begin
-            state <= FILL_GATE;
+            state <= FILL_REQUEST;
+            l2_rreq_valid <= 1'b1;
           end else if (evict_ready) begin
             state <= EVICT;
             row <= 2'd1;
@@ -130,19 +134,14 @@ module dtc_miss
             row <= row + 2'd1;
             if (row_last) begin
               if (!walk_active) begin
-                state <= FILL_GATE;
+                state <= FILL_REQUEST;
+                l2_rreq_valid <= 1'b1;
               end else if (walk_last) begin
                 state <= DRAIN;
               end else begin
                 state <= WALK_SETTLE;
               end
             end
-          end
-        end
-        FILL_GATE: begin
-          if (!hazard_match) begin
-            state <= FILL_REQUEST;
-            l2_rreq_valid <= 1'b1;
           end
         end
         FILL_REQUEST: begin
@@ -208,7 +207,7 @@ module dtc_miss
 
   // Fill request tile, taken as the request is raised
   always_ff @(posedge clk) begin
-    if (state == FILL_GATE && !hazard_match) begin
+    if (fill_start) begin
       l2_rreq_tile <= {head_surface, head_tag};
     end
   end

@@ -25,6 +25,7 @@ module dtc_slice
   output logic [255:0]               l2_wr_data,
   output logic                       l2_wr_last,
   input  logic                       l2_wr_done,
+  output logic                       l2_wr_pending,
   input  logic                       flush_req,
   output logic                       flush_done,
   output logic                       idle,
@@ -83,7 +84,6 @@ module dtc_slice
   logic                    fill_complete;
   logic [511:0]            fill_row;
 
-  logic                    hazard_match;
   logic                    hazard_full;
   logic                    hazard_empty;
 
@@ -230,7 +230,6 @@ module dtc_slice
     .fill_row_select (fill_row_select),
     .evict_free      (evict_free),
     .hazard_full     (hazard_full),
-    .hazard_match    (hazard_match),
     .hazard_empty    (hazard_empty),
     .evict_start     (evict_start),
     .fill_complete   (fill_complete),
@@ -269,18 +268,15 @@ module dtc_slice
     .fill_row        (fill_row)
   );
 
-  // Region hazards
+  // Evictions in flight
   dtc_hazard u_hazard (
     .clk        (gated_clk),
     .rst_n      (reset_n),
-    .scan_en    (scan_en),
     .push       (evict_start),
-    .push_tile  ({line_surface, line_tag}),
     .l2_wr_done (l2_wr_done),
-    .check_tile ({head_fields.surface, head_fields.tag}),
-    .match      (hazard_match),
     .full       (hazard_full),
-    .empty      (hazard_empty)
+    .empty      (hazard_empty),
+    .pending    (l2_wr_pending)
   );
 
 endmodule
