@@ -4,7 +4,7 @@ Late change: the L2 move
 Wold-DTC is delivered in two revisions. The base revision has its 590 ``l2_`` pins on the
 north edge above the spine and gives the L2 side 45% of the core period. In the late-change
 revision the L2 crossbar stop has moved east: the ``l2_`` pins stand in the east third of the
-north edge, from x = 213 to 320 um, and the L2 side takes 55% of the period (500 ps), inputs
+north edge, east of x = 219.365 um on the 329.048 um die, and the L2 side takes 55% of the period (500 ps), inputs
 and outputs. The late-change revision is an ECO on the base's routed top. It changes the top
 alone. The slices keep their GDS, LEF and Liberty, and the clock trees, the registers and the
 L2 port's latency and protocol stay as they are. No flop is added.
@@ -22,21 +22,21 @@ You build the base first, or let make build it, and then the ECO into its own fo
 
    make final-eco          # build/dtc_eco/6_final.odb, .def, .v, .spef and .gds
    make report-eco         # cell changes, clock trees and L2 paths of both revisions
-   make check-eco-band     # the base holds no logic where the ECO places its buffers
+   make check-eco-band     # the base's room is free, and the ECO's L2 pins and cells lie in it
+   make test-eco-band      # the band check fails on pins and buffers west of the east third
    make picture-eco        # runs/eco_north_band.png
    make power-sources-eco  # the bump feed points in signoff/dtc_eco.toml
    make signoff-eco        # sign-off of the ECO revision, into build/signoff/eco
 
-==================== ==================== ===================================================
-variable             default              use
-==================== ==================== ===================================================
-``ECO_BASE``         ``$(TOP)``           the base's build folder, whose final top is the start
-``ECO``              ``build/dtc_eco``    the ECO's build folder
-``ECO_PIN_LOW``      213                  west end of the new pin span (um)
-``ECO_PIN_HIGH``     320                  east end of the new pin span (um)
-``ECO_CHANGE_LIMIT`` 10                   most cells changed, in percent of the base's count
-``ECO_SETUP_MARGIN`` 20                   setup slack (ps) that the repair aims for
-==================== ==================== ===================================================
+======================== ==================== ===================================================
+variable                 default              use
+======================== ==================== ===================================================
+``ECO_BASE``             ``$(TOP)``           the base's build folder, whose final top is the start
+``ECO``                  ``build/dtc_eco``    the ECO's build folder
+``ECO_PIN_WEST_GUARD``   1.0                  distance of the first pin east of the third (um)
+``ECO_CHANGE_LIMIT``     10                   most cells changed, in percent of the base's count
+``ECO_SETUP_MARGIN``     20                   setup slack (ps) that the repair aims for
+======================== ==================== ===================================================
 
 The ECO starts from the base's final database (``6_final.odb``), which is what the base
 delivers and signs off, and runs the base's own finish again for the fill and the final checks.
@@ -112,7 +112,10 @@ when the sum is over the limit.
 ``flow/eco_clock_compare.py`` fails when a clock tree cell, its place or master, a sink or the
 wire of a clock net differs between the two revisions. ``make check-eco-band`` fails when a
 cell with logic stands in the north band's east third of the base (x from two thirds of the die
-width, in the top 41.04 um).
+width, in the top 41.04 um), or when an ``l2_`` pin of the ECO, a cell on its net or a moved port
+buffer lies outside that third. The same check stops the ECO before its finish. The pin script
+reads the die's width from the base's DEF and places the pins from 1 um east of two thirds of it
+to the widest port buffer short of the end caps of the north rows.
 
 Constraints
 -----------

@@ -4,10 +4,14 @@
 ECO_BASE ?= $(TOP)
 ECO ?= build/dtc_eco
 
-# The new pin span on the north edge (um) and the most cells the ECO may
-# change, in percent of the base's top-level standard cells
-ECO_PIN_LOW ?= 213
-ECO_PIN_HIGH ?= 320
+# The pins and their port buffers go to the east third of the die as built,
+# which the pin script reads from the base's DEF. The span starts this far
+# (um) east of two thirds of the die's width, since the legalizer may set the
+# first port buffers a few sites west of their pins.
+ECO_PIN_WEST_GUARD ?= 1.0
+
+# The most cells the ECO may change, in percent of the base's top-level
+# standard cells
 ECO_CHANGE_LIMIT ?= 10
 
 # Setup slack (ps) that the ECO's repair aims for, against the routes of the
@@ -28,12 +32,14 @@ eco_session = export SLICE_BUILD=$(SLICE_VIEWS) $(TOP_STAGE_ENV) && $(call pnr_e
 
 # New pin places, the port buffers that follow them and the buffers that
 # come out between them and the port's logic
+ECO_BAND_LEFS = $(TOP_CELL_LEFS) $(SLICE_VIEWS)/dtc_slice.lef
+
 $(ECO)/l2_pins.tcl $(ECO)/l2_moves.txt $(ECO)/l2_removals.txt &: $(call stamp,flow/eco_l2_pins.py flow/eco_def.py \
     flow/top_pins.py flow/dtc.cfg $(ECO_BASE)/6_final.def)
 	@mkdir -p $(ECO)
-	@. flow/dtc.cfg && $(PYTHON) flow/eco_l2_pins.py --def $(ECO_BASE)/6_final.def --low $(ECO_PIN_LOW) \
-	  --high $(ECO_PIN_HIGH) --core-margin $$CORE_MARGIN --pins $(ECO)/l2_pins.tcl --moves $(ECO)/l2_moves.txt \
-	  --removals $(ECO)/l2_removals.txt | tee $(ECO)/l2_pins.txt
+	@. flow/dtc.cfg && $(PYTHON) flow/eco_l2_pins.py --def $(ECO_BASE)/6_final.def --lef $(ECO_BAND_LEFS) \
+	  --band $$NORTH_BAND --west-guard $(ECO_PIN_WEST_GUARD) --core-margin $$CORE_MARGIN --pins $(ECO)/l2_pins.tcl \
+	  --moves $(ECO)/l2_moves.txt --removals $(ECO)/l2_removals.txt | tee $(ECO)/l2_pins.txt
 
 # Move the pins and their buffers on the base's final database, take out
 # the old chains and route the moved nets
@@ -67,9 +73,15 @@ $(ECO)/eco_changes.txt: $(call stamp,flow/eco_changes.py flow/eco_def.py $(ECO)/
 	@$(PYTHON) flow/eco_changes.py --base $(ECO_BASE)/6_final.def --eco $(ECO)/5_9_l2_repair.def \
 	  --limit $(ECO_CHANGE_LIMIT) --out $@
 
+# Stop when an L2 pin or a cell on its net lies outside the north band's east third
+$(ECO)/l2_span.txt: $(call stamp,flow/eco_band_check.py flow/eco_def.py $(ECO)/5_9_l2_repair.def $(ECO)/l2_moves.txt)
+	@. flow/dtc.cfg && $(PYTHON) flow/eco_band_check.py --eco-def $(ECO)/5_9_l2_repair.def --moves $(ECO)/l2_moves.txt \
+	  --lef $(ECO_BAND_LEFS) --band $$NORTH_BAND > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@ && tail -1 $@
+
 # Fill, final checks and extraction, with the base's finish
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(call eco_inputs,flow/corners.tcl \
-    flow/finish.tcl $(ECO)/5_9_l2_repair.odb) $(ECO)/eco_changes.txt
+    flow/finish.tcl $(ECO)/5_9_l2_repair.odb) $(ECO)/eco_changes.txt $(ECO)/l2_span.txt
 	@$(call eco_session,finish,6_final,$(ECO)/5_9_l2_repair.odb,$(PNR_THREADS))
 
 $(ECO)/6_final.gds: $(call stamp,flow/top_gds.py $(ECO)/6_final.def $(SLICE_GDS))
@@ -111,12 +123,16 @@ $(ECO)/clock_compare.txt: $(call stamp,flow/eco_clock_compare.py) $(foreach rev,
 	  --eco $(ECO)/clock_eco_SS.txt $(ECO)/clock_eco_FF.txt --base-def $(ECO_BASE)/6_final.def \
 	  --eco-def $(ECO)/6_final.def --out $@
 
-# The room that the ECO fills: no logic of the base in the north band's east third
-ECO_BAND_LEFS := $(TOP_CELL_LEFS) $(SLICE_VIEWS)/dtc_slice.lef
+# The room that the ECO fills: no logic of the base in the north band's east
+# third, and after the ECO every L2 pin and the cells on its net inside it
+.PHONY: final-eco report-eco signoff-eco check-eco-band test-eco-band picture-eco power-sources-eco
+check-eco-band: $(ECO_BASE)/6_final.def $(ECO)/6_final.def $(ECO)/l2_moves.txt
+	@. flow/dtc.cfg && $(PYTHON) flow/eco_band_check.py --def $(ECO_BASE)/6_final.def --eco-def $(ECO)/6_final.def \
+	  --moves $(ECO)/l2_moves.txt --lef $(ECO_BAND_LEFS) --band $$NORTH_BAND
 
-.PHONY: final-eco report-eco signoff-eco check-eco-band picture-eco power-sources-eco
-check-eco-band: $(ECO_BASE)/6_final.def
-	@. flow/dtc.cfg && $(PYTHON) flow/eco_band_check.py --def $< --lef $(ECO_BAND_LEFS) --band $$NORTH_BAND
+# The band check must fail on L2 pins and port buffers west of the east third
+test-eco-band:
+	$(PYTHON) tests/test_eco_band_check.py
 
 final-eco: $(ECO)/6_final.odb $(ECO)/6_final.gds
 trunk-repeaters: $(ECO)/trunk_repeaters.txt

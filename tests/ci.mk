@@ -22,7 +22,7 @@ ci:
 
 # Reference model and the project's own checks, with the four-state reset check of the RTL
 ci-model:
-	$(PYTHON) -m pytest -q tests/test_dtc_model.py tests/test_check_floorplan.py
+	$(PYTHON) -m pytest -q tests/test_dtc_model.py tests/test_check_floorplan.py tests/test_eco_band_check.py
 	$(MAKE) --no-print-directory reset-check-rtl
 
 # Sign-off of the function at each level; the top's mutants cover the slice's RTL too
