@@ -188,25 +188,28 @@ the cache never looks inside it.
 A 1x, 2x or 4x quad is one beat. An 8x quad is two beats: values 0 to 15 in the first and 16 to
 31 in the second. ``dt_req_last`` is 1 on the only beat of a one-beat quad and on the second beat
 of an 8x quad, and both beats carry the same header. Within a beat, value ``16 * b + i`` of beat
-``b`` lies in ``dt_req_data[32 * i + 31 : 32 * i]``. Data bits beyond the quad's values are
-ignored.
+``b`` lies in ``dt_req_data[32 * i + 31 : 32 * i]``. Data and coverage bits beyond the quad's
+values are ignored.
 
 The four values ``4j`` to ``4j + 3`` of a beat form its lane group ``j``. A write stores a whole
 lane group, all 128 bits of it from the request data, when any coverage bit of its four values is
 set, and leaves it unchanged otherwise. The SRAMs have no bit mask, so an uncovered sample in a
-written group is overwritten too.
+written group is overwritten too. A write beat marks its line dirty even when its coverage selects
+no lane group.
 
 A read returns one response beat for each request beat. ``dt_rsp_tag`` is
 ``{last, surface, y, x}`` of that request beat and ``dt_rsp_data`` holds its values where the
 request's data would be. Bits beyond the quad's values are 0. A write is posted and returns
 nothing.
 
-Read hits answer in at most 13 cycles, counted from the edge that accepts the request beat to
-the edge that accepts the response with ``dt_rsp_ready`` held at 1. This is the latency of a hit
-that meets no other response on its way back. It is 11 cycles for the top row of slices and less
-for the lower ones, so in a sustained stream that mixes rows a response of a lower row can meet
-one of an upper row at a return merge, and one of them then waits there. Hits sustain one request
-beat per cycle, also when every beat goes to one slice.
+Hit latency is counted from the edge that accepts the request beat to the edge that accepts the
+response with ``dt_rsp_ready`` held at 1. A read hit that meets no other response on its way back
+answers in 11 cycles from the top row of slices, 10 from row 2 and 9 from rows 0 and 1. In a
+sustained stream that mixes rows, a response of a lower row can meet one of an upper row at a
+return merge, and one of them then waits there. With a read hit accepted in every cycle and spread
+over all eight slices, the slowest read of 2,000 answers in 24 to 48 cycles; when a quarter of the
+beats are writes, in 14 to 17 (testbench run ``sustained``, workload seeds 1 to 30). Hits sustain one request beat per cycle, also when every beat goes
+to one slice.
 
 Tiles, footprint and slices
 ---------------------------
@@ -304,7 +307,10 @@ A dirty line leaves as a burst of exactly eight beats on ``l2_wr``, with the lin
 beat and ``last`` on the eighth. Write bursts are never interleaved. The block relies on this
 rule of the L2: a read issued after the last beat of a write to the same line was accepted
 returns that write's data. The block never issues a read of a line whose write burst has not yet
-been fully accepted.
+been fully accepted. A fill's read request waits until the last beat of every eviction in flight
+in the block has been accepted on ``l2_wr``, whatever its line and slice. An eviction that starts
+after the fill's read request has reached the L2 port may reach ``l2_wr`` after the read. In that
+case the write burst does not start while the read of its line waits on ``l2_rreq``.
 
 APB registers
 -------------
@@ -332,12 +338,12 @@ reset, ends with ``apb_pslverr`` and has no effect; a read then returns 0.
      - ``SURF_PITCH[i]``
      - RW
      - 0
-     - [11:0] tiles per row of tiles; other bits read 0
+     - [11:0] tiles per row of tiles
    * - 0x008 + 16i
      - ``SURF_CTRL[i]``
      - RW
      - 0
-     - [0] ``ENABLE``, [5:4] ``FORMAT``; other bits read 0
+     - [0] ``ENABLE``, [5:4] ``FORMAT``
    * - 0x100
      - ``CTRL``
      - RW
@@ -361,6 +367,9 @@ reset, ends with ``apb_pslverr`` and has no effect; a read then returns 0.
      - 0x0D7C0100
      - block identity
 
+Bits that the table does not name read 0. Writes to them, to RO registers and to RO fields have no
+effect and end without ``apb_pslverr``.
+
 Surface i is 0 to 7. A quad that names a disabled surface is still served, with the descriptor's
 values as they stand, and sets ``ERR_SURFACE`` when the quad reaches the address generator, which
 can be some cycles after the port took it. ``FORMAT`` is a code that the cache only compares:
@@ -371,15 +380,16 @@ A write of 1 to ``FLUSH[0]`` while a flush runs is ignored. Writing 0 does nothi
 A slice's ``STATUS`` bit is 0 from the cycle after the slice takes a beat until it holds no
 request, miss, write-back or flush walk. A beat accepted on ``dt_req`` may wait in the spine for
 any number of cycles behind a beat for a slice without room, and it counts in no ``STATUS`` bit
-until it reaches its slice.
+until it reaches its slice. Read responses that wait on ``dt_rsp`` may hold their slice's bit at 0
+or not.
 
 Flush
 -----
 
-A flush writes back every dirty line of every slice and invalidates every line. Once it is
-started, ``dt_req_ready`` goes low and stays low until the flush ends. Every beat accepted before
-the core took the ``FLUSH`` write is served first, and every write among them reaches L2 before
-``DONE`` is set. A flush ends when every slice has walked its lines and every one of its write
+A flush writes back every dirty line of every slice and invalidates every line.
+``dt_req_ready`` falls at the clock edge at which the core takes the ``FLUSH`` write and stays low
+until the flush ends. Every beat that ``dt_req`` accepted up to that edge is served first, and
+every write among them reaches L2 before ``DONE`` is set. A flush ends when every slice has walked its lines and every one of its write
 bursts was accepted on ``l2_wr``; ``BUSY`` then falls and ``DONE`` rises. Reads answered during the
 flush may still be waiting on ``dt_rsp``.
 
@@ -403,10 +413,11 @@ Resets
        in reset.
      - ``dt_req_ready``, ``l2_rdata_ready`` are 0 during the reset. After it ends,
        ``dt_req_ready`` stays 0 until software sets ``CTRL.ENABLE``; it rises in the cycle after
-       the core takes that write. ``l2_rdata_ready`` rises within four cycles. An APB access
+       the core takes that write. ``l2_rdata_ready`` rises within four ``clk`` cycles after ``rst_n``
+       rises. An APB access
        open when the core reset starts ends within 10 ``pclk`` cycles. A write that ends with
        ``apb_pslverr`` has no effect, and no write takes effect after the core reset that it
-       met. An APB access that starts within a few ``pclk`` cycles after ``rst_n`` rises may
+       met. An APB access that starts within 8 ``pclk`` cycles after ``rst_n`` rises may
        still end with ``apb_pslverr`` and no effect; software repeats it.
    * - ``presetn`` alone
      - Resets only the APB slave and its side of the handshake. Descriptors, ``CTRL`` and the
@@ -443,12 +454,15 @@ Requests that meet
    * - a request behind a miss in the same slice
      - Waits; the slice serves its requests in order.
    * - a format miss against an eviction in flight
-     - The fill's read request waits until the last beat of every eviction of that region has
-       been accepted on ``l2_wr``, so the refill sees the evicted data.
+     - The fill's read request waits until the last beat of the eviction has been accepted on
+       ``l2_wr``, so the refill sees the evicted data.
    * - two tiles on one L2 line
      - Tiles of overlapping surfaces, or of rows closer than the surface's width (a pitch of 0
        after a core reset), can share an L2 line. The cache keeps them as separate lines, and
-       the L2 line takes their write-backs in the order of eviction.
+       the L2 line takes their write-backs in the order of eviction. A fill of the line, from
+       either slice, sees every write-back of it that was in flight when its read request
+       reached the L2 port. The order of a flush's write-backs is free, so when two dirty tiles
+       share a line, either may be the one that L2 keeps.
    * - a descriptor write during traffic
      - Takes effect for quads that reach the address generator, and for fills and evictions
        that are issued, after the core takes the write; for beats in flight the order is free.
@@ -532,6 +546,12 @@ Slice partition ports
      - 1
      - one-cycle pulse when the top's L2 port has accepted the last beat of this slice's oldest
        eviction
+   * - ``l2_wr_pending``
+     - out
+     - 1
+     - 1 while the slice has an eviction in flight: it rises in the cycle after a victim read
+       starts and falls two cycles after the ``l2_wr_done`` pulse of the last eviction. The top
+       starts no fill while any slice's is 1
    * - ``flush_req``, ``flush_done``
      - in, out
      - 1, 1
@@ -540,7 +560,7 @@ Slice partition ports
    * - ``idle``
      - out
      - 1
-     - nothing queued, in flight, in the miss engine or in the hazard queue; 0 from the cycle
+     - nothing queued, in flight, in the miss engine or among its evictions; 0 from the cycle
        after a request is taken at the latest, and at least two cycles before the first
        ``rsp_valid`` that the request causes; the top aims its response grants by it
    * - ``scan_en``, ``scan_in``, ``scan_out``

@@ -70,6 +70,11 @@ min = 1.0
 figure = "bench_hit_latency_cycles"
 max = 13
 
+# The same limit in the sustained workload: the specification's limit names no load
+[[goal]]
+figure = "bench_hit_latency_loaded_cycles"
+max = 13
+
 # Die outline at RTL freeze: two columns of four slices at 53% utilization
 # (123.984 x 185.76 um each), the spine, the bands and the channels
 [[goal]]
