@@ -22,19 +22,29 @@ SIGNOFF_JOBS ?= 8
 # Keep a whole run that passed while all that it reads is unchanged
 # A run of make signoff that stops can then be started again and goes on at
 # the run that stopped. The key is the content of the tracked sources that
-# sign-off reads and of the built files given; a run that ends in anything
-# but SIGNOFF PASS leaves no key.
+# sign-off reads and of the built files given. A run that ends in SIGNOFF
+# OPEN is kept too, but its step fails each time, since its pending rows
+# still stand; any other verdict leaves no key.
 SIGNOFF_SOURCES := rtl tb sim constraints signoff design.json designs eco
 # $(call signoff_kept,NAME,CONFIG,BUILT FILES,OPTIONS)
 signoff_kept = mkdir -p build/signoff && \
   key=$$({ git ls-files -z $(SIGNOFF_SOURCES) | xargs -0 md5sum; md5sum $(3); } | md5sum | cut -d' ' -f1) && \
-  if [ "$$(cat build/signoff/$(1).key 2>/dev/null)" = "$$key" ]; then \
+  kept=$$(cat build/signoff/$(1).key 2>/dev/null || true) && \
+  if [ "$$kept" = "$$key" ] || [ "$$kept" = "$$key PASS" ]; then \
     echo "signoff: $(1) passed before on the same inputs, kept (build/signoff/$(1).log)"; \
+  elif [ "$$kept" = "$$key OPEN" ]; then \
+    echo "signoff: $(1) ended in SIGNOFF OPEN before on the same inputs, kept (build/signoff/$(1).log)"; \
+    tail -1 build/signoff/$(1).log; exit 1; \
   else \
     rm -f build/signoff/$(1).key; echo "signoff: $(1), log in build/signoff/$(1).log"; \
     status=0; signoff run $(2) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) $(4) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1 || status=$$?; \
-    tail -3 build/signoff/$(1).log; \
-    [ $$status -eq 0 ] && tail -1 build/signoff/$(1).log | grep -q "^SIGNOFF PASS" && echo "$$key" > build/signoff/$(1).key; \
+    tail -3 build/signoff/$(1).log; verdict=$$(tail -1 build/signoff/$(1).log | cut -d' ' -f1-2); \
+    [ $$status -eq 0 ] || exit 1; \
+    case "$$verdict" in \
+      "SIGNOFF PASS") echo "$$key PASS" > build/signoff/$(1).key ;; \
+      "SIGNOFF OPEN") echo "$$key OPEN" > build/signoff/$(1).key; exit 1 ;; \
+      *) exit 1 ;; \
+    esac; \
   fi
 
 # Build folders
