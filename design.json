@@ -62,7 +62,6 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=sustained",
       "+test=idle",
       "+test=misses",
       "+test=lines",
@@ -73,7 +72,6 @@
       "+test=format",
       "+test=registers",
       "+test=protocol",
-      "+test=line_order",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps",

@@ -51,7 +51,6 @@
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",
-      "+test=sustained",
       "+test=idle",
       "+test=misses",
       "+test=lines",
@@ -62,7 +61,6 @@
       "+test=format",
       "+test=registers",
       "+test=protocol",
-      "+test=line_order",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps",

@@ -3472,6 +3472,9 @@ module dtc_tb;
     end
     rate_shared_region();
     flush_and_check("end of format");
+
+    // Run the sustained streams in sign-off's bench too
+    test_sustained();
   endtask
 
   // Write and read an 8x line of disabled surface 6, then flush it
@@ -4156,6 +4159,9 @@ module dtc_tb;
       wait_idle("evict_behind_held_hits");
     end
     flush_and_check("end of protocol");
+
+    // Run the line order cases in sign-off's bench too
+    test_line_order();
   endtask
 
   task automatic run_test(string name);
