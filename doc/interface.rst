@@ -307,10 +307,10 @@ A dirty line leaves as a burst of exactly eight beats on ``l2_wr``, with the lin
 beat and ``last`` on the eighth. Write bursts are never interleaved. The block relies on this
 rule of the L2: a read issued after the last beat of a write to the same line was accepted
 returns that write's data. The block never issues a read of a line whose write burst has not yet
-been fully accepted. A fill's read request waits until the last beat of every eviction in flight
-in the block has been accepted on ``l2_wr``, whatever its line and slice. An eviction that starts
-after the fill's read request has reached the L2 port may reach ``l2_wr`` after the read. In that
-case the write burst does not start while the read of its line waits on ``l2_rreq``.
+been fully accepted. A fill's read request waits until the last beat of every eviction that any
+slice started before the fill was requested has been accepted on ``l2_wr``, whatever its line.
+An eviction that starts later may reach ``l2_wr`` after the read, but its write burst does not
+start while the read of its line waits on ``l2_rreq``.
 
 APB registers
 -------------
@@ -460,8 +460,7 @@ Requests that meet
      - Tiles of overlapping surfaces, or of rows closer than the surface's width (a pitch of 0
        after a core reset), can share an L2 line. The cache keeps them as separate lines, and
        the L2 line takes their write-backs in the order of eviction. A fill of the line, from
-       either slice, sees every write-back of it that was in flight when its read request
-       reached the L2 port. The order of a flush's write-backs is free, so when two dirty tiles
+       either slice, sees every write-back of it that started before the fill was requested. The order of a flush's write-backs is free, so when two dirty tiles
        share a line, either may be the one that L2 keeps.
    * - a descriptor write during traffic
      - Takes effect for quads that reach the address generator, and for fills and evictions

@@ -4,23 +4,24 @@ const
   SLICES: 2;
   WAYS: 2;
   REGIONS: 2;
+  L2_LINES: 1;
   RATES: 2;
   BEATS: 8;
   HAZARD_DEPTH: 2;
-  RREQ_DEPTH: 2;
   TRUNK_DEPTH: 2;
+  FLAG_LAG: 0;
 
 type
   slice_t: scalarset(SLICES);
   region_t: scalarset(REGIONS);
+  l2_line_t: 0..L2_LINES-1;
   rate_t: scalarset(RATES);
   way_t: 0..WAYS-1;
   beat_t: 0..BEATS;
-  hazard_index_t: 0..HAZARD_DEPTH-1;
   hazard_count_t: 0..HAZARD_DEPTH;
-  rreq_count_t: 0..RREQ_DEPTH;
   trunk_count_t: 0..TRUNK_DEPTH;
   op_t: enum { READ, WRITE };
+  watch_t: array [slice_t] of boolean;
 
   engine_t: enum {
     IDLE,
@@ -47,11 +48,13 @@ type
     rate: rate_t;
   end;
 
+  -- Every copy of an eviction marks the slices whose fills must see it.
   eviction_t: record
     valid: boolean;
     region: region_t;
     fresh: boolean;
     sent: beat_t;
+    watch: watch_t;
   end;
 
   slice_state_t: record
@@ -61,7 +64,6 @@ type
     request: request_t;
     victim: way_t;
     eviction: eviction_t;
-    hazard: array [hazard_index_t] of region_t;
     hazard_count: hazard_count_t;
     rreq_valid: boolean;
     rreq_region: region_t;
@@ -71,7 +73,8 @@ type
     flush_done: boolean;
   end;
 
-  rreq_t: record
+  read_t: record
+    valid: boolean;
     slice: slice_t;
     region: region_t;
   end;
@@ -81,6 +84,7 @@ type
     region: region_t;
     fresh: boolean;
     last: boolean;
+    watch: watch_t;
   end;
 
   l2_read_t: record
@@ -94,26 +98,34 @@ type
     slice: slice_t;
     region: region_t;
     beats: beat_t;
+    watch: watch_t;
   end;
 
 var
   slices: array [slice_t] of slice_state_t;
 
   -- top
+  pending_seen: array [slice_t] of boolean;
   flush_active: boolean;
   flush_req: array [slice_t] of boolean;
-  rreq_queue: array [0..RREQ_DEPTH-1] of rreq_t;
-  rreq_count: rreq_count_t;
+  port_read: read_t;
+  l2_rreq: read_t;
   merge_locked: boolean;
   merge_owner: slice_t;
   trunk: array [0..TRUNK_DEPTH-1] of beat_msg_t;
   trunk_count: trunk_count_t;
   done_pending: array [slice_t] of hazard_count_t;
 
-  -- L2, one line per region, regions numbered within their home slice
+  -- L2: the line of each region, and whether its last write has been written back
+  home_line: array [slice_t] of array [region_t] of l2_line_t;
   memory: array [slice_t] of array [region_t] of boolean;
   l2_reads: array [slice_t] of l2_read_t;
   l2_burst: l2_burst_t;
+
+function line_of(s: slice_t; region: region_t): l2_line_t;
+begin
+  return home_line[s][region];
+end;
 
 -- Free a way and forget its contents
 procedure clear_line(var line: line_t);
@@ -125,21 +137,96 @@ begin
   undefine line.fresh;
 end;
 
-function hazard_match(slice: slice_state_t; region: region_t): boolean;
+procedure clear_read(var read: read_t);
 begin
-  for i: hazard_index_t do
-    if i < slice.hazard_count then
-      if slice.hazard[i] = region then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  read.valid := false;
+  undefine read.slice;
+  undefine read.region;
 end;
 
 function can_evict(slice: slice_state_t): boolean;
 begin
   return !slice.eviction.valid & slice.hazard_count < HAZARD_DEPTH;
+end;
+
+-- l2_wr_pending of a slice as the L2 port sees it, at once or through the top's registers
+function port_sees(s: slice_t): boolean;
+begin
+  if FLAG_LAG = 0 then
+    return slices[s].hazard_count > 0;
+  end;
+  return pending_seen[s];
+end;
+
+function writes_pending(): boolean;
+begin
+  for s: slice_t do
+    if port_sees(s) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Whether l2_rreq offers a read of a line
+function offered(l2_line: l2_line_t): boolean;
+begin
+  if l2_rreq.valid then
+    return line_of(l2_rreq.slice, l2_rreq.region) = l2_line;
+  end;
+  return false;
+end;
+
+-- Whether any copy of an eviction still marks the fill of slice s
+function watched(s: slice_t): boolean;
+begin
+  for e: slice_t do
+    if slices[e].eviction.valid then
+      if slices[e].eviction.watch[s] then
+        return true;
+      end;
+    end;
+  end;
+  for i: 0..TRUNK_DEPTH-1 do
+    if i < trunk_count then
+      if trunk[i].watch[s] then
+        return true;
+      end;
+    end;
+  end;
+  if l2_burst.open then
+    if l2_burst.watch[s] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Mark every eviction of a line that is in flight for the fill of slice s
+-- With the flags' lag only the slice's own evictions are marked. The port
+-- may not yet see an eviction that another slice has just started, and the
+-- model has no clock to tell how recent it is.
+procedure watch_line(s: slice_t; l2_line: l2_line_t);
+begin
+  for e: slice_t do
+    if slices[e].eviction.valid & (FLAG_LAG = 0 | e = s) then
+      if line_of(e, slices[e].eviction.region) = l2_line then
+        slices[e].eviction.watch[s] := true;
+      end;
+    end;
+  end;
+  for i: 0..TRUNK_DEPTH-1 do
+    if i < trunk_count & (FLAG_LAG = 0 | trunk[i].slice = s) then
+      if line_of(trunk[i].slice, trunk[i].region) = l2_line then
+        trunk[i].watch[s] := true;
+      end;
+    end;
+  end;
+  if l2_burst.open & (FLAG_LAG = 0 | l2_burst.slice = s) then
+    if line_of(l2_burst.slice, l2_burst.region) = l2_line then
+      l2_burst.watch[s] := true;
+    end;
+  end;
 end;
 
 -- Mark every other copy of a region stale after a write
@@ -244,7 +331,7 @@ begin
   slice.engine := FILL_GATE;
 end;
 
--- Copy a dirty line into the eviction buffer
+-- Copy a dirty line into the eviction buffer and count it in flight
 procedure start_eviction(var slice: slice_state_t; way: way_t);
 begin
   assert can_evict(slice) "eviction started without room";
@@ -252,7 +339,9 @@ begin
   slice.eviction.region := slice.lines[way].region;
   slice.eviction.fresh := slice.lines[way].fresh;
   slice.eviction.sent := 0;
-  slice.hazard[slice.hazard_count] := slice.lines[way].region;
+  for s: slice_t do
+    slice.eviction.watch[s] := false;
+  end;
   slice.hazard_count := slice.hazard_count + 1;
   clear_line(slice.lines[way]);
 end;
@@ -283,9 +372,7 @@ ruleset s: slice_t do
   end;
 
   rule "fill request"
-    slices[s].engine = FILL_GATE
-    & !slices[s].rreq_valid
-    & !hazard_match(slices[s], slices[s].request.region)
+    slices[s].engine = FILL_GATE & !slices[s].rreq_valid
   ==>
   begin
     slices[s].rreq_valid := true;
@@ -323,6 +410,7 @@ ruleset s: slice_t do
       trunk[trunk_count].region := slice.eviction.region;
       trunk[trunk_count].fresh := slice.eviction.fresh;
       trunk[trunk_count].last := slice.eviction.sent = BEATS - 1;
+      trunk[trunk_count].watch := slice.eviction.watch;
       trunk_count := trunk_count + 1;
       slice.eviction.sent := slice.eviction.sent + 1;
       merge_locked := true;
@@ -334,6 +422,7 @@ ruleset s: slice_t do
         undefine slice.eviction.region;
         undefine slice.eviction.fresh;
         undefine slice.eviction.sent;
+        undefine slice.eviction.watch;
       end;
     end;
   end;
@@ -342,19 +431,11 @@ ruleset s: slice_t do
     done_pending[s] > 0
   ==>
   begin
-    alias slice: slices[s] do
-      done_pending[s] := done_pending[s] - 1;
-      if slice.hazard_count = 0 then
-        error "l2_wr_done with no eviction in flight";
-      end;
-      for i: hazard_index_t do
-        if i + 1 < slice.hazard_count then
-          slice.hazard[i] := slice.hazard[i + 1];
-        end;
-      end;
-      slice.hazard_count := slice.hazard_count - 1;
-      undefine slice.hazard[slice.hazard_count];
+    done_pending[s] := done_pending[s] - 1;
+    if slices[s].hazard_count = 0 then
+      error "l2_wr_done with no eviction in flight";
     end;
+    slices[s].hazard_count := slices[s].hazard_count - 1;
   end;
 end;
 
@@ -435,40 +516,59 @@ begin
   flush_active := false;
 end;
 
--- Top: read-request arbiter
+-- Top: the port's copy of l2_wr_pending follows the slice after any delay
 ruleset s: slice_t do
-  rule "read arbiter grant"
-    slices[s].rreq_valid & rreq_count < RREQ_DEPTH
+  rule "l2_wr_pending sync"
+    FLAG_LAG = 1 & pending_seen[s] != (slices[s].hazard_count > 0)
   ==>
   begin
-    rreq_queue[rreq_count].slice := s;
-    rreq_queue[rreq_count].region := slices[s].rreq_region;
-    rreq_count := rreq_count + 1;
+    pending_seen[s] := !pending_seen[s];
+  end;
+end;
+
+-- Top: the read-request arbiter hands one fill at a time to the L2 port
+-- A slice's own eviction reaches the port's flags before its fill request
+-- reaches the port, because the victim read outlasts the flags' lag.
+ruleset s: slice_t do
+  rule "read arbiter grant"
+    slices[s].rreq_valid & !port_read.valid
+    & (slices[s].hazard_count = 0 | port_sees(s))
+  ==>
+  begin
+    port_read.valid := true;
+    port_read.slice := s;
+    port_read.region := slices[s].rreq_region;
+    watch_line(s, line_of(s, slices[s].rreq_region));
     slices[s].rreq_valid := false;
     undefine slices[s].rreq_region;
   end;
 end;
 
+-- Top: a fill read starts when the port sees no l2_wr_pending and l2_rreq is free
+-- The address unit takes no write burst while it works out the read's line,
+-- so the read reaches l2_rreq in the same step.
+rule "l2 read start"
+  port_read.valid & !l2_rreq.valid & !writes_pending()
+==>
+begin
+  l2_rreq := port_read;
+  clear_read(port_read);
+end;
+
 -- L2: read request accepted at the pin
 rule "l2 read accept"
-  rreq_count > 0
+  l2_rreq.valid
 ==>
 var s: slice_t;
 begin
-  s := rreq_queue[0].slice;
+  s := l2_rreq.slice;
   if l2_reads[s].valid then
     error "second read from one slice";
   end;
   l2_reads[s].valid := true;
-  l2_reads[s].region := rreq_queue[0].region;
-  l2_reads[s].old := memory[s][rreq_queue[0].region];
-  for i: 0..RREQ_DEPTH-2 do
-    if i + 1 < rreq_count then
-      rreq_queue[i] := rreq_queue[i + 1];
-    end;
-  end;
-  rreq_count := rreq_count - 1;
-  undefine rreq_queue[rreq_count];
+  l2_reads[s].region := l2_rreq.region;
+  l2_reads[s].old := memory[s][l2_rreq.region];
+  clear_read(l2_rreq);
 end;
 
 -- L2: answer a read with the data of its issue or newer
@@ -498,8 +598,12 @@ ruleset s: slice_t; newer: boolean do
 end;
 
 -- L2: write beat accepted at the pin
+-- A burst does not start while l2_rreq offers a read of its line. Its slice's
+-- flag reaches the port first, because the victim read outlasts the flags' lag.
 rule "l2 write accept"
   trunk_count > 0
+  & (l2_burst.open
+     | (!offered(line_of(trunk[0].slice, trunk[0].region)) & port_sees(trunk[0].slice)))
 ==>
 var beat: beat_msg_t;
 begin
@@ -516,11 +620,15 @@ begin
     if l2_burst.slice != beat.slice | l2_burst.region != beat.region then
       error "order: write bursts interleaved at the L2 port";
     end;
+    for s: slice_t do
+      l2_burst.watch[s] := l2_burst.watch[s] | beat.watch[s];
+    end;
   else
     l2_burst.open := true;
     l2_burst.slice := beat.slice;
     l2_burst.region := beat.region;
     l2_burst.beats := 0;
+    l2_burst.watch := beat.watch;
   end;
   l2_burst.beats := l2_burst.beats + 1;
 
@@ -538,11 +646,23 @@ begin
     undefine l2_burst.slice;
     undefine l2_burst.region;
     undefine l2_burst.beats;
+    undefine l2_burst.watch;
   end;
 end;
 
+-- One region gets the last L2 line and every other region shares line 0.
+-- With one line that is every region of both slices. With two, three regions
+-- share line 0: both regions of one slice and one of the other slice.
+ruleset own_slice: slice_t; own_region: region_t do
 startstate
 begin
+  for s: slice_t do
+    for r: region_t do
+      home_line[s][r] := 0;
+    end;
+  end;
+  home_line[own_slice][own_region] := L2_LINES - 1;
+
   for s: slice_t do
     for w: way_t do
       clear_line(slices[s].lines[w]);
@@ -555,6 +675,7 @@ begin
     slices[s].fill_valid := false;
     slices[s].flush_done := false;
     flush_req[s] := false;
+    pending_seen[s] := false;
     done_pending[s] := 0;
     l2_reads[s].valid := false;
     for r: region_t do
@@ -562,10 +683,12 @@ begin
     end;
   end;
   flush_active := false;
-  rreq_count := 0;
+  clear_read(port_read);
+  clear_read(l2_rreq);
   merge_locked := false;
   trunk_count := 0;
   l2_burst.open := false;
+end;
 end;
 
 -- Ownership
@@ -588,6 +711,16 @@ invariant "data: a region absent from its slice is fresh in the L2 or on its way
      & !exists i: 0..TRUNK_DEPTH-1 do i < trunk_count & trunk[i].slice = s & trunk[i].region = r end)
     -> memory[s][r]
   end end;
+
+invariant "data: a fill reads its line after every eviction of the line that was in flight when the fill reached the L2 port"
+  forall s: slice_t do
+    l2_reads[s].valid -> !watched(s)
+  end;
+
+-- L2 port
+invariant "l2: a read and a write burst of one line are never open together on the L2 pins"
+  (l2_rreq.valid & l2_burst.open)
+    -> line_of(l2_rreq.slice, l2_rreq.region) != line_of(l2_burst.slice, l2_burst.region);
 
 -- Flush
 invariant "flush: flush_req held until flush_done"

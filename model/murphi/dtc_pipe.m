@@ -107,10 +107,13 @@ var
   miss: miss_t;
   replay: request_t;
   eviction: eviction_t;
-  hazard: array [0..HAZARD_DEPTH-1] of region_t;
   hazard_count: hazard_count_t;
+  wr_pending: boolean;
   rreq_valid: boolean;
   rreq_region: region_t;
+
+  -- top: l2_wr_pending registered twice on its way to the L2 port
+  pending_seen: array [0..1] of boolean;
 
   -- L2 and the top write path
   memory: array [region_t] of value_t;
@@ -122,18 +125,6 @@ var
   -- reference
   golden: array [region_t] of value_t;
   reads_open: ahead_t;
-
-function hazard_match(region: region_t): boolean;
-begin
-  for i: 0..HAZARD_DEPTH-1 do
-    if i < hazard_count then
-      if hazard[i] = region then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
 
 function find_way(request: request_t; var way: way_t): boolean;
 begin
@@ -237,6 +228,7 @@ var
   write_beat: boolean;
   land_now: boolean;
   done_now: boolean;
+  pending_now: boolean;
   hit: boolean;
   way: way_t;
   entry: request_t;
@@ -264,11 +256,8 @@ begin
 
   victim_start := miss.state = VICTIM_WAIT & !eviction.valid & hazard_count < HAZARD_DEPTH;
   victim_row := miss.state = VICTIM_READ & !sram_stage.valid;
-  fill_request := false;
-  if miss.state = FILL_GATE & !rreq_valid then
-    fill_request := !hazard_match(replay.region);
-  end;
-  rreq_accept := rreq_valid & rreq_ready;
+  fill_request := miss.state = FILL_GATE & !rreq_valid;
+  rreq_accept := rreq_valid & rreq_ready & !pending_seen[1];
   fill_row := false;
   tag_write := false;
   if miss.state = FILL_WAIT then
@@ -281,6 +270,7 @@ begin
   end;
   land_now := land & burst_count > 0;
   done_now := done_next;
+  pending_now := hazard_count > 0;
 
   -- output queue
   if pop then
@@ -382,7 +372,6 @@ begin
     eviction.region := miss.victim_region;
     eviction.rows := 0;
     eviction.sent := 0;
-    hazard[hazard_count] := miss.victim_region;
     hazard_count := hazard_count + 1;
     undefine miss.victim_region;
     miss.state := VICTIM_READ;
@@ -401,6 +390,9 @@ begin
 
   -- eviction: eight write beats to the top
   if write_beat then
+    if eviction.sent = 0 & !pending_seen[1] then
+      error "l2: write burst leaves the slice before the L2 port sees l2_wr_pending";
+    end;
     eviction.sent := eviction.sent + 1;
     if eviction.sent = BEATS then
       bursts[burst_count].region := eviction.region;
@@ -419,13 +411,7 @@ begin
     if hazard_count = 0 then
       error "l2_wr_done with no eviction in flight";
     end;
-    for i: 0..HAZARD_DEPTH-2 do
-      if i + 1 < hazard_count then
-        hazard[i] := hazard[i + 1];
-      end;
-    end;
     hazard_count := hazard_count - 1;
-    undefine hazard[hazard_count];
   end;
   done_next := land_now;
   if land_now then
@@ -439,7 +425,7 @@ begin
     undefine bursts[burst_count];
   end;
 
-  -- fill: read request gated by the hazard queue
+  -- fill: read request right after the victim read
   if fill_request then
     rreq_valid := true;
     rreq_region := replay.region;
@@ -461,6 +447,9 @@ begin
   if rreq_accept then
     if fill_active then
       error "second read from one slice";
+    end;
+    if eviction.valid | burst_count > 0 then
+      error "data: fill read reaches the L2 before an eviction of its slice";
     end;
     fill_active := true;
     miss.data := memory[rreq_region];
@@ -488,6 +477,11 @@ begin
     undefine miss.data;
     miss.state := REPLAY;
   end;
+
+  -- top: l2_wr_pending from the slice's port register through two more
+  pending_seen[1] := pending_seen[0];
+  pending_seen[0] := wr_pending;
+  wr_pending := pending_now;
 
   -- top: credit counter and a new request
   if credit_in then
@@ -519,7 +513,7 @@ begin
   if !rsp_ready & outq_count = 0 then
     return false;
   end;
-  if !rreq_ready & !rreq_valid then
+  if !rreq_ready & (!rreq_valid | pending_seen[1]) then
     return false;
   end;
   if fill_beat & !fill_active then
@@ -594,6 +588,9 @@ begin
   miss.state := NONE;
   eviction.valid := false;
   hazard_count := 0;
+  wr_pending := false;
+  pending_seen[0] := false;
+  pending_seen[1] := false;
   rreq_valid := false;
   fill_active := false;
   burst_count := 0;
