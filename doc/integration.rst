@@ -187,20 +187,20 @@ port                     dir    pins edge  layers from (um) to (um)
 ``dt_rsp_valid``         output 1    south M5     222.156   222.156
 ``dt_rsp_ready``         input  1    south M7     222.160   222.160
 ``dt_rsp_tag[27:0]``     output 28   south M5, M7 260.304   264.348
-``l2_rreq_addr[31:0]``   output 32   north M5, M7 213.008   219.088
-``l2_rreq_valid``        output 1    north M7     215.888   215.888
-``l2_rreq_ready``        input  1    north M5     216.108   216.108
-``l2_rreq_id[2:0]``      output 3    north M5, M7 219.036   219.152
-``l2_rdata_data[255:0]`` input  256  north M5, M7 222.224   266.748
-``l2_rdata_valid``       input  1    north M7     244.304   244.304
-``l2_rdata_ready``       output 1    north M5     245.100   245.100
-``l2_rdata_last``        input  1    north M7     245.136   245.136
-``l2_rdata_id[2:0]``     input  3    north M5, M7 266.768   267.024
-``l2_wr_addr[31:0]``     output 32   north M5, M7 270.096   275.344
-``l2_wr_data[255:0]``    output 256  north M5, M7 275.628   319.888
-``l2_wr_valid``          output 1    north M5     294.876   294.876
-``l2_wr_ready``          input  1    north M7     294.992   294.992
-``l2_wr_last``           output 1    north M5     295.212   295.212
+``l2_rreq_addr[31:0]``   output 32   north M5, M7 220.368   226.192
+``l2_rreq_valid``        output 1    north M7     223.504   223.504
+``l2_rreq_ready``        input  1    north M5     223.548   223.548
+``l2_rreq_id[2:0]``      output 3    north M5, M7 226.140   226.512
+``l2_rdata_data[255:0]`` input  256  north M5, M7 229.776   274.332
+``l2_rdata_valid``       input  1    north M7     251.856   251.856
+``l2_rdata_ready``       output 1    north M5     252.204   252.204
+``l2_rdata_last``        input  1    north M7     252.240   252.240
+``l2_rdata_id[2:0]``     input  3    north M5, M7 274.384   274.704
+``l2_wr_addr[31:0]``     output 32   north M5, M7 277.840   283.856
+``l2_wr_data[255:0]``    output 256  north M5, M7 283.884   327.952
+``l2_wr_valid``          output 1    north M5     302.700   302.700
+``l2_wr_ready``          input  1    north M7     302.864   302.864
+``l2_wr_last``           output 1    north M5     303.036   303.036
 ======================== ====== ==== ===== ====== ========= =======
 
 .. end pin map eco
@@ -276,12 +276,12 @@ L2 move and its ECO
 -------------------
 
 The GPU floorplan moves the L2 crossbar stop east. The late-change revision follows it: the
-``l2_`` pins move from above the spine to the east third of the north edge (x = 213 to 320 um),
-and the L2 budget goes from 45% to 55%. It is made by an ECO on the base revision's routed
-database, which re-places only the L2 port's buffers and re-buffers their nets in the north
-band's east third, kept free for it. The ECO adds or moves at most 10% of the top's cells. The
-slices, the clock tree and the L2 port's latency and protocol stay as they are, so both
-revisions share the slice's abstract, the scan chains and the power feed.
+``l2_`` pins move from above the spine to the east third of the north edge (x = 219.365 to
+329.048 um), and the L2 budget goes from 45% to 55%. It is made by an ECO on the base
+revision's routed database, which re-places only the L2 port's buffers and re-buffers their nets
+in the north band's east third, kept free for it. The ECO adds or moves at most 10% of the
+top's cells. The slices, the clock tree and the L2 port's latency and protocol stay as they are,
+so both revisions share the slice's abstract, the scan chains and the power feed.
 
 Use the base revision until the L2 owner approves the move, and the late-change revision after.
 
@@ -310,22 +310,22 @@ Written by ``make pin-map-base`` with ``flow/pin_map.py`` from ``build/dtc/scan_
 ===== ======== =========== ====== ============ ========
 chain clock    spine flops slices flops in all scan_out
 ===== ======== =========== ====== ============ ========
-0     ``clk``  1,064       8      7,456        true
-1     ``clk``  1,065       8      7,457        inverted
-2     ``clk``  1,065       8      7,457        inverted
-3     ``clk``  1,065       8      7,457        inverted
-4     ``clk``  1,065       8      7,457        inverted
-5     ``clk``  1,064       8      7,456        true
-6     ``clk``  1,065       8      7,457        inverted
-7     ``clk``  1,065       8      7,465        inverted
-8     ``clk``  1,065       8      7,457        inverted
-9     ``clk``  1,065       8      7,457        inverted
-10    ``clk``  1,064       8      7,456        true
-11    ``clk``  1,065       8      7,457        inverted
-12    ``clk``  1,065       8      7,457        inverted
-13    ``clk``  1,065       8      7,457        inverted
-14    ``clk``  1,065       8      7,457        inverted
-15    ``clk``  1,065       8      7,465        inverted
+0     ``clk``  1,062       8      7,406        true
+1     ``clk``  1,063       8      7,407        inverted
+2     ``clk``  1,063       8      7,407        inverted
+3     ``clk``  1,063       8      7,407        inverted
+4     ``clk``  1,063       8      7,407        inverted
+5     ``clk``  1,062       8      7,406        true
+6     ``clk``  1,063       8      7,407        inverted
+7     ``clk``  1,063       8      7,415        inverted
+8     ``clk``  1,063       8      7,407        inverted
+9     ``clk``  1,063       8      7,407        inverted
+10    ``clk``  1,062       8      7,406        true
+11    ``clk``  1,063       8      7,407        inverted
+12    ``clk``  1,063       8      7,407        inverted
+13    ``clk``  1,063       8      7,407        inverted
+14    ``clk``  1,063       8      7,407        inverted
+15    ``clk``  1,063       8      7,415        inverted
 16    ``pclk`` 88          0      88           true
 ===== ======== =========== ====== ============ ========
 
@@ -406,8 +406,8 @@ Software after reset
 
 The registers are listed in the *Wold-DTC interface*, section APB registers.
 
-#. Wait until ``rst_n`` has risen. An APB access that ends with ``apb_pslverr`` within a few
-   ``pclk`` cycles of that is repeated.
+#. Wait until ``rst_n`` has risen. An APB access that starts within 8 ``pclk`` cycles of that
+   may end with ``apb_pslverr`` and is then repeated.
 #. For every surface that is used, write ``SURF_BASE[i]``, ``SURF_PITCH[i]`` and then
    ``SURF_CTRL[i]`` with ``ENABLE`` and ``FORMAT``.
 #. Set ``CTRL.ENABLE``. The depth-test port takes requests from the next cycle on.

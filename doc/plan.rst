@@ -20,9 +20,9 @@ tag array and reads or writes its four SRAMs. A read returns one beat on ``dt_rs
 request beat. A write is posted.
 
 A slice serves its requests in order and misses one line at a time. On a miss it writes the
-victim back when it is dirty (eight beats on ``l2_wr``), waits until no eviction of the same
-region is still in flight, and fills the line (one request on ``l2_rreq``, eight beats on
-``l2_rdata``). Both directions re-pack the line between the cache's order, which follows the
+victim back when it is dirty (eight beats on ``l2_wr``) and fills the line (one request on
+``l2_rreq``, eight beats on ``l2_rdata``). The L2 port starts the fill only when no slice has an
+eviction in flight, because tiles of different regions can share an L2 line. Both directions re-pack the line between the cache's order, which follows the
 shading rate, and memory's order. Requests behind the miss wait in that slice's input queue while
 the other slices go on.
 
@@ -101,10 +101,15 @@ response pins reached the output buffer across about 300 um in one cycle at the 
 placements.
 
 Responses from different slices merge by round-robin, so in a sustained stream that mixes rows a
-response of a lower row can meet one of an upper row and wait in a merge buffer. The limit of 13
-cycles applies to a hit that meets no other response, which the testbench measures one slice at
-a time (``FIGURE hit_latency_cycles``). It also prints the worst read of the mixed stream
-(``FIGURE hit_latency_loaded_cycles``), which no limit applies to.
+response of a lower row can meet one of an upper row and wait in a merge buffer. At one beat a
+cycle in and out, a wait that builds up is not drained until the stream pauses. The testbench
+measures a hit that meets no other response one slice at a time (``FIGURE hit_latency_cycles``,
+11 cycles) and the slowest read of a sustained stream of read hits over all eight slices, with and
+without a quarter writes (``FIGURE hit_latency_loaded_cycles`` in the ``sustained`` run). The
+limit of 13 cycles applies to both. The sustained stream misses it: its slowest read takes 34
+cycles, and 15 with a quarter writes (``make bench``, seed 1). Holding the responses of rows 0 to
+2 back to row 3's 11 cycles would keep them from meeting, but it needs a delay stage of 540 bits
+for each slice and cycle, and the top's cell ceiling leaves no room for them.
 
 Credits and the input queue
 ---------------------------
@@ -190,8 +195,9 @@ slot each. Ten read hits to each queue while ``dt_rsp_ready`` is held low; once 
 slices hold a response at the merge in every cycle, no read of theirs is due and row 3 is quiet,
 so they must answer in turn, and neither may lead the other by more than one response until one
 has answered all ten. Sign-off's bench is held to twelve runs, so its ``misses`` run ends with
-the grant and share checks, and its ``lines`` run ends with the row 1 stream of
-``throughput_row1``.
+the grant and share checks, its ``lines`` run ends with the row 1 stream of
+``throughput_row1``, its ``protocol`` run ends with the cases of ``line_order`` and its
+``format`` run with the streams of ``sustained``.
 
 The testbench's runs were swept over seeds, and in the runs of the testbench of commit 330deed a
 passive probe on the slice pins counted the issue slots lost. The ``workload`` run's stream to
@@ -267,7 +273,7 @@ The cell counts are estimates until the first synthesis of each level.
      - miss engine: victim, eviction, fill request, fill write, replay, flush walk
      - 1,500
    * - ``dtc_hazard``
-     - region hazard queue of four in-flight evictions
+     - count of the slice's evictions in flight, four at most, and its ``l2_wr_pending`` flag
      - 500
    * - ``dtc_slice_out``
      - three-entry response queue (see below)
@@ -460,18 +466,22 @@ supply stripes.
 Top
 ~~~
 
-============== ====================================== ============
-direction      parts                                  size (um)
-============== ====================================== ============
-width          120 + 80 (spine) + 120                 320
-height         40 + 4 x 180 + 3 x 6 + 40              818
-============== ====================================== ============
+============== ====================================== ============ ================================== ===========
+direction      parts, first estimate                  size (um)    parts as built                     size (um)
+============== ====================================== ============ ================================== ===========
+width          120 + 80 (spine) + 120                 320          0.54 + 123.984 + 80 + 123.984      329.048
+                                                                   + 0.54
+height         40 + 4 x 180 + 3 x 6 + 40              818          41.04 + 4 x 185.76 + 3 x 6.48      844.56
+                                                                   + 41.04
+============== ====================================== ============ ================================== ===========
 
-The die is about 320 x 820 um (0.26 mm2). The 6 um channels between slices meet the limit of
-10 um. The south band (40 um) holds the depth-test port's skid and output buffers, the APB slave,
-the synchronizers and the clock entry. The north band (40 um) holds the L2 port's buffers next to
-its pins, above the spine. The spine holds the address generator at its south end, the trunk
-registers, the row registers beside each row and the credit registers.
+The die as built is 329.048 x 844.56 um (0.278 mm2). Its width takes the slices of the RTL
+freeze and the core margin of 0.54 um on each side, and its height the two bands of 41.04 um.
+The 6 um channels between slices meet the limit of 10 um. The south band (40 um) holds the
+depth-test port's skid and output buffers, the APB slave, the synchronizers and the clock entry.
+The north band (40 um) holds the L2 port's buffers next to its pins, above the spine. The spine
+holds the address generator at its south end, the trunk registers, the row registers beside each
+row and the credit registers.
 
 The spine's width is set by its wires. At any height it carries about 1,700 vertical wires.
 
@@ -498,20 +508,20 @@ The top routes signals on M1 to M7, over the slices on M6 and M7 only. Its pins 
      - pins
      - tracks (M5 + M7)
      - share
-   * - south, 320 um
+   * - south, 329 um
      - ``dt_``, ``apb_``, clocks, resets, scan
      - 1,241
-     - 6,667 + 5,000 = 11,667
-     - 11%
+     - 6,855 + 5,141 = 11,996
+     - 10%
    * - north, 80 um
      - ``l2_`` in the base
      - 590
      - 1,667 + 1,250 = 2,917
      - 20%
-   * - north, 107 um
+   * - north, 107.5 um
      - ``l2_`` after the late change
      - 590
-     - 2,229 + 1,672 = 3,901
+     - 2,238 + 1,679 = 3,917
      - 15%
 
 Clocks
@@ -533,8 +543,8 @@ The slice's root clock gate sits at its ``clk`` pin and is opened by any of:
 * ``flush_req``, a level that the top holds until the slice answers with ``flush_done``, so that
   a flush reaches a stopped slice
 * busy, which covers the input queue, the pipeline, the output queue, the miss engine, the flush
-  walk and any open hazard queue entry, so that no fill beat or ``l2_wr_done`` reaches a
-  stopped slice
+  walk and any eviction in flight, so that no fill beat or ``l2_wr_done`` reaches a stopped
+  slice and ``l2_wr_pending`` falls before the gate closes
 * the slice's reset
 * ``scan_en``
 
@@ -607,9 +617,9 @@ item                         arithmetic                            estimate
 ============================ ===================================== ====================
 SRAM row of a slice          24 mW over 114.9 x 84 um              2.5 W/mm2, near 3
                                                                    with its lane logic
-block at full load           about 0.5 W over 0.262 mm2            1.9 W/mm2
+block at full load           about 0.5 W over 0.278 mm2            1.8 W/mm2
 SRAMs in all                 32 x 6 mW                             192 mW
-bumps for each rail          6 x 16 on 320 x 820 um                96
+bumps for each rail          6 x 16 on 329 x 845 um                96
 current for each bump        0.5 W / 0.70 V / 96                   7.4 mA
 ============================ ===================================== ====================
 
@@ -644,16 +654,26 @@ the spine to the east third of the north edge, and the L2 budget tightens from 4
 55% (500 ps). The base revision is built so that this change is an ECO on its routed database
 that touches only the top and leaves the slices and the clock tree as they are.
 
-====================================================================== ==============
-item                                                                   value
-====================================================================== ==============
-budget move, (55% - 45%) x 909 ps                                      91 ps
-wire from the spine's center (x = 160 um) to the east third (x = 267)  about 100 um
-delay of that wire, repeated (estimate)                                about 40 ps
-setup slack kept on every L2 port path in the base, 91 + 40            at least 130 ps
-east third of the north band, kept free of logic                       x = 213 to 320 um
-cells the ECO may add or move                                          10% of the top
-====================================================================== ==============
+=============================================================================== =========================
+item                                                                            value
+=============================================================================== =========================
+budget move, (55% - 45%) x 909 ps                                               91 ps
+wire from the spine's center (x = 164.5 um) to the east third's (x = 274.2 um)  about 110 um
+delay of that wire, repeated (estimate)                                         about 40 ps
+setup slack kept on every L2 port path in the base, 91 + 40                     at least 130 ps
+east third of the north band, kept free of logic, from 2/3 of 329.048 um        x = 219.365 to 329.048 um
+``l2_`` pins, 1 um inside the third and 1.052 um inside the die's east edge     x = 220.365 to 327.996 um
+cells the ECO may add or move                                                   10% of the top
+=============================================================================== =========================
+
+The ``l2_`` pins keep 1 um from the third's west edge, because the legalizer can set the first
+port buffers a few sites west of their pins. In the east, each port buffer is dropped with its
+west edge on its pin, so the last pin stays the widest new port buffer short of the end caps
+that close the north rows at x = 328.374 um. The end caps stand 0.674 um inside the die's edge:
+the core margin of 0.54 um, 0.026 um of row left over after the last whole site and the cap's
+own 0.108 um. The widest port buffer of the late change is a ``BUFx4`` in LVT (0.378 um), so the
+span ends 1.052 um inside the die's edge (``build/dtc_eco/l2_pins.txt`` of the late change of
+this release). The pin script derives both ends from the base's DEF and LEF on every run.
 
 The 10% is counted against the base's top-level standard cells, without taps, fill, decaps and
 the eight slices. Every such cell that the ECO adds, removes, resizes or moves counts once, and
@@ -672,7 +692,8 @@ scripts and the testbench measure the rest. No target has been measured yet.
 =============================== =============== ===========================================
 target                          limit           measured by
 =============================== =============== ===========================================
-hit latency                     13 cycles       testbench, ``FIGURE hit_latency_cycles``
+hit latency                     13 cycles       testbench, ``FIGURE hit_latency_cycles`` and
+                                                ``hit_latency_loaded_cycles``
 sustained hits                  1 beat a cycle  testbench, ``FIGURE hit_beats_per_cycle``,
                                                 ``owed_hits_beats_per_cycle`` and
                                                 ``due_hits_beats_per_cycle``

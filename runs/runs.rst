@@ -548,6 +548,60 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - passed on 561 of 2,805 windows
      - 2,462 of 70,315 top cells changed
+   * - slice_line_order_1 (RTL of 62a4f8a, density 0.62)
+     - 62a4f8a
+     - detailed routing, stopped
+     - +15.7
+     - 0
+     -
+     - 14% of the die over the estimate, up to 139% near (106, 83) um
+     - 204 after five rounds, 109 after a second call
+     - 27,955 synthesized
+   * - slice_line_order_2 (density 0.60)
+     - 62a4f8a
+     - repair on the routed slice, stopped
+     - +14.8
+     - 0
+     - -8.1 (FF) before repair
+     - 7%, 46 tracks over 115%
+     - 0 at routing; 5,423 after 1,905 hold buffers
+     - 27,955 synthesized
+   * - slice_line_order_3 (density 0.62, response place 36 um wide)
+     - 62a4f8a
+     - repair on the routed slice, stopped
+     - +7.1
+     - 0
+     - -11.6 (FF) before repair
+     - 2,241 gcell edges over, all with free tracks
+     - 0 at routing; 4,706 after 1,976 hold buffers
+     - 27,955 synthesized
+   * - slice_line_order_4 (density 0.61; the slice of record)
+     - 2f56f84
+     - final, views
+     - +5.5
+     - 0
+     - +6.9 (FF)
+     - 2,127 gcell edges over, all with free tracks
+     - 0
+     - 27,955 synthesized
+   * - top_line_order (on slice_line_order_4; the base of record)
+     - 2f56f84
+     - final
+     - -2.3 (APB request to ``u_regs``, layout's timer)
+     - -0.004
+     - +10.0 (FF)
+     - 37 gcell edges over, all with free tracks
+     - 0
+     - 35,863 synthesized
+   * - eco_line_order (on top_line_order; the late change of record)
+     - 34a283f
+     - final
+     - +18.8
+     - 0
+     - +7.4 (FF)
+     -
+     - 0
+     - 3,058 of 69,441 top cells changed
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.
