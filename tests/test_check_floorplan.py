@@ -5,6 +5,9 @@ import os
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from case_runner import run_tests  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -25,18 +28,7 @@ def test_bad_floorplan_fails():
 
 
 def main():
-    tests = [test_bad_floorplan_fails]
-    passed = failed = 0
-    for test in tests:
-        try:
-            test()
-            print("PASS  %s" % test.__name__)
-            passed += 1
-        except AssertionError as error:
-            print("FAIL  %s: %s" % (test.__name__, error))
-            failed += 1
-    print("%d passed, %d failed" % (passed, failed))
-    return 1 if failed else 0
+    return run_tests([test_bad_floorplan_fails])
 
 
 if __name__ == "__main__":

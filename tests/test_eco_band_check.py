@@ -6,6 +6,9 @@ import subprocess
 import sys
 import tempfile
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from case_runner import run_tests  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -57,19 +60,7 @@ def main():
     if missing:
         print("FAIL  inputs: %s is missing" % missing[0])
         return 1
-    tests = [test_west_pins_fail, test_mended_pins_pass]
-    passed = failed = 0
-    for test in tests:
-        print("test: %s" % test.__name__)
-        try:
-            test()
-            print("PASS  %s" % test.__name__)
-            passed += 1
-        except AssertionError as error:
-            print("FAIL  %s: %s" % (test.__name__, error))
-            failed += 1
-    print("%d passed, %d failed" % (passed, failed))
-    return 1 if failed else 0
+    return run_tests([test_west_pins_fail, test_mended_pins_pass])
 
 
 if __name__ == "__main__":
