@@ -376,29 +376,29 @@ The block's static drop from the pads to its cells is held to 3% of the supply a
      - late-change revision
    * - VDD, top
      - 2.5%, 17.5 mV
-     - 1.86% (13.0 mV) in sign-off run ``top`` of release 1.0 on ``top_final8``, with each slice at its own run's 32.29 mW
-     - 1.86% (13.1 mV) in sign-off run ``eco`` of release 1.0 on ``eco_final5``; the grid and bumps are the base's
+     - 1.86% (13.0 mV) in sign-off run ``top`` of this release, with each slice at its own run's 32.28 mW
+     - 1.86% (13.1 mV) in sign-off run ``eco`` of this release; the grid and bumps are the base's
    * - VSS, top
      - 2.5%, 17.5 mV
-     - 1.70% (11.9 mV) in sign-off run ``top`` of release 1.0 on ``top_final8`` (2.751% on ``top_final5``, before the top row under the L2 pins was cut)
-     - 1.70% (11.9 mV) in sign-off run ``eco`` of release 1.0 on ``eco_final5``
+     - 1.70% (11.9 mV) in sign-off run ``top`` of this release (2.751% on ``top_final5``, before the top row under the L2 pins was cut)
+     - 1.70% (11.9 mV) in sign-off run ``eco`` of this release
    * - VDD, slice
      - 0.5%, 3.5 mV
-     - 0.41% (2.87 mV) in sign-off run ``slice`` of release 1.0
+     - 0.48% (3.35 mV) in sign-off run ``slice`` of this release
      - the base's slice
    * - VSS, slice
      - 0.5%, 3.5 mV
-     - 0.20% (1.38 mV) in sign-off run ``slice`` of release 1.0
+     - 0.20% (1.38 mV) in sign-off run ``slice`` of this release
      - the base's slice
 
-Idle standard-cell power is held to 15% of full load, measured on the final netlists of
-release 1.0 (its ``make signoff``) with the testbench's ``idle`` and ``workload`` runs at TT:
+Idle standard-cell power is held to 15% of full load, measured on the final netlists of this
+release with the testbench's ``idle`` and ``workload`` runs at TT:
 
 ============================ =================================================================
 revision                     idle over full load (standard cells, TT)
 ============================ =================================================================
-base (``top_final8``)        12.7%: idle 7.398 mW over full load 58.033 mW (``make idle-power``)
-late change (``eco_final5``) 14.2%: idle 8.387 mW over full load 59.026 mW (``make idle-power-eco``)
+base                         12.6%: idle 7.446 mW over full load 59.310 mW (``make idle-power``)
+late change                  13.9%: idle 8.346 mW over full load 60.211 mW (``make idle-power-eco``)
 ============================ =================================================================
 
 Software after reset
@@ -432,23 +432,26 @@ These are open against sign-off, as its pending list holds them, or against this
    * - L2 port margin
      - Closed in sign-off's terms. The plan keeps 130 ps of setup slack at SS on the L2 port
        paths for the late change. ``make l2-margin`` times every L2 path on the extraction and
-       constraints of a sign-off run of the top: +150.6 ps or more on ``top_final8`` (inputs
-       150.6 to 157.7 ps, outputs 209.5 ps or more; run ``top`` of release 1.0, ``make signoff`` on a clean checkout of commit dd3e191, SIGNOFF PASS), where ``top_final7`` gave
-       +127.1 ps. The layout times the L2 inputs at 547 ps and holds all but ``l2_rdata_valid``
-       6 ps early for it. The fast hold on these inputs is the thinnest margin of the block:
-       +3.7 ps on ``l2_wr_ready`` in the base and +1.9 ps on ``l2_rdata_data[116]`` in the late
-       change, both with the 8 ps of hold uncertainty inside them.
+       constraints of the sign-off run ``top`` of this release: +135.6 ps or more (inputs 135.6
+       to 148.3 ps, outputs 241.8 ps or more). The layout times the L2 inputs at 547 ps and
+       holds all but ``l2_rdata_valid`` 6 ps early for it. The fast hold on these inputs is the thinnest margin of the block: +8.4 ps on ``l2_rdata_valid`` in the base (run ``top``), and no less than the late change's worst hold of +8.9 ps (run ``eco``), both with the 8 ps of hold uncertainty inside them.
    * - north band's east third
-     - Free of cells with logic in the base (``make check-eco-band``), as the late change needs.
+     - Free of cells with logic in the base, and in the late change every ``l2_`` pin and every
+       cell on its net lies in it (``make check-eco-band``).
    * - static drop at the top
-     - Closed. Run ``top`` on ``top_final5`` read 2.751% on VSS at the top row's rail under the L2 pins, which the grid feeds only along its length there; the floorplan now cuts that stretch of the top row, and run ``top`` on ``top_final6`` reads VSS 1.70% and VDD 1.86%.
+     - Closed. Run ``top`` on ``top_final5`` read 2.751% on VSS at the top row's rail under the
+       L2 pins, which the grid feeds only along its length there; the floorplan now cuts that
+       stretch of the top row. Run ``top`` of this release reads VDD 1.86% and VSS 1.70%.
    * - late-change revision
-     - Closed. Built by ``make final-eco`` on ``top_final8`` (run ``eco_final5``, 2,462 of 70,315
-       cells changed) and handed off by ``make handoff-eco``. Its whole sign-off run ``eco`` in
-       release 1.0's ``make signoff`` ends in SIGNOFF PASS with 29 checks: setup +25.5 ps at
-       func SS, hold +1.9 ps at FF, nothing frozen changed.
+     - Built by ``make final-eco`` on the base of this release (3,058 of 69,441 cells changed)
+       and handed off by ``make handoff-eco``. Its whole sign-off run ``eco`` ends in SIGNOFF OPEN with 29 checks passed and only the sustained hit latency open: setup +18.8 ps at func SS, hold +8.9 ps at FF, nothing frozen changed.
+   * - hit latency under sustained load
+     - Missed and listed in ``signoff/pending``: 34 cycles against 13 in the testbench's
+       ``sustained`` run, so the base's top and the late change end in SIGNOFF OPEN. A hit that
+       meets no other response takes 11 cycles.
    * - idle power
-     - Closed: 12.7% on ``top_final8`` (13.0% on ``top_final7``, 15.8% on ``top_final6``); the
-       top's hold repair pads with the kit's delay cells where setup has room.
+     - Closed: 12.6% in the base and 13.9% in the late change (``make idle-power``,
+       ``make idle-power-eco``); the top's hold repair pads with the kit's delay cells where
+       setup has room.
    * - antennas
      - Not judged, because the kit's LEF has no antenna rules.

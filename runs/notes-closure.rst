@@ -437,3 +437,85 @@ write hop from rows 0 and 1 into the lower merge, all listed as added in its cel
 read data's first hop, against 265 on ``top_final8``. The count stops with an error on a cut
 DEF, on a register name that matches nothing, on an unknown cell name on a path and on a
 missing LEF, each tried once on a bad copy.
+
+Reads and write bursts of one L2 line
+-------------------------------------
+
+Tiles of overlapping surfaces, or of rows closer than the pitch, share one L2 line. A fill
+compared only its own region with its slice's evictions, and the L2 port started it without
+looking at the other slices, so the testbench's new ``line_order`` run saw a read of a line go
+to ``l2_rreq`` while a write burst of the same line waited. In case A (one slice, pitch 0) the
+read was offered 20 cycles after the miss, while the eviction's burst waited for
+``l2_wr_ready``; in case B (two slices) 17 cycles after, with none of the other slice's eight
+beats taken. The ``random`` run, which now ends with traffic on shared lines, failed the same
+way on every seed tried.
+
+Each slice now counts its evictions from the victim read until a cycle after their
+``l2_wr_done`` pulses and drives ``l2_wr_pending`` while the count is not zero. The region
+compare and its 92 tile flops are gone. The L2 port registers the eight flags twice and starts
+a fill only when none is set and no read waits at the pins, and a write burst whose line the
+waiting read offers is held in a check state until the L2 takes the read. Both halves have a
+bench case that plants them back (``make bench-cases``), and the protocol models were run again
+with two regions on one line (``doc/protocol_models.rst``).
+
+The first synthesis of the new top came to 36,166 cells, 158 over the ceiling of 36,000 once
+the slices are left out: the port's comparison and the write state's new code made synthesis
+map parts of the write merges with 290 more inverters. With one read at the pins at a time,
+the two-entry output buffer of ``l2_rreq`` became a single register, and the write state kept
+the old code for the open burst; synthesis then gave 35,863 (35,855 without the slices).
+
+The slice needed a new placement density (``runs.rst``, runs ``slice_line_order_1`` to ``_4``):
+
+
+==================================== ================ =================== =====================
+slice run, density                   global route     detailed route      routed repair
+==================================== ================ =================== =====================
+``slice_line_order_1``, 0.62         14% of the die   204 violations,     not reached
+                                     over, up to 139% 109 after a second
+                                     near (106, 83)   call
+``slice_line_order_2``, 0.60         7% over, 46      clean               1,905 hold buffers,
+                                     tracks over 115%                     5,423 violations
+``slice_line_order_3``, 0.62, place  2,241 edges      clean               1,976 hold buffers,
+of the response registers 36 um wide over, all free                       4,706 violations
+``slice_line_order_4``, 0.61         2,127 edges      clean               1,804 hold buffers,
+                                     over, all free                       clean
+==================================== ================ =================== =====================
+
+At 0.62 the response and eviction registers beside the spine edge crowded the routes at
+(106, 83) um, where the first route stopped. At 0.60 the cells spread over the strip beside the
+request pins, so the routed repair found no room there for the hold buffers of the request
+inputs and its route stalled at (110 to 130, 120 to 180) um. A wider start place for the
+response registers at 0.62 moved the crowding to the same strip. At 0.61 both routes end clean.
+The slice of record keeps +5.5 ps setup at SS and +6.9 ps hold at FF in the layout's timer,
+against +21.1 ps and +6.8 ps before; sign-off reads +33.6 ps and +2.2 ps (run ``slice``).
+
+The top and the late change were built on that slice. The top's layout timer reads -2.3 ps on
+the L2 read data inputs, which it times at 547 ps, against sign-off's 409 ps, and +10.0 ps of
+hold at FF. Sign-off's whole runs on these databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_hit_latency_loaded_cycles: 34 (at most 13) [open: 34 cycles against 13 ...]
+   SIGNOFF OPEN dtc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN dtc_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+   PASS l2 margin: worst 135.6 ps on the L2 port at SS (at least 130)
+
+=================================== ================ ================ ================
+figure                              release 1.0      this release     late change
+=================================== ================ ================ ================
+slice setup / hold (ps, sign-off)   +31.0 / +2.6     +33.6 / +2.2     the base's slice
+top setup / hold (ps, sign-off)     +48.6 / +3.7     +35.0 / +8.4     +18.8 / +8.9
+L2 margin at 409 ps (ps)            +150.6           +135.6
+drop VDD / VSS, top (%)             1.86 / 1.70      1.86 / 1.70      1.86 / 1.70
+drop VDD, slice (%)                 0.41             0.48             the base's slice
+top cells at synthesis              35,825           35,855
+idle power (%)                      12.7             12.6             13.9
+hold buffers, slice / top           4,445 / 11,285   4,370 / 9,976    9,900 (top)
+=================================== ================ ================ ================
+
+Flat timing on the base passes with +25.7 ps of setup at func SS and +7.0 ps of hold at FF.
+Its first two starts in this round were stopped, once by hand and once by the kernel for memory
+beside the slice's sign-off run, and ran whole the third time. Not run: flat timing on the late
+change, and the break-down of the late change's extra 0.90 mW of idle power by cell class.

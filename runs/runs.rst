@@ -602,6 +602,34 @@ where the stage does not reach them. Area is the cell area without macros and ta
      -
      - 0
      - 3,058 of 69,441 top cells changed
+   * - sign-off run ``slice`` (slice_line_order_4, ``--record``)
+     - c25b368
+     - SIGNOFF PASS, 28 checks
+     - +33.6
+     - 0
+     - +2.2 (FF)
+     - none
+     - passed on 50 of 247 windows
+     - 27,955 synthesized
+   * - sign-off run ``top`` (top_line_order, ``--record``)
+     - c25b368
+     - SIGNOFF OPEN, 28 checks passed, ``goals`` open (sustained hit latency 34 cycles);
+       ``make l2-margin`` PASS at +135.6
+     - +35.0
+     - 0
+     - +8.4 (FF)
+     - none
+     - passed on 561 of 2,805 windows
+     - 35,855 synthesized
+   * - sign-off run ``eco`` (eco_line_order, ``--record``)
+     - c25b368
+     - SIGNOFF OPEN, 29 checks passed, ``goals`` open (sustained hit latency 34 cycles)
+     - +18.8
+     - 0
+     - +8.9 (FF)
+     - none
+     - passed on 561 of 2,805 windows
+     - 3,058 of 69,441 top cells changed
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.

@@ -1,9 +1,12 @@
 name,figure,value
-dtc,bench_cycles,5697
+dtc,bench_cycles,5664
 dtc,bench_due_hits_beats_per_cycle,1
 dtc,bench_hit_beats_per_cycle,1
 dtc,bench_hit_latency_cycles,11
-dtc,bench_hit_latency_loaded_cycles,16
+dtc,bench_hit_latency_loaded_cycles,34
+dtc,bench_hit_latency_loaded_mixed_cycles,15
+dtc,bench_hit_latency_loaded_reads_cycles,34
+dtc,bench_hit_latency_workload_cycles,16
 dtc,bench_idle_end_ns,3908.25
 dtc,bench_idle_start_ns,1181.25
 dtc,bench_owed_hits_beats_per_cycle,1
@@ -11,26 +14,29 @@ dtc,bench_row2_share_lead,1
 dtc,bench_row_hit_beats_per_cycle,1
 dtc,bench_short_reset_late_writes,0
 dtc,bench_short_reset_longest_access_pclk,8
-dtc,bench_workload_end_ns,3838.25
-dtc,bench_workload_start_ns,2748.36
-dtc,cell_area_um2,11405.5
+dtc,bench_workload_end_ns,3808.26
+dtc,bench_workload_start_ns,2718.36
+dtc,cell_area_um2,11577.2
 dtc,core_area_um2,276613
 dtc,die_area_um2,277901
-dtc,excepted_endpoints,19946
+dtc,excepted_endpoints,19914
 dtc,exceptions,13
-dtc,hold_slack_ns,0.003716
+dtc,hold_slack_ns,0.008396
 dtc,max_delays_ns,2.727
 dtc,period_ns,0.909
-dtc,power_mw,294.264
-dtc,setup_slack_ns,0.048616
-dtc,synth_cells,35825
-dtc,timed_endpoints,67028
-dtc,wire_length_um,2.34904e+06
-dtc_eco,bench_cycles,5697
+dtc,power_mw,295.597
+dtc,setup_slack_ns,0.035032
+dtc,synth_cells,35855
+dtc,timed_endpoints,66930
+dtc,wire_length_um,2.36802e+06
+dtc_eco,bench_cycles,5664
 dtc_eco,bench_due_hits_beats_per_cycle,1
 dtc_eco,bench_hit_beats_per_cycle,1
 dtc_eco,bench_hit_latency_cycles,11
-dtc_eco,bench_hit_latency_loaded_cycles,16
+dtc_eco,bench_hit_latency_loaded_cycles,34
+dtc_eco,bench_hit_latency_loaded_mixed_cycles,15
+dtc_eco,bench_hit_latency_loaded_reads_cycles,34
+dtc_eco,bench_hit_latency_workload_cycles,16
 dtc_eco,bench_idle_end_ns,3908.25
 dtc_eco,bench_idle_start_ns,1181.25
 dtc_eco,bench_owed_hits_beats_per_cycle,1
@@ -38,26 +44,29 @@ dtc_eco,bench_row2_share_lead,1
 dtc_eco,bench_row_hit_beats_per_cycle,1
 dtc_eco,bench_short_reset_late_writes,0
 dtc_eco,bench_short_reset_longest_access_pclk,8
-dtc_eco,bench_workload_end_ns,3838.25
-dtc_eco,bench_workload_start_ns,2748.36
-dtc_eco,cell_area_um2,11547.9
+dtc_eco,bench_workload_end_ns,3808.26
+dtc_eco,bench_workload_start_ns,2718.36
+dtc_eco,cell_area_um2,11639.9
 dtc_eco,core_area_um2,276613
 dtc_eco,die_area_um2,277901
-dtc_eco,excepted_endpoints,19946
+dtc_eco,excepted_endpoints,19914
 dtc_eco,exceptions,13
-dtc_eco,hold_slack_ns,0.001925
+dtc_eco,hold_slack_ns,0.008912
 dtc_eco,max_delays_ns,2.727
 dtc_eco,period_ns,0.909
-dtc_eco,power_mw,295.252
-dtc_eco,setup_slack_ns,0.025461
-dtc_eco,synth_cells,35825
-dtc_eco,timed_endpoints,67028
-dtc_eco,wire_length_um,2.41128e+06
-dtc_slice,bench_cycles,5697
+dtc_eco,power_mw,296.443
+dtc_eco,setup_slack_ns,0.01882
+dtc_eco,synth_cells,35855
+dtc_eco,timed_endpoints,66930
+dtc_eco,wire_length_um,2.43389e+06
+dtc_slice,bench_cycles,5664
 dtc_slice,bench_due_hits_beats_per_cycle,1
 dtc_slice,bench_hit_beats_per_cycle,1
 dtc_slice,bench_hit_latency_cycles,11
-dtc_slice,bench_hit_latency_loaded_cycles,16
+dtc_slice,bench_hit_latency_loaded_cycles,34
+dtc_slice,bench_hit_latency_loaded_mixed_cycles,15
+dtc_slice,bench_hit_latency_loaded_reads_cycles,34
+dtc_slice,bench_hit_latency_workload_cycles,16
 dtc_slice,bench_idle_end_ns,3908.25
 dtc_slice,bench_idle_start_ns,1181.25
 dtc_slice,bench_owed_hits_beats_per_cycle,1
@@ -65,17 +74,17 @@ dtc_slice,bench_row2_share_lead,1
 dtc_slice,bench_row_hit_beats_per_cycle,1
 dtc_slice,bench_short_reset_late_writes,0
 dtc_slice,bench_short_reset_longest_access_pclk,8
-dtc_slice,bench_workload_end_ns,3838.25
-dtc_slice,bench_workload_start_ns,2748.36
-dtc_slice,cell_area_um2,7133.27
+dtc_slice,bench_workload_end_ns,3808.26
+dtc_slice,bench_workload_start_ns,2718.36
+dtc_slice,cell_area_um2,7049.82
 dtc_slice,core_area_um2,22697.9
 dtc_slice,die_area_um2,23031.3
 dtc_slice,excepted_endpoints,0
 dtc_slice,exceptions,2
-dtc_slice,hold_slack_ns,0.002553
+dtc_slice,hold_slack_ns,0.002188
 dtc_slice,period_ns,0.909
-dtc_slice,power_mw,32.2904
-dtc_slice,setup_slack_ns,0.030955
-dtc_slice,synth_cells,28210
-dtc_slice,timed_endpoints,54098
-dtc_slice,wire_length_um,473810
+dtc_slice,power_mw,32.2828
+dtc_slice,setup_slack_ns,0.033568
+dtc_slice,synth_cells,27955
+dtc_slice,timed_endpoints,53708
+dtc_slice,wire_length_um,470735
