@@ -1,9 +1,11 @@
 Late change run notes
 =====================
 
-These notes cover the ECO revision of the late change, in which the 590 ``l2_`` pins move to the
-east third of the north edge (x = 213 to 320 um) and the L2 budget goes from 45% to 55% of the
-period. Each run starts from a base revision's final top and runs ``make final-eco`` and
+These notes cover the ECO revision of the late change up to release 1.0, in which the 590
+``l2_`` pins moved to x = 213 to 320 um on the north edge and the L2 budget goes from 45% to 55%
+of the period. That span came from a first plan's 320 um die and left 37 pins west of the east
+third of the die as built; the late change of the current release places them from 220.368 um
+and is recorded in ``notes-closure.rst``, section Reads and write bursts of one L2 line. Each run starts from a base revision's final top and runs ``make final-eco`` and
 ``make report-eco`` with ``ECO_BASE`` and ``ECO`` set to folders of its own. Slack is from the
 layout's timer on extracted wires at SS and FF unless a line names sign-off. *Late change: the
 L2 move*, section Stages, describes the stages.
@@ -25,7 +27,7 @@ of which the last two found both corners met and passed their input on.
 The late change on the final base
 ---------------------------------
 
-The late change of record (run ``eco_final5``) ran the scripts by ``make final-eco report-eco
+The late change of release 1.0 (run ``eco_final5``) ran the scripts by ``make final-eco report-eco
 picture-eco`` on the base of commit 4b0cb0c (``build/dtc``, run ``top_final8``), whose layout
 constraints time the base's L2 inputs at 547 ps and hold all but ``l2_rdata_valid`` 6 ps early,
 into ``build/dtc_eco``. Earlier late changes of record: ``eco_final`` on ``top_final4`` (commit

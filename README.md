@@ -188,7 +188,9 @@ Each item gives its figure and the run that made it.
 * **Clean-up.** The top's global route, routed repair and clock repair scripts still repeat parts
   of the slice's, and the two-slot storage still repeats in `dtc_obuf`, `dtc_merge` and
   `dtc_pair_merge`. Folding the scripts changes the slice's stage inputs, which rebuilds the
-  slice and its sign-off, and was left for the next round. The late change's move and repair
+  slice and its sign-off. This release rebuilt both for the line order mend, but the folds were
+  not made in it: its working time went to the mend, the slice's new density and the three
+  whole runs. The late change's move and repair
   stages repeat the routed repair's steps for legalizing new cells and routing the touched nets
   again, and six of the Python scripts each read the DEF with their own parser; one shared
   Tcl procedure and one DEF reader would serve them. The trunk repeater count and the hold
