@@ -518,4 +518,20 @@ hold buffers, slice / top           4,445 / 11,285   4,370 / 9,976    9,900 (top
 Flat timing on the base passes with +25.7 ps of setup at func SS and +7.0 ps of hold at FF.
 Its first two starts in this round were stopped, once by hand and once by the kernel for memory
 beside the slice's sign-off run, and ran whole the third time. Not run: flat timing on the late
-change, and the break-down of the late change's extra 0.90 mW of idle power by cell class.
+change.
+
+The late change idles at 0.90 mW more than the base. ``make idle-breakdown`` on both tops
+(``CHECKS_BUILD=build/breakdown_base``, and ``build/breakdown_eco`` with ``TOP=build/dtc_eco``)
+puts almost all of it in the cells on the L2 inputs' moved wires: idle activity still reaches the
+``l2_rdata`` pins, and the late change drives it about 110 um further.
+
+.. code-block:: text
+
+   class              base cells   base mW   late change cells   late change mW
+   input buffers             875     0.603                 803            0.979
+   hold buffers            9,976     0.832               9,900            1.115
+     of l2_rdata inputs      773     0.205                 696            0.488
+   repair buffers         20,697     0.830              21,379            1.062
+   clock tree              1,186     2.359               1,186            2.363
+   flops and latches      17,110     1.858              17,110            1.858
+   logic                  18,626     0.512              18,626            0.513

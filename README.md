@@ -73,7 +73,7 @@ named, run on the same databases.
 | slice utilization | 53% | 52.2% of the core after the scan swap; 55.8% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
 | SLVT share | at most 32% of cells | slice 0.5%, top 8.7%, whole block 2.0% | top 9.8% (6,872 of 69,975 cells), whole block 2.3% | `make layout-targets`; for the late change the same check's script on `build/dtc_eco/6_final.def`, run by hand (`checks/layout_targets.py --top-def`) |
-| idle power | at most 15% of full load | 12.6%: idle 7.446 mW over full load 59.310 mW of standard-cell power at TT | 13.9%: idle 8.346 mW over full load 60.211 mW, 0.90 mW more idle power than the base; not broken down by cell class | `make idle-power`, `make idle-power-eco` |
+| idle power | at most 15% of full load | 12.6%: idle 7.446 mW over full load 59.310 mW of standard-cell power at TT | 13.9%: idle 8.346 mW over full load 60.211 mW, 0.90 mW more idle power than the base, almost all of it in the cells that now drive the L2 inputs' wires from the east third: input buffers +0.38 mW, hold buffers +0.28 mW (those of `l2_rdata` from 0.21 to 0.49 mW) and repair buffers +0.23 mW | `make idle-power`, `make idle-power-eco`, `make idle-breakdown` on each revision |
 | static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.48% (3.35 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.0 mV), VSS 1.70% (11.9 mV) in run `top`, with the slices' power | VDD 1.86% (13.1 mV), VSS 1.70% (11.9 mV) in run `eco` | sign-off runs `slice`, `top`, `eco` |
 | clock skew and insertion | balanced | top at SS: spine registers 619.7 to 660.9 ps (mean 645.7), slice registers 8.2 ps after the spine's mean, 44.1 ps of skew over both | the base's tree, within 0.4 ps | `build/dtc/6_final_clock_SS.txt` |
 | scan shift | every chain | all 16 slice chains (793 and 794 flops) and all 17 top chains (88 to 7,415 flops) | all 17 top chains of the late change | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
@@ -108,13 +108,13 @@ Each item gives its figure and the run that made it.
   not only those of its line, so fills behind write-backs of other lines wait longer than they
   must; the cost in miss latency was not measured. A fill may still go ahead of an eviction that
   another slice starts after the fill was requested, as the interface allows; that burst then
-  waits until the L2 has taken the read (`line_order`, case C). Random traffic on shared lines never reaches that
-  hold: only case C and the bench case `write_under_read` show it.
+  waits until the L2 has taken the read (`line_order`, case C). Random traffic on shared lines
+  never reaches that hold: only case C and the bench case `write_under_read` show it.
 * **Thin hold on the L2 inputs.** The L2 port keeps the plan's 130 ps with 5.6 ps to spare in
   sign-off's terms (`make l2-margin` on run `top`, +135.6 ps on `l2_rdata_data[224]`, against
   +150.6 ps in release 1.0), and the fast hold on its inputs stays the thinnest margin of the
-  block: +8.4 ps on `l2_rdata_valid` in the base and no less than +8.9 ps, the late change's worst hold, which lies on a spine register path in the late change (runs `top` and
-  `eco`). Sign-off picks the ports' reference register at each corner alone and from its own
+  block: +8.4 ps on `l2_rdata_valid` in the base (run `top`). In the late change the worst hold,
+  +8.9 ps, lies on a spine register path, so its L2 inputs keep at least that (run `eco`). Sign-off picks the ports' reference register at each corner alone and from its own
   extraction, and between one database and the next that moves the inputs' hold by up to 14 ps
   against the layout's; the layout holds the L2 inputs 6 ps early in the base and 10 ps in the
   late change to allow for it (`runs/notes-closure.rst`). Clocking the L2 input registers
