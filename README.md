@@ -33,7 +33,8 @@ This release mends the order of reads and write bursts of one L2 line (a fill no
 evictions in flight in every slice, and a write burst for a read of its line that waits at the
 pins), places the late change's L2 pins and their buffers in the east third of the die as
 built, and measures the hit latency in a sustained stream. Its figures come from the source
-content of commit c25b368: each level and both revisions were built from it in `build/`, and
+content of commit c25b368: each level and both revisions were built from it in `build/` (the
+slice in a trial folder of the same content, whose stages make then found up to date here), and
 each whole sign-off run (`--record`, 8 cores) and own check ran on those databases, in lanes
 side by side. `make signoff` then kept every step by its key and ended with
 `signoff: failed: signoff-top signoff-eco`, the two runs that end in SIGNOFF OPEN. Later commits
