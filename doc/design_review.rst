@@ -123,9 +123,9 @@ The testbench statuses come from the whole sign-off runs ``slice_1`` (the slice 
      - With a register at every L2 pin, ``l2_wr_ready`` reaches the sender a cycle late, so a
        beat is sent twice, or lost when ready falls.
      - high
-     - Every output channel with a ready input is driven from a two-entry buffer. The ready pin
-       reaches only its pointer and count flops, and the outputs come through one 2:1 mux with a
-       registered select.
+     - ``dt_rsp`` and ``l2_wr`` are driven from a two-entry buffer and ``l2_rreq`` from one
+       register, since only one read waits at the pins at a time. Each ready pin reaches only
+       that buffer's pointer and count flops or that register's valid flop.
      - ``stalls``, whose L2 model checks exactly 8 beats and one ``last`` a burst under random
        ready, and at least 130 ps of setup slack on the L2 port paths of the routed top
      - ``stalls`` passes. Open: the routed top (``build/dtc2``) keeps 46.4 to 124.1 ps on the

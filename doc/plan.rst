@@ -54,9 +54,10 @@ surface, samples, rate, format, tag, set, row, lane, lane write enables and the 
 bits of ``req_fields`` and 512 of ``req_data``. The slice starts its tag lookup straight from its
 input register and recomputes nothing from the header.
 
-Every output channel with a ready input (``dt_rsp``, ``l2_rreq``, ``l2_wr``) is driven from a
-two-entry buffer. The ready pin reaches only the buffer's pointer and count flops, and the
-outputs come through one 2:1 mux with a registered select. Every input channel (``dt_req``,
+The output channels ``dt_rsp`` and ``l2_wr`` are driven from a two-entry buffer, whose outputs
+come through one 2:1 mux with a registered select, and ``l2_rreq`` from one register, because
+only one read waits at the pins at a time. Each ready pin reaches only its buffer's pointer and
+count flops, or that register's valid flop. Every input channel (``dt_req``,
 ``l2_rdata``) enters a two-entry skid buffer whose ready output comes straight from a register.
 
 Pipeline and hit latency

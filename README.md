@@ -204,7 +204,7 @@ Each item gives its figure and the run that made it.
   as not applicable. The SRAMs have no layout in the kit and stand in the GDS as their LEF
   pins, which sign-off's DRC and LVS accept as black boxes.
 * `LINES` is 40, the legal value nearest 25,000 cells a slice, so the block caches 80 KB in its
-  128 KB of SRAM. The slice comes to 28,214 cells at synthesis and the top to 35,833, above the
+  128 KB of SRAM. The slice comes to 27,955 cells at synthesis and the top to 35,855, above the
   specification's estimates of 25,000 and 18,000 and under the ceilings of 50,000 and 36,000.
 
 ## Build and test
