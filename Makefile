@@ -4,6 +4,7 @@ include tools/tools.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include tests/ci.mk
+include tests/fill_wait/fill_wait.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

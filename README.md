@@ -107,7 +107,14 @@ Each item gives its figure and the run that made it.
   the top and the late change end in SIGNOFF OPEN.
 * **Reads and write bursts of one L2 line.** A fill now waits for every eviction in the block,
   not only those of its line, so fills behind write-backs of other lines wait longer than they
-  must; the cost in miss latency was not measured. A fill may still go ahead of an eviction that
+  must. `make fill-wait` binds a monitor into the testbench and counts, for every fill, the
+  cycles from its request at the L2 port to its first data beat in which only other lines'
+  evictions hold it. Over seeds 1 to 10 these cycles come to none of the miss latency in
+  `workload`, `sustained` and `flush`, whose evictions all fall in flushes, 4.9% in `misses`,
+  5.2% in `lines`, 13.2% to 14.1% in `protocol`, `line_order` and `random`, and 20.1% in
+  `stalls`, where the testbench holds the L2 channels' ready low. A design that waits for its
+  own line alone was not simulated, so the latency it would save may be smaller than these
+  figures. A fill may still go ahead of an eviction that
   another slice starts after the fill was requested, as the interface allows; that burst then
   waits until the L2 has taken the read (`line_order`, case C). Random traffic on shared lines
   never reaches that hold: only case C and the bench case `write_under_read` show it.
@@ -231,6 +238,7 @@ late change.
 | `make bench` | builds the testbench in Verilator and runs its twenty runs from random register values: sign-off's twelve, the four per-row throughput runs, `return_grants`, `return_shares`, `line_order` and `sustained`, with the internal monitors of `tb/dtc_probes.sv` |
 | `make bench-sim` | the same runs in the four-state simulator; `make bench-cases` shows each monitor failing on its planted fault |
 | `make model-test` | the reference model's self-test |
+| `make fill-wait` | the fill wait monitor over ten runs with misses and seeds 1 to 10, with a table of the cycles that fills wait for other lines' evictions; `make test-fill-wait` shows the monitor failing on a wrong address |
 | `make model` | the Murphi protocol models, checked with rumur (not in CI) |
 | `make place-slice`, `make place-top` | synthesis and layout of each level through placement |
 | `make final-slice`, `make views-slice` | the slice to its final database and GDS, and its LEF and Liberty views, one corner a session |
