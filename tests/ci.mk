@@ -20,10 +20,11 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Reference model and the project's own checks, with the four-state reset check of the RTL
+# Reference model, own checks, the RTL's four-state reset check and the fill wait monitor's bad input
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_dtc_model.py tests/test_check_floorplan.py tests/test_eco_band_check.py
 	$(MAKE) --no-print-directory reset-check-rtl
+	$(MAKE) --no-print-directory test-fill-wait
 
 # Sign-off of the function at each level; the top's mutants cover the slice's RTL too
 ci-signoff-top:

@@ -223,8 +223,8 @@ The test command, which CI runs on a clean checkout, is
 It needs the installed `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and
 OpenSTA, KLayout's Python module, Verilator and Python 3 with pytest. CI runs, side by side:
-the reference model's self-test, the floorplan check's bad input and the four-state reset check
-of the RTL; `signoff run --only lock,design,bench,coverage,mutants` on the top, whose mutants
+the reference model's self-test, the floorplan check's bad input, the four-state reset check
+of the RTL and the fill wait monitor's bad input; `signoff run --only lock,design,bench,coverage,mutants` on the top, whose mutants
 cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; and
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
