@@ -67,12 +67,14 @@ module dtc_ret
     end
   end
 
-  // Count the reads that each slice still owes
+  // Count the responses that each slice owes
   // A slice stays busy for a few cycles after its last response leaves, and a grant aimed at it
   // then holds back a slice that is streaming. Each slice is hinted only while the merge has not
-  // yet taken the response to every read issued to it, for rows 0 and 1 from the buffer beside
-  // the slice. Four bits hold the most a slice can owe, 15: its 8 credits, two pipeline stages,
-  // three response queue entries and two buffer entries.
+  // yet taken the response to every read of it whose hit would be due, for rows 0 and 1 from the
+  // buffer beside the slice. A read counts from its due mark below, not from its issue: behind a
+  // backlog at the merges, a count from the issue aims grants at slices whose responses are still
+  // in the pipeline while another slice's responses wait. Four bits hold the most a slice can owe,
+  // 15: its 8 credits, two pipeline stages, three response queue entries and two buffer entries.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_owed
     logic [3:0] reads;
 
@@ -80,7 +82,7 @@ module dtc_ret
       if (!rst_n) begin
         reads <= 4'd0;
       end else begin
-        reads <= reads + 4'(read_issue[slice]) - 4'(read_taken[slice]);
+        reads <= reads + 4'(due[slice]) - 4'(read_taken[slice]);
       end
     end
 
