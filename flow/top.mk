@@ -21,7 +21,7 @@ $(TOP)/slice_views.md5: FORCE
 top_stage = export SLICE_BUILD=$(SLICE_VIEWS) $(TOP_STAGE_ENV) && \
   $(call pnr_stage,dtc,$(TOP),$(1),$(2),$(3))
 
-TOP_FLOW := flow/setup.tcl flow/checks.tcl flow/common.cfg flow/dtc.cfg \
+TOP_FLOW := flow/setup.tcl flow/checks.tcl flow/top_room.tcl flow/common.cfg flow/dtc.cfg \
   constraints/dtc.sdc constraints/dtc_flow.sdc
 top_inputs = $(call stamp,$(TOP_FLOW) $(1)) $(TOP)/slice_views.md5
 

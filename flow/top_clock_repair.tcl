@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/top_room.tcl
 open_design
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -32,8 +33,10 @@ set_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
 # Legalize
+clear_room
 detailed_placement
 check_placement
+check_room
 estimate_parasitics -placement
 puts "clock repair: after repair"
 report_wns

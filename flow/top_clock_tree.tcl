@@ -1,6 +1,7 @@
 # Top clock trees
 
 source flow/setup.tcl
+source flow/top_room.tcl
 open_design
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -37,6 +38,8 @@ foreach clock {clk pclk} {
 }
 
 # Legalize the trees' cells
+clear_room
 detailed_placement
 check_placement
+check_room
 save_stage 4_1_cts

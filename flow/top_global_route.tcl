@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/top_room.tcl
 open_design
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -30,8 +31,10 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_CELL_SETUP_MARGIN) -hold_missed_only
 set_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+clear_room
 detailed_placement
 check_placement
+check_room
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion.rpt
 write_guides $build/5_1_grt.guide
 

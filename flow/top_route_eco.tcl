@@ -1,6 +1,7 @@
 # Top timing repair on the routed database
 
 source flow/corners.tcl
+source flow/top_room.tcl
 open_routed
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set block [ord::get_db_block]
@@ -36,6 +37,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -repair_tns 100 -max_passes 4 -skip_buffer_removal
 
 # Legalize the new and resized cells alone
+clear_room
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -50,6 +52,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+check_room
 
 # Remove buffers that the repair left without a load
 # A repair that rebuffers a port can leave the port's old net, still named
