@@ -29,6 +29,12 @@ late change end in SIGNOFF OPEN: every check passes except the goal
 `bench_hit_latency_loaded_cycles`, the specification's 13 cycles of hit latency held in a
 sustained stream, which stands in `signoff/pending` at 34 cycles (see Open items).
 
+Two later commits change the design: 6a82ffb mends the return merges' grant aiming behind a
+backlog of reads (see Throughput under backlogs in Open items), and 17a7903 makes each top stage
+move repair cells out of the north band's east third, where the top built from that mend had
+put a load buffer. The figures in this README come from commit c25b368's content, not from
+these two. Their sign-off runs are listed in [runs/runs.rst](runs/runs.rst) once they end.
+
 This release mends the order of reads and write bursts of one L2 line (a fill now waits for the
 evictions in flight in every slice, and a write burst for a read of its line that waits at the
 pins), places the late change's L2 pins and their buffers in the east third of the die as
@@ -139,7 +145,10 @@ Each item gives its figure and the run that made it.
   (slices 0 to 3), for as long as it lasts; in random order the backlog costs a dip of 10 to 23
   cycles. The responses then leave two of the busier slice to one of the other, with one idle
   merge cycle in four, so behind such a backlog the block falls short of the interface's one beat
-  a cycle; the cause in the merges' grant aiming was not traced. These figures come from a testbench variant with a
+  a cycle. The cause is the merges' grant aiming: each slice's count of owed responses started
+  at the read's issue, so behind a backlog the merge aimed its grant at a slice whose responses
+  were still in the pipeline while the other slice's response waited. Commit 6a82ffb counts from
+  the cycle in which the response is due instead; its figures are not yet in this README. These figures come from a testbench variant with a
   split-stream run, outside the repository, on 600 and 3,000 hits after `return_shares`-sized and
   saturating backlogs. The review of the cure lists further weaknesses (`doc/design_review.rst`).
 * **Mutant survivors.** Sign-off's bench holds twelve runs and no internal monitor, so its
