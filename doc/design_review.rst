@@ -275,7 +275,8 @@ weaknesses are listed with their cases.
      - The hint aims a grant at a slice whose read has just left its row register, and a beat
        that is already waiting goes a cycle later (413 such grants in 200 model runs, 673 with
        the old hints).
-     - Open: hinting only overdue reads would remove it.
+     - Fixed: a slice owes a response from its due cycle, not from the read's issue, and the
+       testbench's ``backlog_split`` run checks a 2:1 stream behind a backlog at each merge.
    * - Owed reads: the hint gated by ``busy``
      - weakness
      - A beat that waits beside an idle row 0 or row 1 slice gets no hint in its first cycle

@@ -173,8 +173,12 @@ there, beats that have waited a cycle and those that the stage above holds. Fail
 aims at the slices whose read is due at its entry in the next cycle, counted as a hit from the
 cycle in which the read left its row register (five cycles where the entry is the buffer beside
 the slice, four where the slice feeds the merge itself). Failing those it aims at the slices
-that are busy and still owe a response. A slice stays busy for a few cycles after its last
-response, and a grant aimed at it then could leave the output a cycle without a beat.
+that are busy and still owe a response. A slice owes a response from the cycle in which its read
+would be due as a hit until the merge takes it, so a read still in the pipeline draws no grant.
+Counted from the read's issue instead, behind a backlog of reads at a merge, a 2:1 hit stream
+between its two slices left one merge cycle in four idle (0.76 beats a cycle at the north and
+middle merges, 0.84 at the south). A slice stays busy for a few cycles after its last response,
+and a grant aimed at it then could leave the output a cycle without a beat.
 
 No waiting response starves. A source that has waited a cycle is sure, and a merge grants it
 before its pointer passes the source's slot again. With ``dt_rsp_ready`` at 1 the output buffer
