@@ -3,7 +3,7 @@
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/dtc_tb
 BENCH_TESTS := workload sustained throughput_row0 throughput_row1 throughput_row2 throughput_row3 return_grants \
-  return_shares idle misses lines stalls flush core_reset apb_reset format registers protocol line_order random
+  return_shares backlog_split idle misses lines stalls flush core_reset apb_reset format registers protocol line_order random
 BENCH_SEED := 1
 CLK_PERIOD_NS := 0.909
 BENCH_JOBS ?= 4

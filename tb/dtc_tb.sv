@@ -2486,6 +2486,134 @@ module dtc_tb;
     return_shares();
   endtask
 
+  // Cycles of dt_rsp while a backlog drains and a stream follows it
+  bit     drain_watch = 1'b0;
+  longint drain_idle [$];
+  longint drain_taken [$];
+
+  always @(posedge clk) begin
+    if (drain_watch && rst_n) begin
+      if (dt_rsp_valid !== 1'b1) begin
+        drain_idle.push_back(cycle);
+      end else if (dt_rsp_ready) begin
+        drain_taken.push_back(cycle);
+      end
+    end
+  end
+
+  line_t split_lines [SLICES][$];
+
+  // Hits to a pair of slices behind a backlog of reads to the same pair
+  // Reads queue with dt_rsp_ready low until dt_req stalls. Once dt_rsp_ready rises, 300 hits
+  // follow in the order first, first, second, and dt_rsp must carry a beat in every cycle from
+  // the backlog's last response to the stream's last.
+  task automatic backlog_split(int first, int second);
+    int slices [2];
+    int issued, still, idle, beats, early;
+    longint start, finish, span, reads_before;
+    real rate;
+    string pair;
+    slices[0] = first;
+    slices[1] = second;
+    pair = $sformatf("slices %0d and %0d", first, second);
+    clear_windows();
+    reads_before = l2_reads;
+
+    // Queue reads one at a time until the port holds one back
+    note($sformatf("%s: read hits in turn with dt_rsp_ready held low until dt_req stalls", pair));
+    set_pattern(CH_RSP, 100, 1);
+    wait_cycles(2);
+    issued = 0;
+    still = 0;
+    while (still < 20 && issued < 64) begin
+      if (send_queue.size() == 0) begin
+        send_random_quad(1'b0, split_lines[slices[issued % 2]][stream.range(3)], 1);
+        issued++;
+      end
+      @(posedge clk);
+      still = (presenting && dt_req_ready !== 1'b1) ? still + 1 : 0;
+    end
+    if (still < 20 || window_responses[1] != 0) begin
+      fail("bench", $sformatf("%s: dt_req took %0d of %0d reads without stalling, %0d answered with dt_rsp_ready low",
+                              pair, window_beats[1], issued, window_responses[1]));
+    end
+    note($sformatf("%s: dt_req stalled after %0d reads, one more waiting at the port",
+                   pair, window_beats[1]));
+
+    // Release dt_rsp and stream the hits behind the backlog
+    note($sformatf("%s: dt_rsp_ready raised, 300 read hits to slices %0d, %0d, %0d and so on",
+                   pair, first, first, second));
+    drain_idle.delete();
+    drain_taken.delete();
+    drain_watch = 1'b1;
+    set_pattern(CH_RSP, 0, 1);
+    for (int i = 0; i < 300; i++) begin
+      send_random_quad(1'b0, split_lines[slices[(i % 3 == 2) ? 1 : 0]][stream.range(3)], 2);
+    end
+    wait_quiet(pair);
+    drain_watch = 1'b0;
+
+    // Count the beats from the backlog's last response to the stream's last
+    start = window_last_response[1];
+    finish = window_last_response[2];
+    span = finish - start;
+    idle = 0;
+    beats = 0;
+    foreach (drain_idle[i]) begin
+      if (drain_idle[i] > start && drain_idle[i] < finish) idle++;
+    end
+    foreach (drain_taken[i]) begin
+      if (drain_taken[i] > start && drain_taken[i] <= finish) beats++;
+    end
+    early = int'(window_responses[2]) - beats;
+    rate = (span > 0) ? real'(beats) / real'(span) : 0.0;
+    note($sformatf("%s: %0d backlog reads answered, the last at cycle %0d; %0d stream responses in the %0d cycles after it, dt_rsp idle in %0d; %0d answered earlier; dt_req_ready low in %0d cycles of the stream",
+                   pair, window_responses[1], start, beats, span, idle, early, window_stalls[2]));
+    $display("FIGURE split_rsp_beats_per_cycle_%0d_%0d %0.3f", first, second, rate);
+
+    if (window_beats[2] != 300 || window_responses[2] != 300 || window_responses[1] != window_beats[1]) begin
+      fail("bench", $sformatf("%s: %0d of %0d backlog reads and %0d of 300 stream reads answered, %0d stream beats taken",
+                              pair, window_responses[1], window_beats[1], window_responses[2],
+                              window_beats[2]));
+    end
+    if (span <= 0 || beats + idle != span) begin
+      fail("bench", $sformatf("%s: window from cycle %0d to %0d holds %0d beats and %0d idle cycles",
+                              pair, start, finish, beats, idle));
+    end
+    if (l2_reads != reads_before) begin
+      fail("bench", $sformatf("%s: %0d line fills during a stream of hits", pair,
+                              l2_reads - reads_before));
+    end
+    if (idle > 0) begin
+      fail("backlog split", $sformatf("%s: %0.3f beats a cycle at dt_rsp behind the backlog, idle in %0d of the %0d cycles from its last response to the stream's last",
+                                      pair, rate, idle, span));
+    end
+    wait_idle(pair);
+  endtask
+
+  // Each return merge, and the output buffer with both rows 0 and 1
+  task automatic test_backlog_split();
+    setup(4);
+    stream.start(workload_seed);
+    for (int k = 0; k < SLICES; k++) begin
+      split_lines[k].delete();
+      for (int j = 0; j < 4; j++) begin
+        split_lines[k].push_back(make_line(j, (k + j) % 3, (k + 2 * j) % 4, pick_tile(k, j % SETS, 0)));
+      end
+    end
+    note("warming 4 lines in every slice");
+    for (int k = 0; k < SLICES; k++) begin
+      for (int j = 0; j < 4; j++) send_whole_line(1'b0, split_lines[k][j]);
+    end
+    wait_idle("warm-up");
+
+    backlog_split(6, 7);
+    backlog_split(4, 5);
+    backlog_split(0, 1);
+    backlog_split(0, 2);
+    flush_and_check("after the backlog splits");
+  endtask
+
   // Clocks running, no requests
   task automatic test_idle();
     line_t lines [$];
@@ -4176,6 +4304,7 @@ module dtc_tb;
       "throughput_row3": test_throughput_row(3);
       "return_grants": test_return_grants();
       "return_shares": test_return_shares();
+      "backlog_split": test_backlog_split();
       "idle": test_idle();
       "misses": test_misses();
       "lines": test_lines();
