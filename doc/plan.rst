@@ -177,7 +177,7 @@ that are busy and still owe a response. A slice owes a response from the cycle i
 would be due as a hit until the merge takes it, so a read still in the pipeline draws no grant.
 Counted from the read's issue instead, behind a backlog of reads at a merge, a 2:1 hit stream
 between its two slices left one merge cycle in four idle (0.76 beats a cycle at the north and
-middle merges, 0.84 at the south). A slice stays busy for a few cycles after its last response,
+middle merges, 0.83 at the south). A slice stays busy for a few cycles after its last response,
 and a grant aimed at it then could leave the output a cycle without a beat.
 
 No waiting response starves. A source that has waited a cycle is sure, and a merge grants it

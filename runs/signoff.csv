@@ -63,9 +63,9 @@ dtc_slice,bench_cycles,5664
 dtc_slice,bench_due_hits_beats_per_cycle,1
 dtc_slice,bench_hit_beats_per_cycle,1
 dtc_slice,bench_hit_latency_cycles,11
-dtc_slice,bench_hit_latency_loaded_cycles,34
-dtc_slice,bench_hit_latency_loaded_mixed_cycles,15
-dtc_slice,bench_hit_latency_loaded_reads_cycles,34
+dtc_slice,bench_hit_latency_loaded_cycles,18
+dtc_slice,bench_hit_latency_loaded_mixed_cycles,14
+dtc_slice,bench_hit_latency_loaded_reads_cycles,18
 dtc_slice,bench_hit_latency_workload_cycles,16
 dtc_slice,bench_idle_end_ns,3908.25
 dtc_slice,bench_idle_start_ns,1181.25
@@ -83,7 +83,7 @@ dtc_slice,excepted_endpoints,0
 dtc_slice,exceptions,2
 dtc_slice,hold_slack_ns,0.002188
 dtc_slice,period_ns,0.909
-dtc_slice,power_mw,32.2828
+dtc_slice,power_mw,32.2827
 dtc_slice,setup_slack_ns,0.033568
 dtc_slice,synth_cells,27955
 dtc_slice,timed_endpoints,53708

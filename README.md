@@ -29,11 +29,30 @@ late change end in SIGNOFF OPEN: every check passes except the goal
 `bench_hit_latency_loaded_cycles`, the specification's 13 cycles of hit latency held in a
 sustained stream, which stands in `signoff/pending` at 34 cycles (see Open items).
 
-Two later commits change the design: 6a82ffb mends the return merges' grant aiming behind a
-backlog of reads (see Throughput under backlogs in Open items), and 17a7903 makes each top stage
-move repair cells out of the north band's east third, where the top built from that mend had
-put a load buffer. The figures in this README come from commit c25b368's content, not from
-these two. Their sign-off runs are listed in [runs/runs.rst](runs/runs.rst) once they end.
+Commits 6a82ffb to 09be308 change the design after the figures below: 6a82ffb mends the return
+merges' grant aiming behind a backlog of reads (see Throughput under backlogs in Open items),
+17a7903 makes each top stage move repair cells out of the north band's east third before it
+legalizes (the top built from the mend had put a load buffer there, which the band check of the
+late change fails), and 09be308 adds the testbench run `backlog_split`. On the content of
+08d379c (the design of 09be308, before that run was added) the slice, the base's top and the
+late change were built in `build/`, and:
+
+* sign-off run `slice_owed` gives **SIGNOFF PASS**, 28 checks passed, with the same figures as
+  run `slice` below (the slice's RTL did not change) and a sustained hit latency of 18 cycles
+  (14 with a quarter writes) in its bench;
+* the top (`top_owed`: 35,729 cells at synthesis; layout's final slack -2.1 ps setup at SS on
+  the L2 inputs, which the layout times at 547 ps, and +8.8 ps hold at FF) passes the band
+  check's first half, and the late change on it (`eco_owed`: 4,211 of 74,011 cells changed,
+  5.69%) its second half (`make check-eco-band`);
+* sign-off run `top_owed` passed 25 checks (lock, size, design, structure, placement,
+  crossings, equiv, parasitics, electrical, slack, corners, lvs, bench, coverage, grid, macros,
+  rtl, power, gatesim, ir, exceptions, constrained, clocks, sdc, routing) and mutants with the
+  same three survivors as run `top`; `drc`, `goals` and `levels` had not ended when this README
+  was written, so the top of this content is not signed off;
+* sign-off run `eco_owed` of the late change, flat timing, idle power, the short own checks
+  other than the band check, the L2 margin and the hand-off views were not run on this content.
+
+The tables below therefore describe commit c25b368's content.
 
 This release mends the order of reads and write bursts of one L2 line (a fill now waits for the
 evictions in flight in every slice, and a write burst for a read of its line that waits at the
@@ -86,8 +105,8 @@ named, run on the same databases.
 | scan shift | every chain | all 16 slice chains (793 and 794 flops) and all 17 top chains (88 to 7,415 flops) | all 17 top chains of the late change | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | none unknown; 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top`, `reset-check-eco` |
 | flat timing | every path, both modes, SS and FF | passes on this release's top and its slices: setup +25.7 ps at func SS (inside a slice, as in the slice alone), hold +7.0 ps at FF, hold across the slice boundary unchanged from each level alone | not run on the late change | `make flat-timing` |
-| hit latency | at most 13 cycles | a hit that meets no other response: 11 (rows 0 and 1: 9, row 2: 10); **missed** in a sustained stream over all eight slices: 34 with reads only, 15 with a quarter writes (24 to 48 and 14 to 17 over workload seeds 1 to 30) | the same RTL | testbench runs `workload` and `sustained`; `signoff/pending` |
-| hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants` and `return_shares`; less behind a backlog of reads (see Open items) | the same RTL | `make bench` |
+| hit latency | at most 13 cycles | a hit that meets no other response: 11 (rows 0 and 1: 9, row 2: 10); **missed** in a sustained stream over all eight slices: 18 with reads only, 14 with a quarter writes (bench of sign-off run `slice_owed` on commit 08d379c's RTL; 34 and 15 on c25b368's) | the same RTL | testbench runs `workload` and `sustained`; `signoff/pending` |
+| hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants`, `return_shares` and `backlog_split` (a 2:1 stream behind a read backlog at each merge); a read-only stream behind a backlog is not checked (see Open items) | the same RTL | `make bench` |
 | hold buffers | as few as the paths need | slice 4,370, top 9,976 | top 9,900 (L2 inputs 586, from the base's 774) | `flow/hold_classes.py` |
 | coverage | 90% of lines and branches | 99.4% of lines and 98.7% of branches of the slice's RTL in run `slice`; 99.8% of lines and 99.5% of branches of the whole RTL in run `top` | the same RTL | sign-off runs `slice` and `top` |
 | cells, slice | about 25,000 (ceiling 50,000) | 27,955 at synthesis | the base's slice | sign-off run `slice` |
@@ -103,14 +122,14 @@ Each item gives its figure and the run that made it.
 * **Hit latency under sustained load (a miss).** The specification limits hit latency to 13
   cycles and names no load. A hit that meets no other response answers in 11 cycles, but in the
   `sustained` run (2,000 warm read hits, one a cycle over all eight slices, `dt_rsp_ready` at 1)
-  the slowest read takes 34 cycles, and 15 when a quarter of the beats are writes (seed 1 of
-  `make bench`; 24 to 48 and 14 to 17 over workload seeds 1 to 30). Rows answer in 9, 10 and
-  11 cycles, so responses of different rows meet at the return merges and one of them waits. At
-  one beat a cycle in and out, nothing drains that wait until the stream pauses, so it grows
-  with the stream. Holding rows 0 to 2 back to row 3's latency would keep responses from meeting,
-  but it needs a 540-bit stage for each slice and cycle of delay, and the top stands at 35,855
-  of its 36,000 cells. The goal `bench_hit_latency_loaded_cycles` stands in `signoff/pending`, so
-  the top and the late change end in SIGNOFF OPEN.
+  the slowest read takes 18 cycles, and 14 when a quarter of the beats are writes (the bench of
+  sign-off run `slice_owed`, on the RTL of commit 08d379c; 34 and 15 on c25b368's, before the
+  owed count was mended). Rows answer in 9, 10 and 11 cycles, so responses of different rows
+  meet at the return merges and one of them waits. Holding rows 0 to 2 back to row 3's latency
+  would keep responses from meeting, but it needs a 540-bit stage for each slice and cycle of
+  delay, and the top stands at 35,729 of its 36,000 cells. The goal
+  `bench_hit_latency_loaded_cycles` stands in `signoff/pending`, so the top and the late change
+  end in SIGNOFF OPEN.
 * **Reads and write bursts of one L2 line.** A fill now waits for every eviction in the block,
   not only those of its line, so fills behind write-backs of other lines wait longer than they
   must. `make fill-wait` binds a monitor into the testbench and counts, for every fill, the
@@ -134,23 +153,21 @@ Each item gives its figure and the run that made it.
   late change to allow for it (`runs/notes-closure.rst`). Clocking the L2 input registers
   earlier, which would widen the window between setup and hold, was not tried.
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
-  sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle. A stream to one slice that
-  starts behind a backlog of reads only still loses cycles: a read-only variant of the workload,
-  run outside the repository, fails on every seed before and after the cure, since the spare
-  credits cover only responses that come back on time. With `dt_rsp_ready` at 1 and no backlog, a hit
-  stream split 2:1 or 1:1 between any two slices sustains 1.000 beats a cycle. After a backlog of
-  reads at a return merge (reads queued while `dt_rsp_ready` is held at 0), a stream that keeps a
-  fixed 2:1 order between the merge's two slices sustains only about 0.74 beats a cycle at the
-  north merge (slices 6 and 7) and the middle merge (slices 4 and 5), and 0.81 at the south merge
-  (slices 0 to 3), for as long as it lasts; in random order the backlog costs a dip of 10 to 23
-  cycles. The responses then leave two of the busier slice to one of the other, with one idle
-  merge cycle in four, so behind such a backlog the block falls short of the interface's one beat
-  a cycle. The cause is the merges' grant aiming: each slice's count of owed responses started
-  at the read's issue, so behind a backlog the merge aimed its grant at a slice whose responses
-  were still in the pipeline while the other slice's response waited. Commit 6a82ffb counts from
-  the cycle in which the response is due instead; its figures are not yet in this README. These figures come from a testbench variant with a
-  split-stream run, outside the repository, on 600 and 3,000 hits after `return_shares`-sized and
-  saturating backlogs. The review of the cure lists further weaknesses (`doc/design_review.rst`).
+  sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle on c25b368's RTL. A stream to
+  one slice that starts behind a backlog of reads only still loses cycles: a read-only variant of
+  the workload, run outside the repository on c25b368's RTL, fails on every seed, since the spare
+  credits cover only responses that come back on time. That variant was not run on the mended
+  RTL. Behind a backlog of reads at a return merge (reads queued while `dt_rsp_ready` is held at
+  0 until `dt_req` stalls), a stream that keeps a fixed 2:1 order between two slices of one merge
+  sustained only 0.761 beats a cycle at the north merge (slices 6 and 7) and the middle merge
+  (slices 4 and 5), and 0.833 at the south merge (slices 0 and 1, 0 and 2), because each slice's
+  count of owed responses started at the read's issue: the merge aimed its grant at a slice whose
+  responses were still in the pipeline while the other slice's response waited. Commit 6a82ffb
+  counts from the cycle in which the response is due, and the `backlog_split` run of `make bench`
+  checks that no `dt_rsp` cycle is idle from the backlog's last response to the stream's last. It
+  passes with 1.000 on every pair, fails on every pair on the RTL before the mend, and 21 of 21
+  runs pass in both `make bench` and `make bench-sim` (testbench commit 09be308 on the mended
+  RTL). The review of the cure lists further weaknesses (`doc/design_review.rst`).
 * **Mutant survivors.** Sign-off's bench holds twelve runs and no internal monitor, so its
   mutant check does not see the per-row runs or `tb/dtc_probes.sv`. In `make bench` the probes
   kill the root clock gate's inverted test enable and lane 2's stuck write enable, which
@@ -244,7 +261,7 @@ late change.
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs its twenty runs from random register values: sign-off's twelve, the four per-row throughput runs, `return_grants`, `return_shares`, `line_order` and `sustained`, with the internal monitors of `tb/dtc_probes.sv` |
+| `make bench` | builds the testbench in Verilator and runs its twenty-one runs from random register values: sign-off's twelve, the four per-row throughput runs, `return_grants`, `return_shares`, `backlog_split`, `line_order` and `sustained`, with the internal monitors of `tb/dtc_probes.sv` |
 | `make bench-sim` | the same runs in the four-state simulator; `make bench-cases` shows each monitor failing on its planted fault |
 | `make model-test` | the reference model's self-test |
 | `make fill-wait` | the fill wait monitor over ten runs with misses and seeds 1 to 10, with a table of the cycles that fills wait for other lines' evictions; `make test-fill-wait` shows the monitor failing on a wrong address |
