@@ -535,3 +535,43 @@ puts almost all of it in the cells on the L2 inputs' moved wires: idle activity 
    clock tree              1,186     2.359               1,186            2.363
    flops and latches      17,110     1.858              17,110            1.858
    logic                  18,626     0.512              18,626            0.513
+
+Grant aiming behind a read backlog
+----------------------------------
+
+Each return merge hints the slices that still owe a response. The count of owed responses
+started at the read's issue, so behind a backlog of reads at a merge the hint aimed the grant at
+a slice whose responses were still three or four cycles up the pipeline while the other slice's
+response waited at the merge. A 2:1 hit stream between the merge's two slices then left one
+merge cycle in four idle. The count now starts in the cycle in which the read's response is due
+as a hit (commit 6a82ffb), and the testbench's ``backlog_split`` run checks each merge with a
+backlog built until ``dt_req`` stalls and 300 hits in the order a, a, b.
+
+.. code-block:: text
+
+   ERROR 2725.637 ns [backlog split] slices 6 and 7: 0.761 beats a cycle at dt_rsp behind the backlog, idle in 94 of the 394 cycles from its last response to the stream's last
+   backlog_split: slices 4 and 5: 31 backlog reads answered, the last at cycle 3092; 300 stream responses in the 300 cycles after it, dt_rsp idle in 0
+
+============================== ================ ================
+figure                         before (c25b368)  after (6a82ffb)
+============================== ================ ================
+backlog_split, slices 6 and 7  0.761            1.000
+backlog_split, slices 4 and 5  0.761            1.000
+backlog_split, slices 0 and 1  0.833            1.000
+backlog_split, slices 0 and 2  0.833            1.000
+sustained hit latency, reads   34 cycles        18 cycles
+sustained, a quarter writes    15 cycles        14 cycles
+============================== ================ ================
+
+The latency figures come from the bench of sign-off runs ``slice`` and ``slice_owed``;
+``make bench`` and ``make bench-sim`` pass 21 of 21 runs on the mended RTL.
+
+The top built from the mend had a load buffer of ``repair_design`` (``load_slew23516``, at x
+242.136 um) in the north band's east third, whose blockage is soft, and the band check of the
+late change failed on an earlier build of the same RTL. Each top stage now moves such cells to
+the room's west edge before it legalizes and stops if any is left (commit 17a7903). On
+``build/dtc/3_place.odb`` the stop fires (``room: 1 cells with logic in the north band's east
+third``) and passes once the cell is moved. ``top_owed`` moved one cell at the tree stage and
+one at the tree's repair, and ``make check-eco-band`` then passed both halves. Not run on this
+design: the late change's sign-off, flat timing, idle power, the L2 margin, the hand-off views
+and the short own checks other than the band check; the top's sign-off had not ended.

@@ -630,6 +630,43 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - none
      - passed on 561 of 2,805 windows
      - 3,058 of 69,441 top cells changed
+   * - top_owed (on slice_line_order_4; owed count from the due cycle, band room cleared)
+     - 17a7903
+     - final
+     - -2.1 (L2 inputs, layout's timer)
+     - -0.010
+     - +8.8 (FF)
+     -
+     - 0
+     - 35,729 synthesized
+   * - eco_owed (on top_owed)
+     - 17a7903
+     - final, band check passed
+     -
+     -
+     -
+     -
+     -
+     - 4,211 of 74,011 top cells changed
+   * - sign-off run ``slice_owed`` (slice_line_order_4, ``--record``)
+     - 08d379c
+     - SIGNOFF PASS, 28 checks; sustained hit latency 18 cycles
+     - +33.6
+     - 0
+     - +2.2 (FF)
+     - none
+     - passed on 50 of 247 windows
+     - 27,955 synthesized
+   * - sign-off run ``top_owed`` (top_owed)
+     - 08d379c
+     - not ended: 26 checks passed (mutants with three survivors); drc, goals and levels
+       still running at the end of the session
+     -
+     -
+     -
+     -
+     -
+     - 35,729 synthesized
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.
