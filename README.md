@@ -49,8 +49,9 @@ late change were built in `build/`, and:
   rtl, power, gatesim, ir, exceptions, constrained, clocks, sdc, routing) and mutants with the
   same three survivors as run `top`; `drc`, `goals` and `levels` had not ended when this README
   was written, so the top of this content is not signed off;
-* sign-off run `eco_owed` of the late change, flat timing, idle power, the short own checks
-  other than the band check, the L2 margin and the hand-off views were not run on this content.
+* sign-off run `eco_owed` of the late change had passed 12 checks (slack and corners among
+  them) when it was stopped unfinished; flat timing, idle power, the short own checks other than
+  the band check, the L2 margin and the hand-off views were not run on this content.
 
 The tables below therefore describe commit c25b368's content.
 
