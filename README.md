@@ -44,11 +44,12 @@ late change were built in `build/`, and:
   the L2 inputs, which the layout times at 547 ps, and +8.8 ps hold at FF) passes the band
   check's first half, and the late change on it (`eco_owed`: 4,211 of 74,011 cells changed,
   5.69%) its second half (`make check-eco-band`);
-* sign-off run `top_owed` passed 25 checks (lock, size, design, structure, placement,
-  crossings, equiv, parasitics, electrical, slack, corners, lvs, bench, coverage, grid, macros,
-  rtl, power, gatesim, ir, exceptions, constrained, clocks, sdc, routing) and mutants with the
-  same three survivors as run `top`; `drc`, `goals` and `levels` had not ended when this README
-  was written, so the top of this content is not signed off;
+* sign-off run `top_owed` ends in **SIGNOFF FAIL**: 27 checks passed (drc and mutants, with
+  the same three survivors as run `top`, among them), `goals` open on a sustained hit latency of
+  18 cycles against 13, and `levels` failed with "no run of its own has judged this GDS" for
+  `dtc_slice`, since the slice's run of record in `runs/signoff.csv` was not rewritten after run
+  `slice_owed`. The top of this content is therefore not signed off; the cause of the `levels`
+  failure was not examined further in this release;
 * sign-off run `eco_owed` of the late change had passed 12 checks (slack and corners among
   them) when it was stopped unfinished; flat timing, idle power, the short own checks other than
   the band check, the L2 margin and the hand-off views were not run on this content.
