@@ -47,9 +47,8 @@ late change were built in `build/`, and:
 * sign-off run `top_owed` ends in **SIGNOFF FAIL**: 27 checks passed (drc and mutants, with
   the same three survivors as run `top`, among them), `goals` open on a sustained hit latency of
   18 cycles against 13, and `levels` failed with "no run of its own has judged this GDS" for
-  `dtc_slice`, since the slice's run of record in `runs/signoff.csv` was not rewritten after run
-  `slice_owed`. The top of this content is therefore not signed off; the cause of the `levels`
-  failure was not examined further in this release;
+  `dtc_slice`. The top of this content is therefore not signed off; the cause of the `levels`
+  failure was not examined in this release;
 * sign-off run `eco_owed` of the late change had passed 12 checks (slack and corners among
   them) when it was stopped unfinished; flat timing, idle power, the short own checks other than
   the band check, the L2 margin and the hand-off views were not run on this content.
