@@ -446,9 +446,9 @@ These are open against sign-off, as its pending list holds them, or against this
      - Built by ``make final-eco`` on the base of this release (3,058 of 69,441 cells changed)
        and handed off by ``make handoff-eco``. Its whole sign-off run ``eco`` ends in SIGNOFF OPEN with 29 checks passed and only the sustained hit latency open: setup +18.8 ps at func SS, hold +8.9 ps at FF, nothing frozen changed.
    * - hit latency under sustained load
-     - Missed and listed in ``signoff/pending``: 34 cycles against 13 in the testbench's
-       ``sustained`` run, so the base's top and the late change end in SIGNOFF OPEN. A hit that
-       meets no other response takes 11 cycles.
+     - Missed and listed in ``signoff/pending`` (figures in the interface description, Quad
+       requests), so the base's top and the late change end in SIGNOFF OPEN. A hit that meets no
+       other response takes 11 cycles.
    * - idle power
      - Closed: 12.6% in the base and 13.9% in the late change (``make idle-power``,
        ``make idle-power-eco``); the top's hold repair pads with the kit's delay cells where

@@ -207,8 +207,9 @@ response with ``dt_rsp_ready`` held at 1. A read hit that meets no other respons
 answers in 11 cycles from the top row of slices, 10 from row 2 and 9 from rows 0 and 1. In a
 sustained stream that mixes rows, a response of a lower row can meet one of an upper row at a
 return merge, and one of them then waits there. With a read hit accepted in every cycle and spread
-over all eight slices, the slowest read of 2,000 answers in 24 to 48 cycles; when a quarter of the
-beats are writes, in 14 to 17 (testbench run ``sustained``, workload seeds 1 to 30). Hits sustain one request beat per cycle, also when every beat goes
+over all eight slices, the slowest read of 2,000 answers in 18 to 22 cycles; when a quarter of the
+beats are writes, in 14 to 16 (testbench run ``sustained``, workload seeds 1 to 30). This misses
+the specification's 13 cycles. Hits sustain one request beat per cycle, also when every beat goes
 to one slice.
 
 Tiles, footprint and slices

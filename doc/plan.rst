@@ -107,8 +107,8 @@ cycle in and out, a wait that builds up is not drained until the stream pauses. 
 measures a hit that meets no other response one slice at a time (``FIGURE hit_latency_cycles``,
 11 cycles) and the slowest read of a sustained stream of read hits over all eight slices, with and
 without a quarter writes (``FIGURE hit_latency_loaded_cycles`` in the ``sustained`` run). The
-limit of 13 cycles applies to both. The sustained stream misses it: its slowest read takes 34
-cycles, and 15 with a quarter writes (``make bench``, seed 1). Holding the responses of rows 0 to
+limit of 13 cycles applies to both. The sustained stream misses it (Interface, Quad requests,
+gives its figures). Holding the responses of rows 0 to
 2 back to row 3's 11 cycles would keep them from meeting, but it needs a delay stage of 540 bits
 for each slice and cycle, and the top's cell ceiling leaves no room for them.
 

@@ -27,7 +27,7 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 The block is **not signed off at the top**. The slice gives SIGNOFF PASS. The base's top and the
 late change end in SIGNOFF OPEN: every check passes except the goal
 `bench_hit_latency_loaded_cycles`, the specification's 13 cycles of hit latency held in a
-sustained stream, which stands in `signoff/pending` at 34 cycles (see Open items).
+sustained stream, which is missed and stands in `signoff/pending` (see Open items).
 
 Commits 6a82ffb to 09be308 change the design after the figures below: 6a82ffb mends the return
 merges' grant aiming behind a backlog of reads (see Throughput under backlogs in Open items),
@@ -106,7 +106,7 @@ named, run on the same databases.
 | scan shift | every chain | all 16 slice chains (793 and 794 flops) and all 17 top chains (88 to 7,415 flops) | all 17 top chains of the late change | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | none unknown; 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top`, `reset-check-eco` |
 | flat timing | every path, both modes, SS and FF | passes on this release's top and its slices: setup +25.7 ps at func SS (inside a slice, as in the slice alone), hold +7.0 ps at FF, hold across the slice boundary unchanged from each level alone | not run on the late change | `make flat-timing` |
-| hit latency | at most 13 cycles | a hit that meets no other response: 11 (rows 0 and 1: 9, row 2: 10); **missed** in a sustained stream over all eight slices: 18 with reads only, 14 with a quarter writes (bench of sign-off run `slice_owed` on commit 08d379c's RTL; 34 and 15 on c25b368's) | the same RTL | testbench runs `workload` and `sustained`; `signoff/pending` |
+| hit latency | at most 13 cycles | a hit that meets no other response: 11 (rows 0 and 1: 9, row 2: 10); **missed** in a sustained stream over all eight slices (figures in the interface description, Quad requests) | the same RTL | testbench runs `workload` and `sustained`; `signoff/pending` |
 | hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants`, `return_shares` and `backlog_split` (a 2:1 stream behind a read backlog at each merge); a read-only stream behind a backlog is not checked (see Open items) | the same RTL | `make bench` |
 | hold buffers | as few as the paths need | slice 4,370, top 9,976 | top 9,900 (L2 inputs 586, from the base's 774) | `flow/hold_classes.py` |
 | coverage | 90% of lines and branches | 99.4% of lines and 98.7% of branches of the slice's RTL in run `slice`; 99.8% of lines and 99.5% of branches of the whole RTL in run `top` | the same RTL | sign-off runs `slice` and `top` |
@@ -123,9 +123,8 @@ Each item gives its figure and the run that made it.
 * **Hit latency under sustained load (a miss).** The specification limits hit latency to 13
   cycles and names no load. A hit that meets no other response answers in 11 cycles, but in the
   `sustained` run (2,000 warm read hits, one a cycle over all eight slices, `dt_rsp_ready` at 1)
-  the slowest read takes 18 cycles, and 14 when a quarter of the beats are writes (the bench of
-  sign-off run `slice_owed`, on the RTL of commit 08d379c; 34 and 15 on c25b368's, before the
-  owed count was mended). Rows answer in 9, 10 and 11 cycles, so responses of different rows
+  the slowest read misses it (figures in [doc/interface.rst](doc/interface.rst), Quad
+  requests). Rows answer in 9, 10 and 11 cycles, so responses of different rows
   meet at the return merges and one of them waits. Holding rows 0 to 2 back to row 3's latency
   would keep responses from meeting, but it needs a 540-bit stage for each slice and cycle of
   delay, and the top stands at 35,729 of its 36,000 cells. The goal
