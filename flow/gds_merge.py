@@ -66,7 +66,11 @@ def main():
         print(f"gds_merge: {len(empty)} cells have no layout, first {', '.join(sorted(empty)[:5])}")
         sys.exit(1)
 
-    layout.write(args.out)
+    # No time stamps: the same layout gives the same bytes, so a stage that is
+    # redone on unchanged content leaves the judged GDS as it was
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds_merge: wrote {args.out}, {len(list(top.called_cells()))} cells under {top.name}")
 
 

@@ -84,7 +84,11 @@ def main():
         cell = instance.cell
         if cell.name in sources and cell.child_cells() > 0:
             print("gds: %s %s at %s" % (cell.name, instance.property(1) or "", instance.trans))
-    layout.write(args.out)
+    # No time stamps: the same layout gives the same bytes, so a stage that is
+    # redone on unchanged content leaves the judged GDS as it was
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print("gds: wrote %s, %d cells" % (args.out, layout.cells()))
 
 
