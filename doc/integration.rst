@@ -191,16 +191,16 @@ port                     dir    pins edge  layers from (um) to (um)
 ``l2_rreq_valid``        output 1    north M7     223.504   223.504
 ``l2_rreq_ready``        input  1    north M5     223.548   223.548
 ``l2_rreq_id[2:0]``      output 3    north M5, M7 226.140   226.512
-``l2_rdata_data[255:0]`` input  256  north M5, M7 229.776   274.332
+``l2_rdata_data[255:0]`` input  256  north M5, M7 229.776   274.284
 ``l2_rdata_valid``       input  1    north M7     251.856   251.856
-``l2_rdata_ready``       output 1    north M5     252.204   252.204
-``l2_rdata_last``        input  1    north M7     252.240   252.240
-``l2_rdata_id[2:0]``     input  3    north M5, M7 274.384   274.704
-``l2_wr_addr[31:0]``     output 32   north M5, M7 277.840   283.856
-``l2_wr_data[255:0]``    output 256  north M5, M7 283.884   327.952
-``l2_wr_valid``          output 1    north M5     302.700   302.700
-``l2_wr_ready``          input  1    north M7     302.864   302.864
-``l2_wr_last``           output 1    north M5     303.036   303.036
+``l2_rdata_ready``       output 1    north M5     252.156   252.156
+``l2_rdata_last``        input  1    north M7     252.176   252.176
+``l2_rdata_id[2:0]``     input  3    north M5, M7 274.320   274.704
+``l2_wr_addr[31:0]``     output 32   north M5, M7 277.776   283.856
+``l2_wr_data[255:0]``    output 256  north M5, M7 283.884   327.824
+``l2_wr_valid``          output 1    north M5     302.652   302.652
+``l2_wr_ready``          input  1    north M7     302.800   302.800
+``l2_wr_last``           output 1    north M5     302.988   302.988
 ======================== ====== ==== ===== ====== ========= =======
 
 .. end pin map eco
