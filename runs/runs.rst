@@ -659,14 +659,61 @@ where the stage does not reach them. Area is the cell area without macros and ta
      - 27,955 synthesized
    * - sign-off run ``top_owed`` (top_owed)
      - 08d379c
-     - not ended: 26 checks passed (mutants with three survivors); drc, goals and levels
-       still running at the end of the session
+     - SIGNOFF FAIL: 27 checks passed, ``goals`` open (sustained hit latency 18 cycles),
+       ``levels`` failed (no slice run had judged the slice's GDS)
      -
      -
      -
      -
      -
      - 35,729 synthesized
+   * - top_gds (on slice_gds; GDS written without time stamps)
+     - a6d4f01
+     - final, band check passed
+     - -2.1 (L2 read data inputs, layout's timer)
+     - -0.010
+     - +8.8 (FF)
+     -
+     - 0
+     - 35,721 synthesized
+   * - eco_gds (on top_gds)
+     - a6d4f01
+     - final, band check passed
+     - +17.0
+     - 0
+     - +10.3 (FF)
+     -
+     - 0
+     - 4,211 of 74,011 top cells changed
+   * - sign-off run ``slice_gds`` (slice_gds, ``--record``)
+     - a6d4f01
+     - SIGNOFF PASS, 28 checks
+     - +33.6
+     - 0
+     - +2.2 (FF)
+     - none
+     - passed on 50 of 247 windows
+     - 27,955 synthesized
+   * - sign-off run ``top_gds`` (top_gds, ``--record``)
+     - a6d4f01
+     - SIGNOFF OPEN, 28 checks passed (``levels`` among them), ``goals`` open (sustained hit
+       latency 18 cycles); ``make l2-margin`` FAIL at +122.0
+     - +0.8
+     - 0
+     - +8.5 (FF)
+     - none
+     - passed on 561 of 2,805 windows
+     - 35,721 synthesized
+   * - sign-off run ``eco_gds`` (eco_gds, ``--record``)
+     - a6d4f01
+     - SIGNOFF OPEN, 29 checks passed (``frozen`` and ``levels`` among them), ``goals`` open
+       (sustained hit latency 18 cycles)
+     - +6.5
+     - 0
+     - +9.8 (FF)
+     - none
+     - passed on 561 of 2,805 windows
+     - 4,211 of 74,011 top cells changed
 
 The records of these runs, with the failing paths, the diagnosis and the fix that followed,
 are in ``notes-flow.rst``, ``notes-closure.rst`` and ``notes-eco.rst``.
