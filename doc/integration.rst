@@ -10,7 +10,9 @@ plan*. These notes cover what you need to place the block in the chip and bring 
 The block is delivered in two revisions. The base revision has the ``l2_`` pins on the north
 edge above the spine and an L2 budget of 45%. The late-change revision has them in the east third
 of the north edge and a budget of 55%. Neither revision is signed off yet. What stands open is
-listed under Pending items.
+listed under Pending items. The figures of layout and sign-off in these notes come from the
+build of commit a6d4f01 and its whole sign-off runs ``slice_gds``, ``top_gds`` and
+``eco_gds``.
 
 Hand-off views
 --------------
@@ -264,9 +266,9 @@ every port in shift               its own clock 25%, 2.5 ns
 
 Note that the hand-off's SDC finds that mean among the spine's registers alone, because it sees
 each slice through its timing view. Sign-off reads the block flat and counts the slices'
-registers too, which arrive a little later (23.8 ps after the spine's mean at SS in the final top
-of commit 330deed). Its reference lies up to that much later, which leaves the block's inputs a
-little less time and its outputs a little more than the SDC does.
+registers too, whose mean arrival differs from the spine's (1.4 ps before it at SS in the final
+top). Its reference lies up to that much apart from the SDC's, which moves the block's inputs'
+and outputs' time by as much against what the SDC gives.
 
 Every ``ready`` output comes straight from a register (``dt_req_ready``, ``l2_rdata_ready``),
 and every ``ready`` input reaches only a buffer's pointer and count flops. The block has no
@@ -376,29 +378,29 @@ The block's static drop from the pads to its cells is held to 3% of the supply a
      - late-change revision
    * - VDD, top
      - 2.5%, 17.5 mV
-     - 1.86% (13.0 mV) in sign-off run ``top`` of this release, with each slice at its own run's 32.28 mW
-     - 1.86% (13.1 mV) in sign-off run ``eco`` of this release; the grid and bumps are the base's
+     - 1.86% (13.0 mV) in sign-off run ``top_gds``, with each slice at its own run's 32.28 mW
+     - 1.86% (13.0 mV) in sign-off run ``eco_gds``; the grid and bumps are the base's
    * - VSS, top
      - 2.5%, 17.5 mV
-     - 1.70% (11.9 mV) in sign-off run ``top`` of this release (2.751% on ``top_final5``, before the top row under the L2 pins was cut)
-     - 1.70% (11.9 mV) in sign-off run ``eco`` of this release
+     - 1.70% (11.9 mV) in sign-off run ``top_gds``
+     - 1.70% (11.9 mV) in sign-off run ``eco_gds``
    * - VDD, slice
      - 0.5%, 3.5 mV
-     - 0.48% (3.35 mV) in sign-off run ``slice`` of this release
+     - 0.48% (3.35 mV) in sign-off run ``slice_gds``
      - the base's slice
    * - VSS, slice
      - 0.5%, 3.5 mV
-     - 0.20% (1.38 mV) in sign-off run ``slice`` of this release
+     - 0.20% (1.38 mV) in sign-off run ``slice_gds``
      - the base's slice
 
-Idle standard-cell power is held to 15% of full load, measured on the final netlists of this
-release with the testbench's ``idle`` and ``workload`` runs at TT:
+Idle standard-cell power is held to 15% of full load, measured on the final netlists with the
+testbench's ``idle`` and ``workload`` runs at TT:
 
 ============================ =================================================================
 revision                     idle over full load (standard cells, TT)
 ============================ =================================================================
-base                         12.6%: idle 7.446 mW over full load 59.310 mW (``make idle-power``)
-late change                  13.9%: idle 8.346 mW over full load 60.211 mW (``make idle-power-eco``)
+base                         13.7%: idle 8.284 mW over full load 60.405 mW (``make idle-power``)
+late change                  14.5%: idle 8.842 mW over full load 60.964 mW (``make idle-power-eco``)
 ============================ =================================================================
 
 Software after reset
@@ -430,27 +432,32 @@ These are open against sign-off, as its pending list holds them, or against this
    * - item
      - state
    * - L2 port margin
-     - Closed in sign-off's terms. The plan keeps 130 ps of setup slack at SS on the L2 port
-       paths for the late change. ``make l2-margin`` times every L2 path on the extraction and
-       constraints of the sign-off run ``top`` of this release: +135.6 ps or more (inputs 135.6
-       to 148.3 ps, outputs 241.8 ps or more). The layout times the L2 inputs at 547 ps and
-       holds all but ``l2_rdata_valid`` 6 ps early for it. The fast hold on these inputs is the thinnest margin of the block: +8.4 ps on ``l2_rdata_valid`` in the base (run ``top``), and no less than the late change's worst hold of +8.9 ps (run ``eco``), both with the 8 ps of hold uncertainty inside them.
+     - Missed. The plan keeps 130 ps of setup slack at SS on the L2 port paths for the late
+       change. ``make l2-margin`` times every L2 path on the extraction and constraints of run
+       ``top_gds``: inputs +122.0 ps on ``l2_rdata_data[238]``, +129.8 ps on ``l2_wr_ready``
+       and +133.8 ps on ``l2_rreq_ready``, outputs +187.6 ps or more. The late change meets its
+       500 ps on every L2 path (run ``eco_gds``). The layout times the L2 inputs at 547 ps and
+       holds all but ``l2_rdata_valid`` 6 ps early. The fast hold on these inputs is thin: the
+       layout's path report gives +16.6 ps at FF in the base, and sign-off's worst hold of the
+       block is +8.5 ps in the base and +9.8 ps in the late change, with the 8 ps of hold
+       uncertainty inside them.
    * - north band's east third
      - Free of cells with logic in the base, and in the late change every ``l2_`` pin and every
        cell on its net lies in it (``make check-eco-band``).
    * - static drop at the top
-     - Closed. Run ``top`` on ``top_final5`` read 2.751% on VSS at the top row's rail under the
-       L2 pins, which the grid feeds only along its length there; the floorplan now cuts that
-       stretch of the top row. Run ``top`` of this release reads VDD 1.86% and VSS 1.70%.
+     - Closed: VDD 1.86% and VSS 1.70% in run ``top_gds``.
    * - late-change revision
-     - Built by ``make final-eco`` on the base of this release (3,058 of 69,441 cells changed)
-       and handed off by ``make handoff-eco``. Its whole sign-off run ``eco`` ends in SIGNOFF OPEN with 29 checks passed and only the sustained hit latency open: setup +18.8 ps at func SS, hold +8.9 ps at FF, nothing frozen changed.
+     - Built by ``make final-eco`` on the base (4,211 of 74,011 cells changed, 5.69%; the clock
+       tree's 866 cells, 17,118 sinks and 868 nets unchanged) and handed off by
+       ``make handoff-eco``. Its whole sign-off run ``eco_gds`` ends in SIGNOFF OPEN with 29
+       checks passed and only the sustained hit latency open: setup +6.5 ps at func SS, hold
+       +9.8 ps at FF, nothing frozen changed.
    * - hit latency under sustained load
      - Missed and listed in ``signoff/pending`` (figures in the interface description, Quad
        requests), so the base's top and the late change end in SIGNOFF OPEN. A hit that meets no
        other response takes 11 cycles.
    * - idle power
-     - Closed: 12.6% in the base and 13.9% in the late change (``make idle-power``,
+     - Closed: 13.7% in the base and 14.5% in the late change (``make idle-power``,
        ``make idle-power-eco``); the top's hold repair pads with the kit's delay cells where
        setup has room.
    * - antennas

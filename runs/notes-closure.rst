@@ -572,6 +572,68 @@ late change failed on an earlier build of the same RTL. Each top stage now moves
 the room's west edge before it legalizes and stops if any is left (commit 17a7903). On
 ``build/dtc/3_place.odb`` the stop fires (``room: 1 cells with logic in the north band's east
 third``) and passes once the cell is moved. ``top_owed`` moved one cell at the tree stage and
-one at the tree's repair, and ``make check-eco-band`` then passed both halves. Not run on this
-design: the late change's sign-off, flat timing, idle power, the L2 margin, the hand-off views
-and the short own checks other than the band check; the top's sign-off had not ended.
+one at the tree's repair, and ``make check-eco-band`` then passed both halves. The sign-off
+of this design follows in the next section.
+
+The slice's run for the top's levels check
+------------------------------------------
+
+Run ``top_owed`` ended in SIGNOFF FAIL with ``levels`` failed:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+         fail dtc_slice: no run of its own has judged this GDS
+
+A slice run's ``report.json`` lists the files that it judged with their hashes, the slice's
+GDS among them, and the top's check looks for a slice run on the same GDS and RTL. Both GDS
+writers (``flow/gds_merge.py``, ``flow/top_gds.py``) put the time of writing into the
+library header, so a GDS stage redone on unchanged content gave new bytes that no slice run
+had judged. The build of ``top_owed`` was not kept, so which redo of the slice's GDS came
+between ``slice_owed`` and ``top_owed`` is not known. Commit a6d4f01 writes each GDS without
+time stamps (the slice's GDS written twice from one DEF now gives the same md5,
+``e3edb86b...``) and names the report of ``make signoff-slice`` under the slice's
+``[[macro]]`` in the top's and the late change's configurations.
+
+Sign-off of the mended design
+-----------------------------
+
+The slice (``slice_gds``), the base's top (``top_gds``) and the late change (``eco_gds``)
+were built from commit a6d4f01 in ``build/``, and the whole runs ran by ``make signoff-slice``,
+``make signoff-top`` and ``make signoff-eco`` (``--record``, 8 cores), the top's and the late
+change's side by side.
+
+.. code-block:: text
+
+   SIGNOFF PASS dtc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+         fail bench_hit_latency_loaded_cycles: 18 (at most 13) [open: 18 cycles against 13 ...]
+   SIGNOFF OPEN dtc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN dtc_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The top's setup slack at func SS is +0.8 ps, on the spine path from a row 1 capture buffer's
+valid copy to the south merge's count (``u_ret.g_capture[1]...has_entry_copy`` to
+``u_ret.u_south.g_deep.count[0]``); flat timing reads the same path at +10.2 ps. The own
+checks on the same databases:
+
+.. code-block:: text
+
+   PASS flat timing                 flat func SS setup +10.2 ps, flat func FF hold +7.0 ps
+   PASS idle power ratio 13.7%      base: idle 8.284 mW / workload 60.405 mW
+   PASS idle power ratio 14.5%      late change: idle 8.842 mW / workload 60.964 mW
+   FAIL l2 margin: worst 122.0 ps on the L2 port at SS (at least 130)
+
+The L2 margin's worst path is ``l2_rdata_data[238]`` to its pin register: the port's
+reference register is clocked at 737.7 ps at SS and the pin register at 621.6 ps, and the
+input passes an input buffer and four hold buffers (173 ps of the 220 ps from the pin). The
+layout timed the same inputs at 547 ps and ended at -2.1 ps there, which is +135.9 ps at
+409 ps; sign-off reads 13.9 ps less. On c25b368's layout sign-off's margin read +135.6 ps. ``l2_wr_ready`` reads +129.8 ps and ``l2_rreq_ready`` +133.8 ps. The late
+change, which takes 91 ps of the margin, meets its 500 ps on every L2 path in ``eco_gds``.
+No layout was tried against this miss.
+
+The mended top holds 15,322 hold buffers where c25b368's held 9,976 (``flow/hold_classes.py``):
+5,283 on the spine's register-to-register paths (1,815 before), 5,159 on shift paths, 2,357
+on the depth-test inputs, 1,378 from slice to spine and 1,075 on the L2 inputs. The idle ratio
+rose from 12.6% to 13.7% in the base and from 13.9% to 14.5% in the late change. The cause was
+not traced.

@@ -27,91 +27,58 @@ maps of both revisions, in [doc/integration.rst](doc/integration.rst). The run t
 The block is **not signed off at the top**. The slice gives SIGNOFF PASS. The base's top and the
 late change end in SIGNOFF OPEN: every check passes except the goal
 `bench_hit_latency_loaded_cycles`, the specification's 13 cycles of hit latency held in a
-sustained stream, which is missed and stands in `signoff/pending` (see Open items).
+sustained stream, which is missed and stands in `signoff/pending` (see Open items). Of the
+project's own checks on the same databases, the L2 margin fails (122.0 ps against the plan's
+130 ps); flat timing, idle power, scan shift, reset state, layout targets, the band check and
+both hand-off views pass.
 
-Commits 6a82ffb to 09be308 change the design after the figures below: 6a82ffb mends the return
-merges' grant aiming behind a backlog of reads (see Throughput under backlogs in Open items),
-17a7903 makes each top stage move repair cells out of the north band's east third before it
-legalizes (the top built from the mend had put a load buffer there, which the band check of the
-late change fails), and 09be308 adds the testbench run `backlog_split`. On the content of
-08d379c (the design of 09be308, before that run was added) the slice, the base's top and the
-late change were built in `build/`, and:
-
-* sign-off run `slice_owed` gives **SIGNOFF PASS**, 28 checks passed, with the same figures as
-  run `slice` below (the slice's RTL did not change) and a sustained hit latency of 18 cycles
-  (14 with a quarter writes) in its bench;
-* the top (`top_owed`: 35,729 cells at synthesis; layout's final slack -2.1 ps setup at SS on
-  the L2 inputs, which the layout times at 547 ps, and +8.8 ps hold at FF) passes the band
-  check's first half, and the late change on it (`eco_owed`: 4,211 of 74,011 cells changed,
-  5.69%) its second half (`make check-eco-band`);
-* sign-off run `top_owed` ends in **SIGNOFF FAIL**: 27 checks passed (drc and mutants, with
-  the same three survivors as run `top`, among them), `goals` open on a sustained hit latency of
-  18 cycles against 13, and `levels` failed with "no run of its own has judged this GDS" for
-  `dtc_slice`. The top of this content is therefore not signed off; the cause of the `levels`
-  failure was not examined in this release;
-* sign-off run `eco_owed` of the late change had passed 12 checks (slack and corners among
-  them) when it was stopped unfinished; flat timing, idle power, the short own checks other than
-  the band check, the L2 margin and the hand-off views were not run on this content.
-
-The tables below therefore describe commit c25b368's content.
-
-This release mends the order of reads and write bursts of one L2 line (a fill now waits for the
-evictions in flight in every slice, and a write burst for a read of its line that waits at the
-pins), places the late change's L2 pins and their buffers in the east third of the die as
-built, and measures the hit latency in a sustained stream. Its figures come from the source
-content of commit c25b368: each level and both revisions were built from it in `build/` (the
-slice in a trial folder of the same content, whose stages make then found up to date here), and
-each whole sign-off run (`--record`, 8 cores) and own check ran on those databases, in lanes
-side by side. `make signoff` then kept every step by its key and ended with
-`signoff: failed: signoff-top signoff-eco`, the two runs that end in SIGNOFF OPEN. Later commits
-change documents and run records only. The runs of this release and their cause and fix are
-recorded in [runs/notes-closure.rst](runs/notes-closure.rst), section Reads and write bursts of
-one L2 line. Release 1.0 (commit dd3e191) gave SIGNOFF PASS at every level before this mend and before the top's limits
-held the sustained latency.
+Every figure in Status and Targets comes from the source content of commit a6d4f01: the slice,
+the base's top and the late change were built from it in `build/`, and each whole sign-off run
+(`make signoff-slice`, `signoff-top`, `signoff-eco`: `--record`, 8 cores) and own check ran
+on those databases. Later commits change documents, pictures and run records only. The runs
+and their records are in [runs/runs.rst](runs/runs.rst) and
+[runs/notes-closure.rst](runs/notes-closure.rst), section Sign-off of the mended design.
 
 | level or revision | whole sign-off run | result |
 |---|---|---|
-| `dtc_slice` | `slice` | **SIGNOFF PASS**, 28 checks passed: setup +33.6 ps (func SS), hold +2.2 ps (FF), DRC passed on 50 of the slice's 247 windows (22,007 markers in 8 rules that stock blocks break too are not judged), LVS clean, drop VDD 0.48% and VSS 0.20%, gatesim 24 of 24, coverage 99.4% of lines and 98.7% of branches, mutants (three survivors, see Open items), equiv, rtl, goals |
-| `dtc`, base | `top` | **SIGNOFF OPEN**, 28 checks passed and `goals` open on `bench_hit_latency_loaded_cycles` (34 against 13): setup +35.0 ps (func SS), hold +8.4 ps (FF, `l2_rdata_valid`), DRC passed on 561 of the die's 2,805 windows (432,666 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, gatesim 24 of 24, mutants (three survivors), equiv, rtl, coverage, clocks, sdc, routing and levels; then `make l2-margin` PASS at +135.6 ps |
-| `dtc`, late change | `eco` | **SIGNOFF OPEN**, 29 checks passed and `goals` open on the same goal: frozen (no change to ports, logic, clock tree, outline or pin order), equiv, setup +18.8 ps (func SS, `dt_rsp_ready`; the L2 outputs +45.0 ps), hold +8.9 ps (FF), DRC passed on 561 of 2,805 windows (432,479 markers in 12 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, gatesim 24 of 24, mutants (the same three survivors), routing and levels |
+| `dtc_slice` | `slice_gds` | **SIGNOFF PASS**, 28 checks passed: setup +33.6 ps (func SS), hold +2.2 ps (FF), DRC passed on 50 of the slice's 247 windows (22,007 markers in 8 rules that stock blocks break too are not judged), LVS clean, drop VDD 0.48% and VSS 0.20%, gatesim 24 of 24, coverage 99.4% of lines and 98.7% of branches, mutants (three survivors, see Open items), equiv, rtl, goals |
+| `dtc`, base | `top_gds` | **SIGNOFF OPEN**, 28 checks passed and `goals` open on `bench_hit_latency_loaded_cycles` (18 against 13): setup +0.8 ps (func SS, `u_ret` capture buffer to the south merge's count), hold +8.5 ps (FF), DRC passed on 561 of the die's 2,805 windows (437,116 markers in 14 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, gatesim 24 of 24, mutants (three survivors), equiv, rtl, coverage, clocks, sdc, routing, and `levels` against run `slice_gds` on the same GDS and RTL; then `make l2-margin` **FAIL** at +122.0 ps |
+| `dtc`, late change | `eco_gds` | **SIGNOFF OPEN**, 29 checks passed and `goals` open on the same goal: frozen (no change to ports, logic, clock tree, outline or pin order), equiv, setup +6.5 ps (func SS, `dt_req_data[362]`; the L2 outputs +71.5 ps), hold +9.8 ps (FF), DRC passed on 561 of 2,805 windows (437,046 markers in 13 rules that stock blocks break too are not judged), LVS clean, drop VDD 1.86% and VSS 1.70%, gatesim 24 of 24, mutants (the same three survivors), routing and `levels` |
 
 In each run `lock` passes against the locked limits beside the working tree. Antennas are not
-applicable (the kit's LEF has no antenna rules), and no committed view is rebuilt. Earlier
-whole runs and their figures are listed in [runs/runs.rst](runs/runs.rst).
+applicable (the kit's LEF has no antenna rules), and no committed view is rebuilt.
 
 ## Targets
 
-Every figure comes from the runs of this release on the source content of commit c25b368:
-the slice, the base's top and the late change built in `build/dtc_slice`, `build/dtc` and
-`build/dtc_eco`. Sign-off figures come from the whole runs `slice`, `top` and `eco`; flow
-figures are the layout flow's own timer with its extraction; the rest come from the own checks
-named, run on the same databases.
+Sign-off figures come from the whole runs `slice_gds`, `top_gds` and `eco_gds`; flow figures
+are the layout flow's own timer with its extraction; the rest come from the own checks named,
+run on the same databases (`build/dtc_slice`, `build/dtc`, `build/dtc_eco`).
 
 | target | limit | base | late change | where from |
 |---|---|---|---|---|
-| core period, slice | 909 ps | sign-off +33.6 ps setup at func SS, +2.2 ps hold at FF (flow +5.5 ps and +6.9 ps) | the base's slice | sign-off run `slice` |
-| core period, top | 909 ps | sign-off +35.0 ps setup at func SS, +8.4 ps hold at FF on `l2_rdata_valid` (flow -2.3 ps on the L2 read data inputs, which the layout times at 547 ps against sign-off's 409 ps, and +10.0 ps) | sign-off +18.8 ps setup at func SS on `dt_rsp_ready`, +8.9 ps hold at FF (flow +18.8 ps and +7.4 ps) | sign-off runs `top` and `eco`; `build/dtc/6_final.log`, `build/dtc_eco/6_final.log` |
+| core period, slice | 909 ps | sign-off +33.6 ps setup at func SS, +2.2 ps hold at FF (flow +5.5 ps and +6.9 ps) | the base's slice | sign-off run `slice_gds` |
+| core period, top | 909 ps | sign-off +0.8 ps setup at func SS, +8.5 ps hold at FF (flow -2.1 ps on the L2 read data inputs, which the layout times at 547 ps against sign-off's 409 ps, and +8.8 ps) | sign-off +6.5 ps setup at func SS on `dt_req_data[362]`, +9.8 ps hold at FF (flow +17.0 ps and +10.3 ps) | sign-off runs `top_gds` and `eco_gds`; `build/dtc/6_final.log`, `build/dtc_eco/6_final.log` |
 | setup and hold uncertainty | 27 ps, 8 ps | in every SDC | in every SDC | `constraints/` |
-| depth-test port delay | 40% (364 ps) | flow: inputs +35.5 ps, outputs +94.6 ps at SS | unchanged ports | `build/dtc/6_final_timing_SS.txt` |
-| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | sign-off at 409 ps: inputs +135.6 ps or more, outputs +241.8 ps or more (`make l2-margin` on run `top`) | sign-off at 500 ps: the slack check passes; layout's path report: inputs +31.8 ps, outputs +21.1 ps or more at SS | `make l2-margin`, sign-off run `eco`; `build/dtc_eco/l2_paths.txt` |
-| L2 pins of the late change | east third of the north edge, x from 219.365 um on the 329.048 um die | | pins from 220.368 to 327.952 um, the 610 cells on their nets from 220.374 to 328.266 um | `make check-eco-band` |
-| ECO size | at most 10% of the top's cells | | 3,058 of 69,441 cells (4.40%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
-| clock tree under the ECO | unchanged | | 1,237 cells, 17,118 sinks and 1,239 nets the same; latency within 0.4 ps | `build/dtc_eco/clock_compare.txt` |
+| depth-test port delay | 40% (364 ps) | sign-off: the slack check passes, outputs +151.3 ps or more at func SS (`dt_rsp_data[346]`), inputs within the run's worst of +0.8 ps | unchanged ports; sign-off's worst setup, +6.5 ps, is on `dt_req_data[362]` | sign-off runs `top_gds` and `eco_gds` |
+| L2 port delay | base 45% (409 ps) with 130 ps kept; late change 55% (500 ps) | **missed**: sign-off at 409 ps keeps +122.0 ps on the inputs (`l2_rdata_data[238]`; `l2_wr_ready` +129.8 ps) and +187.6 ps or more on the outputs (`make l2-margin` on run `top_gds`) | sign-off at 500 ps: the slack check passes, outputs +71.5 ps or more; layout's path report: inputs +33.5 ps, outputs +17.0 ps or more at SS | `make l2-margin`, sign-off run `eco_gds`; `build/dtc_eco/l2_paths.txt` |
+| L2 pins of the late change | east third of the north edge, x from 219.365 um on the 329.048 um die | | pins from 220.368 to 327.824 um, the 627 cells on their nets from 220.374 to 328.320 um | `make check-eco-band` |
+| ECO size | at most 10% of the top's cells | | 4,211 of 74,011 cells (5.69%) added, removed, resized or moved | `build/dtc_eco/eco_changes.txt` |
+| clock tree under the ECO | unchanged | | 866 cells, 17,118 sinks and 868 nets the same; latency within 0.5 ps | `build/dtc_eco/clock_compare.txt` |
 | slice utilization | 53% | 52.2% of the core after the scan swap; 55.8% at the end, fill aside | the base's slice | `make layout-targets` |
 | channels between slices | at most 10 um | 6.48 um | the same | `make layout-targets` |
-| SLVT share | at most 32% of cells | slice 0.5%, top 8.7%, whole block 2.0% | top 9.8% (6,872 of 69,975 cells), whole block 2.3% | `make layout-targets`; for the late change the same check's script on `build/dtc_eco/6_final.def`, run by hand (`checks/layout_targets.py --top-def`) |
-| idle power | at most 15% of full load | 12.6%: idle 7.446 mW over full load 59.310 mW of standard-cell power at TT | 13.9%: idle 8.346 mW over full load 60.211 mW, 0.90 mW more idle power than the base, almost all of it in the cells that now drive the L2 inputs' wires from the east third: input buffers +0.38 mW, hold buffers +0.28 mW (those of `l2_rdata` from 0.21 to 0.49 mW) and repair buffers +0.23 mW | `make idle-power`, `make idle-power-eco`, `make idle-breakdown` on each revision |
-| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.48% (3.35 mV), VSS 0.20% in run `slice`; top: VDD 1.86% (13.0 mV), VSS 1.70% (11.9 mV) in run `top`, with the slices' power | VDD 1.86% (13.1 mV), VSS 1.70% (11.9 mV) in run `eco` | sign-off runs `slice`, `top`, `eco` |
-| clock skew and insertion | balanced | top at SS: spine registers 619.7 to 660.9 ps (mean 645.7), slice registers 8.2 ps after the spine's mean, 44.1 ps of skew over both | the base's tree, within 0.4 ps | `build/dtc/6_final_clock_SS.txt` |
+| SLVT share | at most 32% of cells | slice 0.5%, top 8.5% (6,311 of 74,011 cells), whole block 2.1% | top 9.3% (6,889 of 74,048 cells), whole block 2.2% | `make layout-targets`; for the late change the same check's script on `build/dtc_eco/6_final.def`, run by hand (`checks/layout_targets.py --top-def`) |
+| idle power | at most 15% of full load | 13.7%: idle 8.284 mW over full load 60.405 mW of standard-cell power at TT | 14.5%: idle 8.842 mW over full load 60.964 mW | `make idle-power`, `make idle-power-eco` |
+| static IR drop | slice 0.5%, top 2.5% | slice: VDD 0.48% (3.35 mV), VSS 0.20% in run `slice_gds`; top: VDD 1.86% (13.0 mV), VSS 1.70% (11.9 mV) in run `top_gds`, with the slices' power | VDD 1.86% (13.0 mV), VSS 1.70% (11.9 mV) in run `eco_gds` | sign-off runs |
+| clock skew and insertion | balanced | top at SS: spine registers 655.4 to 702.4 ps (mean 685.7), slice registers 1.4 ps before the spine's mean, 47.0 ps of skew over both | the base's tree, within 0.5 ps | `build/dtc/6_final_clock_SS.txt`, `build/dtc_eco/clock_compare.txt` |
 | scan shift | every chain | all 16 slice chains (793 and 794 flops) and all 17 top chains (88 to 7,415 flops) | all 17 top chains of the late change | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-eco` |
 | reset state | no unknown control output | none unknown at RTL, slice and top; 28 registers at their reset values | none unknown; 28 registers at their reset values | `make reset-check-rtl`, `reset-check-slice`, `reset-check-top`, `reset-check-eco` |
-| flat timing | every path, both modes, SS and FF | passes on this release's top and its slices: setup +25.7 ps at func SS (inside a slice, as in the slice alone), hold +7.0 ps at FF, hold across the slice boundary unchanged from each level alone | not run on the late change | `make flat-timing` |
+| flat timing | every path, both modes, SS and FF | passes: setup +10.2 ps at func SS (the same spine path as sign-off's worst), hold +7.0 ps at FF, hold across the slice boundary unchanged from each level alone | not run on the late change | `make flat-timing` |
 | hit latency | at most 13 cycles | a hit that meets no other response: 11 (rows 0 and 1: 9, row 2: 10); **missed** in a sustained stream over all eight slices (figures in the interface description, Quad requests) | the same RTL | testbench runs `workload` and `sustained`; `signoff/pending` |
-| hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants`, `return_shares` and `backlog_split` (a 2:1 stream behind a read backlog at each merge); a read-only stream behind a backlog is not checked (see Open items) | the same RTL | `make bench` |
-| hold buffers | as few as the paths need | slice 4,370, top 9,976 | top 9,900 (L2 inputs 586, from the base's 774) | `flow/hold_classes.py` |
-| coverage | 90% of lines and branches | 99.4% of lines and 98.7% of branches of the slice's RTL in run `slice`; 99.8% of lines and 99.5% of branches of the whole RTL in run `top` | the same RTL | sign-off runs `slice` and `top` |
-| cells, slice | about 25,000 (ceiling 50,000) | 27,955 at synthesis | the base's slice | sign-off run `slice` |
-| cells, top | about 18,000 (ceiling 36,000) | 35,855 at synthesis, the slices left out | the base's netlist | sign-off run `top` |
+| hit throughput | 1 beat a cycle | 1.000 in `workload`, the four per-row runs, `return_grants`, `return_shares` and `backlog_split` (a 2:1 stream behind a read backlog at each merge); `workload` passes on every `+verilator+seed` and every `+workload_seed` of 1 to 5,000; a read-only stream behind a backlog is not checked (see Open items) | the same RTL | `make bench` |
+| hold buffers | as few as the paths need | slice 4,370, top 15,322 | top 15,030 (L2 inputs 788, from the base's 1,075) | `flow/hold_classes.py` |
+| coverage | 90% of lines and branches | 99.4% of lines and 98.7% of branches of the slice's RTL in run `slice_gds`; 99.8% of lines and 99.5% of branches of the whole RTL in run `top_gds` | the same RTL | sign-off runs |
+| cells, slice | about 25,000 (ceiling 50,000) | 27,955 at synthesis | the base's slice | sign-off run `slice_gds` |
+| cells, top | about 18,000 (ceiling 36,000) | 35,721 at synthesis, the slices left out | the base's netlist | sign-off run `top_gds` |
 
 Figures of the slice rest on the kit's abstract and typical-only SRAM model, so its SRAM timing
 is an estimate.
@@ -127,7 +94,7 @@ Each item gives its figure and the run that made it.
   requests). Rows answer in 9, 10 and 11 cycles, so responses of different rows
   meet at the return merges and one of them waits. Holding rows 0 to 2 back to row 3's latency
   would keep responses from meeting, but it needs a 540-bit stage for each slice and cycle of
-  delay, and the top stands at 35,729 of its 36,000 cells. The goal
+  delay, and the top stands at 35,721 of its 36,000 cells. The goal
   `bench_hit_latency_loaded_cycles` stands in `signoff/pending`, so the top and the late change
   end in SIGNOFF OPEN.
 * **Reads and write bursts of one L2 line.** A fill now waits for every eviction in the block,
@@ -143,31 +110,30 @@ Each item gives its figure and the run that made it.
   another slice starts after the fill was requested, as the interface allows; that burst then
   waits until the L2 has taken the read (`line_order`, case C). Random traffic on shared lines
   never reaches that hold: only case C and the bench case `write_under_read` show it.
-* **Thin hold on the L2 inputs.** The L2 port keeps the plan's 130 ps with 5.6 ps to spare in
-  sign-off's terms (`make l2-margin` on run `top`, +135.6 ps on `l2_rdata_data[224]`, against
-  +150.6 ps in release 1.0), and the fast hold on its inputs stays the thinnest margin of the
-  block: +8.4 ps on `l2_rdata_valid` in the base (run `top`). In the late change the worst hold,
-  +8.9 ps, lies on a spine register path, so its L2 inputs keep at least that (run `eco`). Sign-off picks the ports' reference register at each corner alone and from its own
-  extraction, and between one database and the next that moves the inputs' hold by up to 14 ps
-  against the layout's; the layout holds the L2 inputs 6 ps early in the base and 10 ps in the
-  late change to allow for it (`runs/notes-closure.rst`). Clocking the L2 input registers
-  earlier, which would widen the window between setup and hold, was not tried.
+* **L2 margin (a miss).** The plan keeps 130 ps of setup slack at SS on every L2 path of the
+  base, so that the late change can take 91 ps of it. `make l2-margin` on run `top_gds` reads
+  +122.0 ps on `l2_rdata_data[238]`, +129.8 ps on `l2_wr_ready` and +133.8 ps on
+  `l2_rreq_ready`. The pin register of `l2_rdata_data[238]` is clocked 116 ps before the port's
+  reference register at SS, and its input passes an input buffer and four hold buffers. The
+  layout times the L2 inputs at 547 ps and ends at -2.1 ps on the same path, which is
+  +135.9 ps at 409 ps: sign-off reads it 13.9 ps lower, where the layout's 8 ps of allowance
+  assumed at most 5.3 ps (`runs/notes-closure.rst`, section Sign-off of the mended design). No
+  layout was tried against the miss. The late change, which takes the 91 ps, meets its 500 ps
+  on every L2 path (run `eco_gds`). The inputs' fast hold is thin too: the layout's path
+  report gives +16.6 ps on `l2_rdata_data[39]` and +17.1 ps on `l2_wr_ready` at FF in the base,
+  and sign-off's worst hold, +8.5 ps, lies on a scan path of the write buffer. Clocking the L2
+  input registers later, which would widen their setup window, was not tried.
 * **Throughput under backlogs.** The `workload` run and the four per-row runs (`make bench`)
-  sustain one beat a cycle, and no seed of 1 to 5,000 loses a cycle on c25b368's RTL. A stream to
-  one slice that starts behind a backlog of reads only still loses cycles: a read-only variant of
-  the workload, run outside the repository on c25b368's RTL, fails on every seed, since the spare
-  credits cover only responses that come back on time. That variant was not run on the mended
-  RTL. Behind a backlog of reads at a return merge (reads queued while `dt_rsp_ready` is held at
-  0 until `dt_req` stalls), a stream that keeps a fixed 2:1 order between two slices of one merge
-  sustained only 0.761 beats a cycle at the north merge (slices 6 and 7) and the middle merge
-  (slices 4 and 5), and 0.833 at the south merge (slices 0 and 1, 0 and 2), because each slice's
-  count of owed responses started at the read's issue: the merge aimed its grant at a slice whose
-  responses were still in the pipeline while the other slice's response waited. Commit 6a82ffb
-  counts from the cycle in which the response is due, and the `backlog_split` run of `make bench`
-  checks that no `dt_rsp` cycle is idle from the backlog's last response to the stream's last. It
-  passes with 1.000 on every pair, fails on every pair on the RTL before the mend, and 21 of 21
-  runs pass in both `make bench` and `make bench-sim` (testbench commit 09be308 on the mended
-  RTL). The review of the cure lists further weaknesses (`doc/design_review.rst`).
+  sustain one beat a cycle, and `workload` passes on every `+verilator+seed` and every
+  `+workload_seed` of 1 to 5,000 on this RTL (a loop over the built testbench, run by hand). Behind a backlog of reads at a
+  return merge, the `backlog_split` run holds a fixed 2:1 order between two slices of each merge
+  and checks that no `dt_rsp` cycle is idle from the backlog's last response to the stream's
+  last: it passes with 1.000 on every pair. A stream to one slice that starts behind a backlog
+  of reads only lost cycles on an earlier RTL (a read-only variant of the workload, run outside
+  the repository on commit c25b368, failed on every seed, since the spare credits cover only
+  responses that come back on time); that variant was not run on this RTL, and no run of
+  `make bench` checks it. The review of the return path lists further weaknesses
+  (`doc/design_review.rst`).
 * **Mutant survivors.** Sign-off's bench holds twelve runs and no internal monitor, so its
   mutant check does not see the per-row runs or `tb/dtc_probes.sv`. In `make bench` the probes
   kill the root clock gate's inverted test enable and lane 2's stuck write enable, which
@@ -194,50 +160,49 @@ Each item gives its figure and the run that made it.
   Sign-off's mutant check on this testbench (`--only lock,design,bench,mutants`) lists the
   inverted hint term of the same line in `u_ret.u_middle` as caught by `test=misses`, and the
   distribution's pending flag and the north merge's preference bit as its two survivors.
-  In this release's run `slice`, the mutant check passes with three survivors noted: the root
+  In run `slice_gds`, the mutant check passes with three survivors noted: the root
   clock gate's inverted test enable and lane 2's stuck write enable, which the probes of
   `make bench` kill, and the reset value of bit 2 of the tag array's set select
   (`rtl/dtc_tag.sv:78`), which the register takes again from the head's set in every cycle
   after reset, before any lookup can read it. No test can tell that mutant apart, so it stays
-  listed. In the run `top`, the check
-  passes with the distribution's pending flag and the north merge's preference bit as before,
+  listed. In runs `top_gds` and `eco_gds`, the check passes with the distribution's pending flag and the north merge's preference bit as before,
   and a third survivor: the reset of a slice's `l2_wr_pending` flop held off
   (`rtl/dtc_hazard.sv:28`). The flop's next value is 0 in every cycle of a reset, since the
   count that it follows is reset, so that mutant too cannot be told apart and stays listed.
-* **Hold buffers.** The slice holds 4,370 and the top 9,976 (10,902 and 22,369 before the
-  scan order and margin fixes of `runs/notes-closure.rst`), most of them on shift paths (5,215),
-  the depth-test port's inputs (2,102) and the spine's register-to-register paths (1,815)
-  (`flow/hold_classes.py` on the databases of this release). The top's hold repair pads with the
-  kit's delay cells where setup keeps 25 ps, so 9,244 of them are delay cells. Each port input
-  carries hold delay, since sign-off credits no common clock path between a port's reference
-  register and its capture register; clocking the input registers early, which would take it
-  away, was not tried.
-* **Repeaters on the trunks.** `make trunk-repeaters` counts 14,510 repeaters and 253 hold
-  buffers on the spine's trunks of this release's top; the late change adds none. The long hops
-  (350 to 390 um) carry 3.8 to 4.0 repeaters, 92 to 97 um apart, where 2.0 to 3.0 would be the
-  delay optimum at SS, a surplus of 1.3 to 2 times. Most of them first appear in the
-  timing-driven global placement, while its estimate of the worst slack stands near -1.1 ns;
+* **Hold buffers.** The slice holds 4,370 and the top 15,322 (`flow/hold_classes.py`): 5,283
+  on the spine's register-to-register paths, 5,159 on shift paths, 2,357 on the depth-test
+  port's inputs, 1,378 from slice to spine and 1,075 on the L2 inputs. The top built from
+  commit c25b368's RTL held 9,976, with 1,815 on the spine's register-to-register paths; why
+  the mended top holds 5,346 more was not traced, and they raise its idle power. The top's hold
+  repair pads with the kit's delay cells where setup keeps 25 ps, so 13,453 of them are delay
+  cells. Each port input carries hold delay, since sign-off credits no common clock path
+  between a port's reference register and its capture register; clocking the input registers
+  early, which would take it away, was not tried.
+* **Repeaters on the trunks.** `make trunk-repeaters` counts 14,423 repeaters and 649 hold
+  buffers on the spine's trunks of the top, and the same in the late change. The long hops
+  (about 360 to 390 um) carry 3.8 to 4.0 repeaters, 95 to 97 um apart (the L2 read data's
+  upper to lower register 4.7, 81 um apart), where 2.0 to 3.0 would be the delay optimum at SS,
+  a surplus of 1.3 to 2 times. On an earlier top most of them first appeared in the
+  timing-driven global placement, while its estimate of the worst slack stood near -1.1 ns;
   that path was not traced, and the surplus was not removed (`runs/notes-closure.rst`, section
-  Repeaters on the trunks, on `top_final8` of release 1.0).
+  Repeaters on the trunks).
 * **Clean-up.** The top's global route, routed repair and clock repair scripts still repeat parts
   of the slice's, and the two-slot storage still repeats in `dtc_obuf`, `dtc_merge` and
   `dtc_pair_merge`. Folding the scripts changes the slice's stage inputs, which rebuilds the
-  slice and its sign-off. This release rebuilt both for the line order mend, but the folds were
-  not made in it: its working time went to the mend, the slice's new density and the three
-  whole runs. The late change's move and repair
+  slice and its sign-off, and the folds were not made. The late change's move and repair
   stages repeat the routed repair's steps for legalizing new cells and routing the touched nets
   again, and six of the Python scripts each read the DEF with their own parser; one shared
   Tcl procedure and one DEF reader would serve them. The trunk repeater count and the hold
   buffer count each walk the netlist with a loop of the same shape, one back from a capture pin
   and one forward through a chain of hold buffers. In the testbench, the scoreboard's two
   functions that fill in the values of a fill not yet read (`resolved` and `expected_data` in
-  `tb/dtc_tb.sv`) repeat one loop; folding them changes the testbench that this release's
-  sign-off runs read.
+  `tb/dtc_tb.sv`) repeat one loop; folding them changes the testbench that the sign-off runs
+  read.
 * Antennas are not judged: the kit's LEF has no antenna rules, and sign-off reports the check
   as not applicable. The SRAMs have no layout in the kit and stand in the GDS as their LEF
   pins, which sign-off's DRC and LVS accept as black boxes.
 * `LINES` is 40, the legal value nearest 25,000 cells a slice, so the block caches 80 KB in its
-  128 KB of SRAM. The slice comes to 27,955 cells at synthesis and the top to 35,855, above the
+  128 KB of SRAM. The slice comes to 27,955 cells at synthesis and the top to 35,721, above the
   specification's estimates of 25,000 and 18,000 and under the ceilings of 50,000 and 36,000.
 
 ## Build and test
@@ -278,22 +243,25 @@ late change.
 | `make ci-flow` | the flow part of CI |
 | `make ci` | all of CI |
 
-A whole `make signoff` runs its steps one after another and takes about five hours on 15
-cores: the layout of every level and of the late change about 25 minutes, the whole sign-off
-runs of the slice, the base's top and the late change about 35 minutes, 1.5 hours and 1.5
-hours, and the own checks about 1.5 hours, most of it flat timing and the two idle-power runs
-(times of this release's runs, on a machine shared between them). It can be stopped and started
-again. A whole sign-off run that ends in SIGNOFF PASS or SIGNOFF OPEN leaves a key in
+A whole `make signoff` runs its steps one after another and takes about four hours on 15
+cores: the layout of every level and of the late change up to an hour from scratch, the whole
+sign-off runs of the slice, the base's top and the late change about 30 minutes, 1.3 hours and
+1.2 hours, and the own checks about 45 minutes, most of it flat timing and the two idle-power
+runs (times of the runs named in Status, on a machine shared between them). It can be stopped and
+started again. A whole sign-off run that ends in SIGNOFF PASS or SIGNOFF OPEN leaves a key in
 `build/signoff/NAME.key`, made from the content of the tracked sources that sign-off reads and
 of the built files that it judges, with the verdict; the long own checks leave one in
 `build/kept/`. A later `make signoff` on the same content keeps those steps, prints that it
 kept them, and goes on at the step that stopped. A kept OPEN run fails its step again, so
-`make signoff` ends in failure while a pending row stands. Layout stages are redone only when
-their inputs' content changes. This release's runs ran the same make targets in lanes side by
-side in the working tree: the slice's trials and layout, then the top's and the late change's
-layouts and the short own checks, then the slice's sign-off beside flat timing and idle power,
-then the top's sign-off, with the late change's started once the top's had reached DRC, since
-both whole runs of the top at once outgrow the machine's 47 GB in their early steps.
+`make signoff` ends in failure while a pending row stands; it fails at `l2-margin` too. Layout
+stages are redone only when their inputs' content changes, and each GDS is written without
+time stamps, so a stage redone on the same content gives the same bytes. The top's and the
+late change's configurations name the slice's run (`build/signoff/slice/report.json`), whose
+GDS and RTL their `levels` check compares with their own. The runs named in Status ran the same
+make targets in lanes side by side in the working tree: the layouts, then the slice's sign-off
+beside flat timing, idle power and the short own checks, then the top's sign-off, with the
+late change's started once the idle-power runs had ended, since both whole runs of the top at
+once outgrow the machine's 47 GB in their early steps beside other work.
 
 Build results go to `build/`, which is never committed. Layout runs pin their thread count
 (`PNR_THREADS`, 8 by default), since a run repeats exactly at a fixed count.
