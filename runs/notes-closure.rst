@@ -612,6 +612,23 @@ change's side by side.
    SIGNOFF OPEN dtc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF OPEN dtc_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
 
+The late change against its base (``make report-eco``, ``make check-eco-band``):
+
+.. code-block:: text
+
+   change           cells  percent
+   added             1158     1.56
+   removed           1121     1.51
+   resized           1138     1.54
+   moved               28     0.04
+   moved+resized      766     1.03
+   total             4211     5.69      of 74011, limit 7401 (10%)
+   cells (master, place)          base     866  eco     866  only base     0  only eco     0  changed     0
+   sinks (pin, net)               base   17118  eco   17118  only base     0  only eco     0  changed     0
+   nets (wires)                   base     868  eco     868  only base     0  only eco     0  changed     0
+   band check: 590 l2_ pins, centres from x 220.368 to 327.824 um
+   band check: passed
+
 The top's setup slack at func SS is +0.8 ps, on the spine path from a row 1 capture buffer's
 valid copy to the south merge's count (``u_ret.g_capture[1]...has_entry_copy`` to
 ``u_ret.u_south.g_deep.count[0]``); flat timing reads the same path at +10.2 ps. The own
