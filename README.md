@@ -35,7 +35,9 @@ both hand-off views pass.
 Every figure in Status and Targets comes from the source content of commit a6d4f01: the slice,
 the base's top and the late change were built from it in `build/`, and each whole sign-off run
 (`make signoff-slice`, `signoff-top`, `signoff-eco`: `--record`, 8 cores) and own check ran
-on those databases. Later commits change documents, pictures and run records only. The runs
+on those databases. `make signoff` then kept every whole run and long own check by its key,
+ran the other steps again and ended with `signoff: failed: signoff-top l2-margin signoff-eco`.
+Later commits change documents, pictures and run records only. The runs
 and their records are in [runs/runs.rst](runs/runs.rst) and
 [runs/notes-closure.rst](runs/notes-closure.rst), section Sign-off of the mended design.
 
@@ -220,9 +222,8 @@ cover the slice's RTL too; `signoff run --only lock,design,bench` on the slice; 
 `make ci-flow`, which takes the slice from RTL through placement under the stage checks, shows
 each stage check failing on its bad input, proves the placed slice equal to its RTL, and runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist. `.ci/run`
-gives make a Python that has pytest, installing it if none has. A clean clone of commit c25b368
-passed all four steps in 16.5 minutes with an empty HOME, beside the whole sign-off run of the
-late change.
+gives make a Python that has pytest, installing it if none has. A clean clone of commit 775a8db
+passed all four steps in 12.2 minutes with an empty HOME.
 
 | command | what it does |
 |---|---|
